@@ -168,7 +168,7 @@ $(BUILD)/handoff/tcr.gds: $(BUILD)/6_final.gds
 	cp $< $@
 
 # OWN CHECKS ON THE FINAL LAYOUT
-.PHONY: check-clock check-derated check-final
+.PHONY: check-clock check-derated check-final check-scan check-xcheck
 check-clock: $(BUILD)/6_final.odb $(BUILD)/handoff/tcr_slow.spef
 	CHECK_DB=$(BUILD)/6_final.odb CHECK_SPEF=$(BUILD)/handoff/tcr_slow.spef $(OPENROAD) -no_init -exit -log $(BUILD)/clock_report.log scripts/clock_report.tcl
 
@@ -177,6 +177,12 @@ check-derated: $(BUILD)/6_final.odb $(BUILD)/handoff/tcr_slow.spef
 
 check-final: $(BUILD)/6_final.odb
 	CHECK_STAGE=final CHECK_DB=$(BUILD)/6_final.odb $(OPENROAD) -no_init -exit -log $(BUILD)/check_final.log scripts/check_floorplan.tcl
+
+check-scan: $(BUILD)/6_final.v
+	bash tests/scan/run.sh $(BUILD)/6_final.v
+
+check-xcheck: $(BUILD)/6_final.v
+	bash tests/xcheck/run.sh $(BUILD)/6_final.v
 
 # SIGN-OFF
 # Every stage from a clean build, the hand-off views, the sign-off command and the project's own checks. The
@@ -187,7 +193,7 @@ signoff:
 	status=0; \
 	signoff run signoff/tcr.toml -j $(THREADS) | tee $(BUILD)/signoff.log || status=1; \
 	tail -1 $(BUILD)/signoff.log | grep -q '^SIGNOFF PASS' || status=1; \
-	$(MAKE) check-clock check-derated check-final THREADS=$(THREADS) || status=1; \
+	$(MAKE) check-clock check-derated check-final check-scan check-xcheck THREADS=$(THREADS) || status=1; \
 	exit $$status
 
 # CHECKS

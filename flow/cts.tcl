@@ -63,20 +63,131 @@ foreach inst [sram_instances] {
   }
 }
 
-# TREES
+# CORE TRUNK
+# The stock builder reached 5.07 ns of insertion here, 1.3 ns of it in delay buffers that matched the
+# registers on the root net to the gated branches. The core clock gets a trunk of its own instead: a buffer at
+# the pin, then inverters at the sinks' middle, at each half and at each of four columns of equal sink count,
+# and a tap for each of three rows in a column. An inverter stage is 0.2 to 0.3 ns against 0.4 to 0.5 ns for
+# clkbuf_16 here, and the four inverter levels keep the polarity. Registers go to the tap of their column and
+# row. Clock gates go to taps of their own, fed by a second inverter in each column, so that the builder
+# neither builds a tree in front of them nor delays the registers to match them. The builder then makes only
+# the local trees below the taps and the gates.
+set trunk_columns 4
+set trunk_rows 3
+set pin_cell sky130_fd_sc_hd__clkbuf_16
+set trunk_cell sky130_fd_sc_hd__clkinv_16
+
+proc place_clock_buffer {name master x y input_net} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input_net
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isOutputSignal]} { $iterm connect $net }
+  }
+  return $net
+}
+
+proc mean_location {iterms} {
+  set xs 0.0
+  set ys 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set xs [expr {$xs + $x}]
+    set ys [expr {$ys + $y}]
+  }
+  return [list [expr {$xs / [llength $iterms]}] [expr {$ys / [llength $iterms]}]]
+}
+
+set port_net [[$block findBTerm clk_core] getNet]
+set core_sinks {}
+foreach iterm [$port_net getITerms] {
+  fail_if {[$iterm isOutputSignal]} "clk_core is driven by [[$iterm getInst] getName]"
+  lappend core_sinks $iterm
+}
+set by_x [lsort -real -command {apply {{a b} {
+  expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}
+}}} $core_sinks]
+
+set dbu [$block getDbUnitsPerMicron]
+set port_box [lindex [[lindex [[$block findBTerm clk_core] getBPins] 0] getBoxes] 0]
+set pin_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set pin_y [expr {[$port_box yMax] + 5 * $dbu}]
+set pin_net [place_clock_buffer clk_core_pin $pin_cell $pin_x $pin_y $port_net]
+lassign [mean_location $core_sinks] middle_x middle_y
+set middle_net [place_clock_buffer clk_core_trunk $trunk_cell $middle_x $middle_y $pin_net]
+
+set taps {}
+set column_size [expr {double([llength $by_x]) / $trunk_columns}]
+for {set column 0} {$column < $trunk_columns} {incr column} {
+  set members [lrange $by_x [expr {round($column * $column_size)}] [expr {round(($column + 1) * $column_size) - 1}]]
+  lassign [mean_location $members] column_x column_y
+  set half [expr {$column * 2 / $trunk_columns}]
+  if {![info exists half_nets($half)]} {
+    set half_members [lrange $by_x [expr {round($half * [llength $by_x] / 2.0)}] [expr {round(($half + 1) * [llength $by_x] / 2.0) - 1}]]
+    lassign [mean_location $half_members] half_x half_y
+    set half_nets($half) [place_clock_buffer clk_core_half_$half $trunk_cell $half_x $middle_y $middle_net]
+  }
+  set column_net [place_clock_buffer clk_core_column_$column $trunk_cell $column_x $middle_y $half_nets($half)]
+  set by_y [lsort -real -command {apply {{a b} {
+    expr {[lindex [$a getAvgXY] 2] - [lindex [$b getAvgXY] 2]}
+  }}} $members]
+  set row_size [expr {double([llength $by_y]) / $trunk_rows}]
+  for {set row 0} {$row < $trunk_rows} {incr row} {
+    set group [lrange $by_y [expr {round($row * $row_size)}] [expr {round(($row + 1) * $row_size) - 1}]]
+    lassign [mean_location $group] tap_x tap_y
+    set gates {}
+    set registers {}
+    foreach iterm $group {
+      if {[regexp {__s?dlclkp_} [[[$iterm getInst] getMaster] getName]]} { lappend gates $iterm } else { lappend registers $iterm }
+    }
+    if {[llength $registers]} {
+      set tap_net [place_clock_buffer clk_core_tap_${column}_$row $trunk_cell $column_x $tap_y $column_net]
+      foreach iterm $registers {
+        $iterm disconnect
+        $iterm connect $tap_net
+      }
+      lappend taps [$tap_net getName]
+    }
+    if {[llength $gates]} {
+      if {![info exists gate_column_nets($column)]} {
+        set gate_column_nets($column) [place_clock_buffer clk_core_column_gates_$column $trunk_cell $column_x $middle_y $half_nets($half)]
+      }
+      lassign [mean_location $gates] gate_x gate_y
+      set gate_net [place_clock_buffer clk_core_gates_${column}_$row $trunk_cell $gate_x $gate_y $gate_column_nets($column)]
+      foreach iterm $gates {
+        $iterm disconnect
+        $iterm connect $gate_net
+      }
+    }
+  }
+}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
+detailed_placement -max_displacement {400 40}
+
+# LOCAL TREES
+# Given a list of nets, the builder makes trees for those only, so the gated nets of every clock and the
+# ports of the other two clocks are listed with the taps.
+set tree_nets $taps
+foreach clock {clk_core clk_reg clk_sample} {
+  set port_net [[$block findBTerm $clock] getNet]
+  if {$clock ne "clk_core"} { lappend tree_nets [$port_net getName] }
+  dict for {name kind} [clock_tree_nets $clock] {
+    set net [$block findNet $name]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {__s?dlclkp_} [[[$iterm getInst] getMaster] getName]]} { lappend tree_nets $name }
+    }
+  }
+}
+set tree_nets [lsort -unique $tree_nets]
+puts "clock trees built below [llength $tree_nets] nets"
+clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   -sink_clustering_enable -apply_ndr none -repair_clock_nets -dont_use_dummy_load
 set_propagated_clock [all_clocks]
-
-# The root sits at the sinks' middle, far from the pin, and the pin's own wire then breaks the clock
-# transition limit. A large buffer is added right at the pin afterwards, since one added before confuses the
-# tree builder's balancing (dozens of delay buffers).
-set port [$block findBTerm clk_core]
-lassign [[lindex [$port getBPins] 0] getBoxes] box
-insert_buffer -net [[$port getNet] getName] -buffer_cell sky130_fd_sc_hd__clkbuf_16 -buffer_name clk_core_pin \
-  -location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {[$box yMax] / 1000.0 + 5}]]
 estimate_parasitics -placement
 
 # Each SRAM clock pin gets a buffer of its own beside it, driven from the net above the core tree's leaf
@@ -106,7 +217,7 @@ foreach {iterm original} $sram_pins {
   set buffer [odb::dbInst_create $block [$nearest getMaster] clock_$name]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block clock_$name]
+  set net [odb::dbNet_create $block clock_${name}_net]
   $net setSigType CLOCK
   $iterm connect $net
   [$buffer findITerm X] connect $net
@@ -120,7 +231,7 @@ estimate_parasitics -placement
 # The tree builder balances the gated branches against the free ones only coarsely (about 1.3 ns apart
 # here), so early leaves get delay cells ahead of their drivers.
 set delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkbuf_1}
-set balanced [balance_leaves clk_core $delay_cells {1.2 0.8 0.6 0.35} 0.1 5]
+set balanced [balance_leaves clk_core $delay_cells {1.2 0.8 0.6 0.35} 0.35 5]
 detailed_placement
 estimate_parasitics -placement
 

@@ -5,7 +5,8 @@ source [file dirname [info script]]/lib/checks.tcl
 source [file dirname [info script]]/lib/layout.tcl
 set_thread_count $::env(THREADS)
 
-read_db $build_dir/5_route.odb
+set ::clock_tree_built 1
+load_stage $build_dir/5_route.odb func
 if {[file exists [file dirname [info script]]/eco.tcl]} {
   source [file dirname [info script]]/eco.tcl
 }

@@ -48,8 +48,14 @@ if {[file exists $build_dir/5_1_grt.congestion.rpt]} {
   close $file
 }
 
-# Antennas are repaired on the routed design. Here the repair's incremental reroute of 12,773 nets stopped
-# on the same overflow (GRT-0232) after 14 minutes.
+# ANTENNAS
+# Diodes go in on the global route, so that one detailed route takes them. Without -allow_congestion the
+# repair's incremental reroute stopped on the overflow at the SRAM pin edges (GRT-0232). The router's
+# check after detailed routing catches what this estimate misses.
+estimate_parasitics -global_routing
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 30 -allow_congestion
+global_connect
+check_placement_but_srams
 
 # TRUNK RULE
 # Clock nets from the pin to the last buffer level carry twice the minimum width and spacing on met3 and

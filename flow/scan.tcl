@@ -50,7 +50,7 @@ foreach chain $chains {
   lassign $chain clock flops
   set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
   foreach inst $flops {
-    lappend enables [$inst findITerm SCE]
+    dict lappend enables $clock [$inst findITerm SCE]
     connect_pin $inst SCD $previous
     set previous [output_net $inst]
   }
@@ -63,9 +63,13 @@ fail_if {$index != 8} "built $index chains"
 
 # SCAN ENABLE
 # The enable reaches every flop through a tree of buffers over tiles of 100, 500 and 1,500 um. Left to the
-# resizer, it becomes a chain of fifty buffers.
+# resizer, it becomes a chain of fifty buffers. The sample-domain flops lie by the west edge, far from the
+# pin, and are held to the core period by the crossing bound, so they get a branch of their own.
 set scan_enable [[$block findBTerm scan_en] getNet]
-set leaves [buffer_tiles $scan_enable $enables 100 sky130_fd_sc_hd__buf_4 scan_enable_leaf]
+set sample_leaves [buffer_tiles $scan_enable [dict get $enables clk_sample] 100 sky130_fd_sc_hd__buf_4 scan_enable_sample_leaf]
+buffer_tiles $scan_enable $sample_leaves 1500 sky130_fd_sc_hd__buf_16 scan_enable_sample_root
+set other_enables [concat [dict get $enables clk_core] [dict get $enables clk_reg]]
+set leaves [buffer_tiles $scan_enable $other_enables 100 sky130_fd_sc_hd__buf_4 scan_enable_leaf]
 set branches [buffer_tiles $scan_enable $leaves 500 sky130_fd_sc_hd__buf_8 scan_enable_branch]
 buffer_tiles $scan_enable $branches 1500 sky130_fd_sc_hd__buf_16 scan_enable_root
 

@@ -136,7 +136,7 @@ proc buffer_tiles {net iterms tile master prefix} {
     set buffer [odb::dbInst_create $block $cell $name]
     $buffer setLocation [expr {$xs / [llength $members]}] [expr {$ys / [llength $members]}]
     $buffer setPlacementStatus PLACED
-    set branch [odb::dbNet_create $block $name]
+    set branch [odb::dbNet_create $block ${name}_net]
     foreach iterm $members {
       if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
       $iterm connect $branch

@@ -1,0 +1,85 @@
+# ECO ROUND
+# Runs on the routed database ahead of fill. Timing is judged on wires extracted with the kit's slow rules,
+# which the hold check at the fast corner reads too. A round is made only when the slow corner misses setup,
+# the fast corner misses hold or a transition limit is broken.
+extract_parasitics -ext_model_file $rcx_dir/rules.openrcx.sky130A.max.calibre
+set eco_before [timing_summary]
+set setup_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+set hold_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
+set slew_misses [sta::max_slew_violation_count]
+puts [format "eco: setup %.3f ns, hold %.3f ns, %d transition misses" $setup_slack $hold_slack $slew_misses]
+
+set eco_report [open $build_dir/6_eco.rpt w]
+puts $eco_report "before\n$eco_before\ntransition misses $slew_misses"
+if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_misses == 0} {
+  puts $eco_report "no round needed"
+  close $eco_report
+  return
+}
+
+# CELLS BEFORE
+set block [ord::get_db_block]
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# REPAIR
+global_route -start_incremental
+unset_case_analysis [get_ports test_mode]
+repair_design
+set_case_analysis 0 [get_ports test_mode]
+if {$setup_slack < 0} { repair_timing -setup -setup_margin 0.05 -repair_tns 100 }
+repair_timing -hold -hold_margin 0.03
+
+# Only new and resized cells move. The rest are locked around legalization and placed again after it.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} continue
+  if {[lindex [dict get $masters $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement_but_srams
+
+# The nets of every new, resized or moved cell lose their wires, so that detailed routing takes them again.
+set touched 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name]} {
+    lassign [dict get $masters $name] master location
+    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr touched
+    }
+  }
+}
+global_route -end_incremental -allow_congestion
+global_connect
+detailed_route -output_drc $build_dir/6_eco.drc -verbose 1
+set markers 0
+if {[file exists $build_dir/6_eco.drc]} {
+  set file [open $build_dir/6_eco.drc]
+  foreach line [split [read $file] "\n"] {
+    if {[string match "violation type*" $line]} { incr markers }
+  }
+  close $file
+}
+set antennas [check_antennas]
+puts "eco: $touched nets routed again, $markers router markers, $antennas antenna violations"
+
+extract_parasitics -ext_model_file $rcx_dir/rules.openrcx.sky130A.max.calibre
+puts $eco_report "nets routed again $touched\nrouter markers $markers\nantenna violations $antennas\nafter\n[timing_summary]\ntransition misses [sta::max_slew_violation_count]"
+close $eco_report
+fail_if {$markers} "$markers router markers after the ECO, see $build_dir/6_eco.drc"
