@@ -70,11 +70,13 @@ foreach inst [sram_instances] {
 # and a tap for each of three rows in a column. An inverter stage is 0.2 to 0.3 ns against 0.4 to 0.5 ns for
 # clkbuf_16 here, and the four inverter levels keep the polarity. Registers go to the tap of their column and
 # row. Clock gates go to taps of their own, fed by a second inverter in each column, so that the builder
-# neither builds a tree in front of them nor delays the registers to match them. The builder then makes only
-# the local trees below the taps and the gates.
+# neither builds a tree in front of them nor delays the registers to match them. A gate with more than 300
+# registers needs a level more below it, so it hangs on its half's net, two inverters earlier. The builder
+# then makes only the local trees below the taps and the gates.
 set trunk_columns 4
 set trunk_rows 3
 set pin_cell sky130_fd_sc_hd__clkbuf_16
+set large_gate 300                  ;# registers behind a gate that hangs on the half net
 set trunk_cell sky130_fd_sc_hd__clkinv_16
 
 proc place_clock_buffer {name master x y input_net} {
@@ -142,7 +144,15 @@ for {set column 0} {$column < $trunk_columns} {incr column} {
     set gates {}
     set registers {}
     foreach iterm $group {
-      if {[regexp {__s?dlclkp_} [[[$iterm getInst] getMaster] getName]]} { lappend gates $iterm } else { lappend registers $iterm }
+      set inst [$iterm getInst]
+      if {![regexp {__s?dlclkp_} [[$inst getMaster] getName]]} {
+        lappend registers $iterm
+      } elseif {[llength [[[$inst findITerm GCLK] getNet] getITerms]] > $large_gate} {
+        $iterm disconnect
+        $iterm connect $half_nets($half)
+      } else {
+        lappend gates $iterm
+      }
     }
     if {[llength $registers]} {
       set tap_net [place_clock_buffer clk_core_tap_${column}_$row $trunk_cell $column_x $tap_y $column_net]
@@ -188,6 +198,13 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf sky130_fd_sc_hd__
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   -sink_clustering_enable -apply_ndr none -repair_clock_nets -dont_use_dummy_load
 set_propagated_clock [all_clocks]
+
+# The sample clock's root sits among the FIFO registers by the west edge, and the wire from its pin reached
+# 1.75 ns of transition. A large buffer goes in right at the pin.
+set port [$block findBTerm clk_sample]
+lassign [[lindex [$port getBPins] 0] getBoxes] box
+insert_buffer -net [[$port getNet] getName] -buffer_cell sky130_fd_sc_hd__clkbuf_16 -buffer_name clk_sample_pin \
+  -location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {[$box yMax] / 1000.0 + 5}]]
 estimate_parasitics -placement
 
 # Each SRAM clock pin gets a buffer of its own beside it, driven from the net above the core tree's leaf
