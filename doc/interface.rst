@@ -199,6 +199,11 @@ first two ``clk_sample`` cycles after the release are neither taken nor counted.
 cycles after ``core_rst_n`` is released, samples are dropped and counted until the release has
 crossed into the sample domain.
 
+The Gray copy of the sample drop count is cleared at once by ``sample_rst_n``, while its
+synchronizer in the register domain has no reset. A read of SAMPLE_DROPS within two ``clk_reg``
+cycles of the assertion of ``sample_rst_n`` can therefore return a value that is neither the
+old count nor 0. Software must not rely on a SAMPLE_DROPS read taken during a sample reset.
+
 Requests that meet
 ------------------
 

@@ -70,13 +70,13 @@ foreach inst [sram_instances] {
 # and a tap for each of three rows in a column. An inverter stage is 0.2 to 0.3 ns against 0.4 to 0.5 ns for
 # clkbuf_16 here, and the four inverter levels keep the polarity. Registers go to the tap of their column and
 # row. Clock gates go to taps of their own, fed by a second inverter in each column, so that the builder
-# neither builds a tree in front of them nor delays the registers to match them. A gate with more than 300
+# neither builds a tree in front of them nor delays the registers to match them. A gate with more than 140
 # registers needs a level more below it, so it hangs on its half's net, two inverters earlier. The builder
 # then makes only the local trees below the taps and the gates.
 set trunk_columns 4
 set trunk_rows 3
 set pin_cell sky130_fd_sc_hd__clkbuf_16
-set large_gate 300                  ;# registers behind a gate that hangs on the half net
+set large_gate 140                  ;# registers behind a gate that hangs on the half net
 set trunk_cell sky130_fd_sc_hd__clkinv_16
 
 proc place_clock_buffer {name master x y input_net} {
@@ -205,6 +205,22 @@ set port [$block findBTerm clk_sample]
 lassign [[lindex [$port getBPins] 0] getBoxes] box
 insert_buffer -net [[$port getNet] getName] -buffer_cell sky130_fd_sc_hd__clkbuf_16 -buffer_name clk_sample_pin \
   -location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {[$box yMax] / 1000.0 + 5}]]
+estimate_parasitics -placement
+
+# The builder puts a root buffer right behind each tap, where the tap's inverter can drive the first level
+# itself. Removing them takes about 0.3 ns off every register below a tap.
+set roots {}
+foreach name $taps {
+  set loads {}
+  foreach iterm [[$block findNet $name] getITerms] {
+    if {![$iterm isOutputSignal]} { lappend loads $iterm }
+  }
+  if {[llength $loads] != 1} continue
+  set inst [[lindex $loads 0] getInst]
+  if {[regexp {__clkbuf_} [[$inst getMaster] getName]]} { lappend roots [$inst getName] }
+}
+fail_if {[llength $roots] != [llength $taps]} "found [llength $roots] root buffers below [llength $taps] taps"
+remove_buffers {*}$roots
 estimate_parasitics -placement
 
 # Each SRAM clock pin gets a buffer of its own beside it, driven from the net above the core tree's leaf
