@@ -99,7 +99,7 @@ proc balance_leaves {port cells guesses tolerance rounds} {
         foreach {name before} $shifts {
           if {[dict exists $leaves $name]} { lappend measured [expr {[lindex [dict get $leaves $name] 1] - $before}] }
         }
-        if {[llength $measured]} { dict set delays $cell [lindex [lsort -real $measured] [expr {[llength $measured] / 2}]] }
+        if {[llength $measured]} { dict set delays $cell [lindex [lsort -real $measured] [expr {[llength $measured] * 9 / 10}]] }
       }
     }
     set shifted {}
@@ -110,7 +110,7 @@ proc balance_leaves {port cells guesses tolerance rounds} {
       if {$gap <= $tolerance} continue
       set chosen ""
       foreach cell $cells {
-        if {[dict get $delays $cell] <= $gap} { set chosen $cell; break }
+        if {[dict get $delays $cell] <= $gap - 0.05} { set chosen $cell; break }
       }
       if {$chosen eq ""} continue
       set first [[ord::get_db_block] findInst [file dirname [lindex $pins 0]]]
@@ -125,5 +125,28 @@ proc balance_leaves {port cells guesses tolerance rounds} {
     puts [format "balance %s round %d: target %.3f ns, latest leaf %.3f ns, %d delay cells, delays %s" $port $round $target $latest $count $delays]
     if {!$count} break
   }
-  return $inserted
+
+  # A cell that came out slower than its estimate can push a leaf past the target, and so the insertion
+  # delay up. Such a cell is removed.
+  estimate_parasitics -placement
+  set block [ord::get_db_block]
+  set removed {}
+  dict for {name value} [leaf_arrivals $port] {
+    lassign $value pins mean driver
+    if {$mean <= $target + 0.005} continue
+    set pin [lindex $pins 0]
+    set iterm [[$block findInst [file dirname $pin]] findITerm [file tail $pin]]
+    if {[$iterm getNet] eq "NULL"} continue
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal] && [string match clock_delay* [[$other getInst] getName]]} { lappend removed [[$other getInst] getName] }
+    }
+  }
+  set removed [lsort -unique $removed]
+  if {[llength $removed]} {
+    remove_buffers {*}$removed
+    estimate_parasitics -placement
+  }
+  set latest [tcl::mathfunc::max {*}[lmap {name value} [leaf_arrivals $port] { lindex $value 1 }]]
+  puts [format "balance %s: %d delay cells past the target removed, latest leaf %.3f ns" $port [llength $removed] $latest]
+  return [expr {$inserted - [llength $removed]}]
 }
