@@ -460,6 +460,26 @@ asserted on its own clock edge, so that a reset of one domain never changes a cr
 between clock edges. Handshake outputs use the asynchronously asserted reset, so no port
 accepts a transfer while the logic behind it is in reset.
 
+Clock trees
+-----------
+
+The core tree is built by the flow in two parts. A trunk of our own starts at a clkbuf_16 on
+the pin and continues with clkinv_16 inverters at the sinks' middle, at each half, at each of
+four columns of equal sink count and at three row taps in each column, so that every register
+sees the same four inversions. The clock gates sit on taps of their own, fed by a second
+inverter in each column, and a gate with more than 140 registers behind it hangs on its half's
+net. The tree builder then makes the local trees below the taps and the gates, and the root
+buffer it puts behind each tap is removed. Leaves that arrive more than 0.35 ns before the
+latest get delay cells, and each SRAM clock pin gets a buffer of its own driven from the net
+above the leaf buffer nearest to it.
+
+A clkbuf_16 stage costs 0.4 to 0.5 ns at the slow corner with the derates, and a clkinv_16
+stage 0.2 to 0.3 ns, which is why the trunk is built of inverters. The register tree is
+delayed at its root until its registers' mean arrival matches the core registers', and the
+sample clock gets a clkbuf_16 on its pin ahead of a stock tree. The trunk nets, from each pin
+to the last buffer level, carry a rule of twice the minimum width and spacing on met3 and met4,
+assigned after global routing.
+
 Timing budget
 -------------
 
