@@ -24,6 +24,28 @@ read_constraints $flow_dir/constraints/$mode.sdc
 
 # PARASITICS
 extract_parasitics -ext_model_file $rcx_dir/rules.openrcx.sky130A.$rules.calibre
+# Every driver with a load must have extracted parasitics. Nets without loads (unused SRAM outputs) have
+# no wire to extract.
+report_parasitic_annotation -report_unannotated > $build_dir/6_report_$name.annotation
+set file [open $build_dir/6_report_$name.annotation]
+set lines [split [read $file] "\n"]
+close $file
+fail_if {![regexp {Found (\d+) unannotated drivers} [lindex $lines 0] -> unannotated]} "no parasitic annotation report"
+set missing {}
+foreach line [lrange $lines 1 end] {
+  set pin [string trim $line]
+  if {$pin eq "" || [string match Found* $pin]} break
+  if {[string first / $pin] < 0} {
+    lappend missing $pin
+    continue
+  }
+  set loads 0
+  foreach other [get_pins -of_objects [get_nets -of_objects [get_pins $pin]]] {
+    if {[get_property $other direction] eq "input"} { incr loads }
+  }
+  if {$loads} { lappend missing $pin }
+}
+fail_if {[llength $missing]} "[llength $missing] of $unannotated unannotated drivers have loads, first [lrange $missing 0 4]"
 if {$mode eq "func"} { write_spef $handoff/tcr_$corner.spef }
 if {$corner eq "slow"} { write_sdc -no_timestamp $handoff/tcr_$mode.sdc }
 
