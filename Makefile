@@ -82,6 +82,9 @@ $(BUILD)/stamps/grt.sum: flow/grt.tcl $(BACK_LIB) $(SDC) $(BUILD)/4_cts.odb FORC
 $(BUILD)/stamps/route.sum: flow/route.tcl $(BACK_LIB) $(SDC) $(BUILD)/5_1_grt.odb FORCE
 	$(call stamp,$(THREADS))
 
+$(BUILD)/stamps/antenna.sum: flow/antenna.tcl $(BACK_LIB) $(SDC) $(BUILD)/5_2_route.odb FORCE
+	$(call stamp,$(THREADS))
+
 $(BUILD)/stamps/final.sum: flow/finish.tcl $(wildcard flow/eco.tcl) $(BACK_LIB) $(SDC) $(BUILD)/5_route.odb FORCE
 	$(call stamp,$(THREADS))
 
@@ -115,8 +118,11 @@ $(BUILD)/4_cts.odb: $(BUILD)/stamps/cts.sum $(VIEWS)
 $(BUILD)/5_1_grt.odb: $(BUILD)/stamps/grt.sum $(VIEWS)
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit -threads $(THREADS) -log $(BUILD)/5_1_grt.log flow/grt.tcl
 
-$(BUILD)/5_route.odb: $(BUILD)/stamps/route.sum $(VIEWS)
-	$(OPENROAD) -no_init -exit -threads $(THREADS) -log $(BUILD)/5_route.log flow/route.tcl
+$(BUILD)/5_2_route.odb: $(BUILD)/stamps/route.sum $(VIEWS)
+	$(OPENROAD) -no_init -exit -threads $(THREADS) -log $(BUILD)/5_2_route.log flow/route.tcl
+
+$(BUILD)/5_route.odb: $(BUILD)/stamps/antenna.sum $(VIEWS)
+	$(OPENROAD) -no_init -exit -threads $(THREADS) -log $(BUILD)/5_route.log flow/antenna.tcl
 
 # The ECO script, when there is one, runs on the routed database ahead of fill.
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(BUILD)/stamps/final.sum $(VIEWS)

@@ -1,0 +1,43 @@
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/lib/kit.tcl
+source [file dirname [info script]]/lib/timing.tcl
+source [file dirname [info script]]/lib/checks.tcl
+set_thread_count $::env(THREADS)
+
+set ::clock_tree_built 1
+load_stage $build_dir/5_2_route.odb func
+
+# ANTENNA ROUNDS
+# Each round repairs what the routed wires show and routes the changed nets again. A round reroutes the
+# router's first passes, about eight minutes here. The first round left 9 of 149 violations (run back-2).
+# The repair's incremental global route drops the trunk rule where it meets overflow (GRT-0273), so the
+# clock report is read after this stage.
+set rounds 0
+set antennas [check_antennas]
+set report [open $build_dir/5_route.rpt w]
+puts $report "antenna violations after detailed routing $antennas"
+while {$antennas && $rounds < 4} {
+  incr rounds
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30 -allow_congestion
+  global_connect
+  detailed_route -output_drc $build_dir/5_route.drc -verbose 1
+  set antennas [check_antennas]
+  puts $report "round $rounds: antenna violations $antennas"
+}
+
+set markers 0
+if {[file exists $build_dir/5_route.drc]} {
+  set file [open $build_dir/5_route.drc]
+  foreach line [split [read $file] "\n"] {
+    if {[string match "violation type*" $line]} { incr markers }
+  }
+  close $file
+}
+puts $report "router markers $markers"
+close $report
+
+# A failed stage keeps its database under another name, since make removes the target.
+if {$markers || $antennas} { write_db $build_dir/5_route_failed.odb }
+fail_if {$markers} "$markers router markers, see $build_dir/5_route.drc"
+fail_if {$antennas} "$antennas antenna violations after $rounds rounds"
+write_db $build_dir/5_route.odb
