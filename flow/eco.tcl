@@ -9,16 +9,33 @@ set hold_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] 
 set slew_misses [sta::max_slew_violation_count]
 puts [format "eco: setup %.3f ns, hold %.3f ns, %d transition misses" $setup_slack $hold_slack $slew_misses]
 
+# TRUNK RULE
+# The antenna rounds' incremental global route drops the trunk rule on a net where it meets overflow
+# (GRT-0273). Such a net gets the rule back and is routed again in this round.
+set block [ord::get_db_block]
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+fail_if {$trunk_rule eq "NULL"} "no clock_trunk rule in the database"
+set lost_rule {}
+foreach clock {clk_core clk_reg clk_sample} {
+  dict for {name kind} [clock_tree_nets $clock] {
+    if {$kind ne "trunk"} continue
+    set net [$block findNet $name]
+    if {[$net getNonDefaultRule] ne "NULL"} continue
+    $net setNonDefaultRule $trunk_rule
+    lappend lost_rule $net
+  }
+}
+puts "eco: [llength $lost_rule] trunk nets without the rule"
+
 set eco_report [open $build_dir/6_eco.rpt w]
-puts $eco_report "before\n$eco_before\ntransition misses $slew_misses"
-if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_misses == 0} {
+puts $eco_report "before\n$eco_before\ntransition misses $slew_misses\ntrunk nets given the rule again [llength $lost_rule]"
+if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_misses == 0 && ![llength $lost_rule]} {
   puts $eco_report "no round needed"
   close $eco_report
   return
 }
 
 # CELLS BEFORE
-set block [ord::get_db_block]
 set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -65,9 +82,23 @@ foreach inst [$block getInsts] {
     }
   }
 }
+foreach net $lost_rule {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr touched
+  }
+}
 global_route -end_incremental -allow_congestion
 global_connect
 detailed_route -output_drc $build_dir/6_eco.drc -verbose 1
+set antennas [check_antennas]
+if {$antennas} {
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30 -allow_congestion
+  global_connect
+  detailed_route -output_drc $build_dir/6_eco.drc -verbose 1
+  set antennas [check_antennas]
+}
 set markers 0
 if {[file exists $build_dir/6_eco.drc]} {
   set file [open $build_dir/6_eco.drc]
@@ -76,7 +107,6 @@ if {[file exists $build_dir/6_eco.drc]} {
   }
   close $file
 }
-set antennas [check_antennas]
 puts "eco: $touched nets routed again, $markers router markers, $antennas antenna violations"
 
 extract_parasitics -ext_model_file $rcx_dir/rules.openrcx.sky130A.max.calibre

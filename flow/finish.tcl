@@ -3,6 +3,7 @@ source [file dirname [info script]]/lib/kit.tcl
 source [file dirname [info script]]/lib/timing.tcl
 source [file dirname [info script]]/lib/checks.tcl
 source [file dirname [info script]]/lib/layout.tcl
+source [file dirname [info script]]/lib/clock.tcl
 set_thread_count $::env(THREADS)
 
 set ::clock_tree_built 1
