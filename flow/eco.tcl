@@ -35,10 +35,20 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_misses == 0 && ![llength $los
   return
 }
 
-# CELLS BEFORE
+# CELLS AND NETS BEFORE
+proc net_pins {net} {
+  set pins [lmap bterm [$net getBTerms] { $bterm getName }]
+  foreach iterm [$net getITerms] { lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+  return [lsort $pins]
+}
 set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set net_pins_before {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set net_pins_before [$net getName] [net_pins $net]
 }
 
 # REPAIR
@@ -64,26 +74,29 @@ detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement_but_srams
 
-# The nets of every new, resized or moved cell lose their wires, so that detailed routing takes them again.
-set touched 0
+# Every net whose pins changed, every net of a resized or moved cell and every net given the trunk rule
+# again loses its wires, so that detailed routing takes it again. The resizer's edits of routed nets leave
+# wires that the router refuses (DRT-1010, a diagonal segment to an output pin).
+set rerouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $net_pins_before $name] || [dict get $net_pins_before $name] ne [net_pins $net]} { dict set rerouted $name 1 }
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $masters $name]} {
-    lassign [dict get $masters $name] master location
-    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
-  }
+  if {![dict exists $masters $name]} continue
+  lassign [dict get $masters $name] master location
+  if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr touched
-    }
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set rerouted [$net getName] 1 }
   }
 }
-foreach net $lost_rule {
-  set wire [$net getWire]
+foreach net $lost_rule { dict set rerouted [$net getName] 1 }
+set touched 0
+foreach name [dict keys $rerouted] {
+  set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr touched
