@@ -222,19 +222,26 @@ lock             12 codewords of n = 256, 6 dB, 1e-4 cycles a symbol, timing 0.2
 n128_caps        20 back-to-back codewords of n = 128, 6 dB, small offsets, ET off
 reset512         7 codewords of n = 512, 7 dB, ET off, CAPS 0x33
 resets256        10 codewords of n = 256, 6 dB, ET off
-settings         16 noise-free codewords of mixed lengths at 1,900 LSB and -90 degrees, with a
-                 pilot pattern other than the reset value, for register changes
+settings         16 noise-free codewords of mixed lengths at 1,900 LSB, -90 degrees and 0.04
+                 symbol of delay, with a pilot pattern other than the reset value, for register
+                 changes
 fullscale_mixed  21 noise-free codewords of mixed lengths at 1,024 LSB and -90 degrees, ET
                  off, with symbols inverted by the testbench
 workload_caps    10 back-to-back n = 512 codewords, 5 dB, 5e-5 cycles a symbol, 20 degrees,
                  timing 0.1 symbol, 10 ppm, ET off
+lane_phase       5 noise-free n = 512 codewords, timing 0.05 symbol, ET off, codeword symbols
+                 turned by +60 and -60 degrees in alternate groups of eight (``--lane-phase``)
+stoprule         10 noise-free codewords at 1,024 LSB, ET off, SCALE 8. Codewords 1 to 9 carry
+                 all-zero information (``--zero``) with chosen symbols inverted (``--flips``),
+                 and 2, 8 and 9 have 512 LSB symbols (``--amplitude-of``)
 ===============  =========================================================================
 
 Every case starts with 40 noise-only symbols and ends with 40. Bit 4 of each codeword's first
 word in ``frames.hex`` tells whether the model decodes that codeword from the same noise at
 the ideal symbol centres with no carrier or timing offset. It marks the codewords the bench
-can expect to decode with a good loop, and it is set for every codeword of the default
-cases. 
+can expect to decode with a good loop. It is set for every codeword of the default cases
+but three of ``stoprule``, whose inverted symbols are chosen to keep the decoder from
+converging.
 
 Not modelled
 ------------

@@ -32,6 +32,8 @@ Clocks and stimulus
   names no effect of it but the bypass of the reset synchronizers, so the block must decode
   as usual. ``scan_en`` stays at 0 in every run.
 * ``+threshold=`` writes ``SYNC.THRESHOLD`` before a stream run starts.
+* Once a case has ended, a run can go on sending samples of its own (zeros or a constant) for
+  the steps that need a running stream after the frames are checked.
 
 Checks on every frame
 ~~~~~~~~~~~~~~~~~~~~~
@@ -74,7 +76,9 @@ Checks on every frame
   whether or not the passes converge. The share of inverted symbols is 12 to 28 in 512,
   mostly near the largest that still converges at the 8-lane caps, where a small arithmetic
   slip changes the iteration count or the outcome. The first frame is not compared, for the
-  reason given above.
+  reason given above. A run given ``+reference`` compares its frames the same way with the
+  case as sent, with no symbols inverted by the bench, and turns ``ET_EN`` on after the first
+  frame has given the lane count.
 * **Lane count.** The bench reads the lane count from the first frame at the caps with
   ``ET_EN`` at 0 (9 + 9, 7 + 7 and 5 + 4 at 16 lanes, 4 + 4, 3 + 3 and 2 + 2 at 8).
 * **DROPPED.** The flag is taken when a status word is built, which the ports do not show.
@@ -119,6 +123,12 @@ run (plusargs)                                  what it does
                                                 60° of phase and a 45° phase step.
 ``+test=stream +case=timing +test_mode``        n = 256 with 0.3 symbol of delay and 50 ppm of
                                                 sample clock offset, with ``test_mode`` at 1.
+                                                After the stream, zero samples run on and
+                                                ``sample_rst_n`` falls twice for 5 ns between
+                                                two core edges, with the write pointer at 12
+                                                and at 25. In test mode the pin resets both
+                                                pointer sets at once, so no sample may be
+                                                counted as dropped afterwards.
 ``+test=stream +case=fullscale_mixed +flips``   21 noise-free codewords of all three lengths at
 ``+threshold=32``                               1,024 LSB, with symbols inverted on purpose. The
                                                 first seven run with ``LLR.SCALE`` at 255 (LLRs
@@ -176,10 +186,13 @@ run (plusargs)                                  what it does
 ``+test=registers +case=settings +clean``       Reset value and access type of every register,
                                                 byte strobes, SLVERR on six unmapped addresses
                                                 with no effect, address bits [1:0] ignored, a
-                                                read and a write in one cycle, then noise-free
-                                                traffic at 1,900 LSB and -90° with a non-default
-                                                pilot (the default pattern bit-reversed) and
-                                                SYNC at 0x3338. THRESHOLD 56 asks for M = 224,
+                                                read and a write in one cycle, a read whose
+                                                RDATA must hold while RREADY stays low for six
+                                                cycles and the read address moves on, then
+                                                noise-free traffic at 1,900 LSB, -90° and 0.04
+                                                symbol of delay with a non-default pilot (the
+                                                default pattern bit-reversed) and SYNC at
+                                                0x3338. THRESHOLD 56 asks for M = 224,
                                                 which a pilot block reaches only with every soft
                                                 value at its limit of 7. For two codewords PILOT
                                                 has two bits wrong (M = 196), and nothing may be
@@ -191,11 +204,58 @@ run (plusargs)                                  what it does
                                                 masked, unmasked and cleared, STATUS.BUSY,
                                                 PHASE against the status beat, CLEAR_COUNTERS,
                                                 and ``CTRL.ENABLE`` low for two codewords.
+                                                Last comes the quadrature block described below.
 ==============================================  ====================================================
 
 Every run that ends its stream also checks that lock was held during the last codeword and,
 where the run is a plain stream, that it dropped once the samples stopped (a lost stream
 acts as a resync).
+
+The quadrature block follows a RESYNC with PILOT at 0 (every pilot symbol +1) and THRESHOLD
+29 (M ≥ 116). The bench sends 60 symbols of zeros, then 80 symbols of a constant 892 LSB set
+at 90° to the case's carrier, so that it reaches the derotated Q alone, then zeros again. Every
+set of interpolator weights sums to 128, so the points of a constant are exact at whatever mu
+the timing loop left. They are at most 16 x 892 = 14,272, which is a soft value of 3, so M
+stays at 96 and nothing may be detected. No frame may follow within 5,120 cycles of the last
+sample. The carrier must lie on an axis, where the derotator's table entry is 128 and the
+other part of the block stays in the loop's dead zone.
+
+Second bench entry
+~~~~~~~~~~~~~~~~~~
+
+The main bench holds the twelve runs the sign-off command allows, so three more runs are a
+second bench entry of the same testbench in ``signoff/tcr.toml``. The sign-off command counts
+them for coverage and mutants but not at a release.
+
+==============================================  ====================================================
+run (plusargs)                                  what it does
+==============================================  ====================================================
+``+test=stream +case=codechg``                  12 codewords at Eb/N0 7 dB whose code changes at
+                                                every codeword from the start.
+``+test=stream +case=lane_phase``               5 noise-free n = 512 codewords at 0.05 symbol of
+                                                delay with ``ET_EN`` at 0. The codeword symbols
+                                                are turned by +60° and -60° in alternate groups
+                                                of eight, and the pilot is not. Pass 1 sees
+                                                half the amplitude on every symbol, the
+                                                re-estimate over all symbols comes out near 0°,
+                                                and pass 2 must decode every codeword. An
+                                                estimate that weights the two groups unequally
+                                                turns one of them past 90° and pass 2 fails.
+``+test=stream +case=stoprule +reference``      A plain n = 128 codeword, then eight n = 128
+                                                codewords and one n = 512 codeword of all-zero
+                                                information with chosen symbols inverted, at
+                                                channel LLRs of ±2 and ±1 (``LLR.SCALE`` 8 at
+                                                1,024 and 512 LSB). In each of them the
+                                                decoder reaches an iteration in which every row
+                                                reads even parity while decisions still change,
+                                                all in one lane position (0 to 7, and 6 in the
+                                                n = 512 codeword). Only the change flags of the
+                                                stop rule see such an iteration. The reference
+                                                decoder gives 2 iterations without convergence
+                                                for the n = 128 codewords, at their cap, and 3
+                                                iterations for the n = 512 codeword, one more
+                                                than the iteration that holds the changes.
+==============================================  ====================================================
 
 Coverage of the design review
 -----------------------------
@@ -228,9 +288,10 @@ run, and the 10n budget is checked in every stream run.
 Results
 -------
 
-All twelve runs pass on the RTL with ``LANES`` at 8, built with Verilator 5.046 and
-``--assert``. Together they take about 12 s of wall time on this machine, the reference
-decoder run 2.2 s of it.
+All twelve runs of the main bench and the three of the second entry pass on the RTL with
+``LANES`` at 8, built with Verilator 5.046 and ``--assert``. The sign-off command's bench check
+gives 11.5 s of simulation for the twelve runs (``rtl_simulation_s``), the reference decoder
+run 2.0 s of it. The three runs of the second entry take 2.4 s more.
 
 =====================  =====================  ==========  =========
 figure                 run                    value       limit
@@ -256,95 +317,146 @@ fixed. The registers run given the earlier settings case (1,000 LSB at 25°) thr
 is 0 after three pilot blocks with LOCK_COUNT at 3". A scratch copy of the lane with
 norm(3) = 2 passes the ±31 and ±1 codewords and fails on the three ±3 codewords that do not
 converge ("frame SEQ 7 (codeword 7): PASS1_OK 1, reference 0"). A missing case file, a short
-sample file and an unknown test name fail as well.
+sample file and an unknown test name fail as well. The checks added for the mutant check
+were each seen to fail on a scratch copy of the RTL with the mutant written in by hand, as
+listed below.
 
-The sign-off command's design, bench, coverage and mutants checks were run with this bench,
-with the default draw and with ``--seed 2``. The first column is the bench before the
-changes listed below.
+Sign-off figures
+~~~~~~~~~~~~~~~~
+
+The figures come from ``signoff run signoff/tcr.toml --only design,bench,coverage,mutants``
+(sign-off command 1.6d), run once with the default draw and once with ``--seed 2``. The first
+column is the bench before the changes for the mutant check below, the second the bench as it
+is now. The mutant figures count both bench entries.
 
 ===========================  ==================  ==================  ============
 check                        before              now                 bar
 ===========================  ==================  ==================  ============
 design                       pass                pass
 bench                        12 of 12 runs pass  12 of 12 runs pass
-coverage, lines              99.3 % (1,770)      99.3 % (1,770)      90 %
-coverage, branches           98.3 % (958)        98.5 % (960)        90 %
-mutants, all modules         21 of 30            24 of 30            26 of 30
-mutants, control logic       18 of 20            18 of 20            14 of 20
-mutants, all, seed 2         20 of 30            23 of 30            26 of 30
+coverage, lines              99.3 %              99.3 % (1,771)      90 %
+coverage, branches           98.5 %              98.5 % (958)        90 %
+mutants, all modules         24 of 30            26 of 30            26 of 30
+mutants, control logic       17 of 20            18 of 20            14 of 20
+mutants, all, seed 2         23 of 30            26 of 30            26 of 30
+mutants, control, seed 2     20 of 20            20 of 20            14 of 20
 ===========================  ==================  ==================  ============
 
-The mutant bar is still missed. These changes were made for it:
+The bar of 26 of 30 is met on both draws. Only the main bench counts at a release, and it
+catches 26 of 30 on the default draw but 24 of 30 on ``--seed 2``, because two of that
+draw's mutants are caught by the second entry alone.
 
-* The stream pause in the sample reset run catches a Gray write-pointer bit stuck at 0,
-  which makes the FIFO look full once the core has drained it. One sample is dropped and
-  counted.
-* The registers run acquires on Q alone at a threshold that a noise-free pilot block just
-  reaches. It catches two correlator faults that change Im C only by a few units (the Q tap
-  of one pilot bit read from its neighbour, and the low bit of another Q tap inverted), and,
-  with PILOT wrong in two bits, a metric that takes the magnitude of Im C as the smaller of
-  the two.
-* The reference decoder run now also acquires on Q alone, with the default pilot, and
-  catches a Q history tap read 33 points late.
-* The timing run with ``test_mode`` at 1 catches the core reset synchronizer's bypass path
-  stuck in reset.
+Mutants
+~~~~~~~
 
-Six survivors of the default draw are not visible at the ports in any test we could write:
+Each survivor of the first run was studied in the RTL and given a test where we could find
+one. The stimulus of these tests was chosen with the RTL in view (the delay that puts mu at
+a given weight set, the symbol groups that the re-estimator reads in pairs, the inverted
+symbols that stop the decoder at a chosen iteration), but every expected result comes from
+the interface specification, the loop notes, the plan or the reference model. Every new
+check was first seen to fail on a scratch copy of the RTL with its mutant written in by
+hand, and the sign-off run then caught the mutant in the run named.
+
+=========================================  =========================  =========================================
+mutant                                     run that catches it        check
+=========================================  =========================  =========================================
+FIFO write-pointer synchronizer output     timing (test mode)         SAMPLE_DROPS.SAMPLES 1 after a sample
+without reset (default draw), and its                                 reset between two core edges. The stale
+first flop without reset (``--seed 2``)                               pointer lets the read side run a lap
+                                                                      ahead, and the write side sees the FIFO
+                                                                      full
+Booth digit of the Q interpolation         registers                  "1 frames after a block of Q soft values
+product (default draw)                                                of 3 with THRESHOLD 29"
+re-estimator's second read address         lane_phase (second entry)  payload and DECODED of the first
+(``--seed 2``)                                                        codeword. In a model of the fault the
+                                                                      estimate leans about 45° towards the
+                                                                      groups turned by -60°
+change flag of lane position 6 in the      stoprule (second entry)    "PASS1_OK 1, reference 0" on codeword 7
+stop rule (``--seed 2``)                                              and "ITER1 2, reference 3" on codeword 9
+RDATA loaded at every register cycle       registers                  "read of ID waiting for RREADY: RVALID
+(control draw)                                                        1, RDATA 00000035"
+=========================================  =========================  =========================================
+
+The Booth mutant changes the weights that end in binary 10 by +2 and those that end in 11 by
+-1, so a constant changes only at a mu whose weight set gains in total. The registers case
+has 0.04 symbol of delay for that reason, which leaves mu at 5 when the block is sent. At a
+delay of 0.164 symbol mu settled at 19, where the changes cancel, and the mutant survived.
+The delay must stay small, because the first detection of the registers run is made before
+any timing correction and needs every pilot soft value at 7. With this pilot the run still
+locks at 0.05 symbol, but at 0.055 and 0.06 symbol no pilot is detected at all. We take this
+to be the intersymbol interference at the sampling offset pulling a soft value below 7, and
+did not check it further.
+
+The stop-rule codewords were found by a search with the reference model over random
+inverted symbols at LLRs of ±1 and ±2. About one decode in 20,000 reaches an iteration with
+every parity even and a decision changing, all in one lane position.
+
+Four survivors remain on each draw:
 
 ==========================================  ==================================================
-survivor                                    why no port-level test sees it
+survivor                                    why no test sees it
 ==========================================  ==================================================
-timing error divisor, bit 1 stuck at 0      changes e_t by at most 2 in about 420, a few
-                                            thousandths of a symbol at the first correction
-LLR product of lane 1, bit 4 stuck at 0     moves the scaled value by 16 / 65,536 of an LLR,
-                                            which changes an LLR only when the product lies
-                                            within that distance of a rounding point, where
-                                            the bench cannot know the LLR
-FIFO write-pointer synchronizer output      the flop is clocked through the reset, so it is
-without reset                               cleared one core cycle after the reset falls, while
-                                            the read side is still held in reset
-RESYNC acting in two cycles                 the second cycle repeats a state the first has
-                                            already set. It could only hide a detection in
-                                            that one cycle, and the ports do not give the
-                                            latency from the COMMAND write to the loop
-Booth digit of the Q interpolation          mis-decodes weights ending in binary 10, an error
-product                                     of 2 / 128 of one tap's Q. Q is near 0 once the
-                                            carrier is tracked, and the weights at mu = 0 do
-                                            not end in 10
-scoreboard pending mark of logical word 7   word 7 is never read by the next layer before its
-                                            write reaches the bank, in any of the three
-                                            schedules, so the mark never stalls a read. Decoded
-                                            results were the same bit for bit in non-converging
-                                            n = 128 and n = 256 cases
+timing error divisor, bit 1 stuck at 0      changes the divisor by 2 in about 420, so e_t by
+(default)                                   at most 0.5 %, a few thousandths of a symbol at the
+                                            first correction. No port shows the timing
+                                            position, and the loop takes the rest out at the
+                                            next pilot
+LLR product of lane 1, bit 4 stuck at 0     moves the product by 16 in 65,536, which changes an
+(default)                                   LLR only when x SCALE lies within 16 of a rounding
+                                            point. The symbols the bench can know exactly (a
+                                            constant, or a saturated symbol) are multiples of
+                                            64 or ±32,767, which never set that bit near a
+                                            rounding point
+RESYNC acting in two cycles (default)       the second cycle drops the point judged in it, so
+                                            the search's refill of 37 centre points ends one
+                                            point later. A test needs a pilot block that ends
+                                            at the last point of the refill, and the ports do
+                                            not give the latency from the COMMAND write to the
+                                            loop to that precision
+scoreboard pending mark of logical word 7   the mark only matters for a read that must stall.
+(default), and of word 27 (``--seed 2``)    An instrumented scratch copy of the decoder over
+                                            all fifteen runs, at all three lengths, read word
+                                            7 while pending 643 times and word 27 291 times,
+                                            every time as the second touch of a diagonal
+                                            block, which reads the held word. Neither ever
+                                            stalled. Only words 4, 5, 6, 11, 12, 13 and 22 do
+FIFO read pause without reset               delays the first read after a reset by three core
+(``--seed 2``)                              cycles at most. Samples come every five cycles, so
+                                            the loop gets the same samples in the same order a
+                                            few cycles late, which no check can see
+timing CORDIC turn 3 reversed in the        turns T by 14° too far, which shortens e_t to
+timing pass (``--seed 2``)                  cos 14° = 0.97 of its value while T lies along C.
+                                            The loop makes up the 3 % at the next pilot
+interpolator history entry copied from      the entry is read only while the engine lags after
+the wrong neighbour (``--seed 2``)          a large timing step at a first detection, in the
+                                            first symbols of the codeword that follows, which
+                                            the bench cannot predict
 ==========================================  ==================================================
 
 The two survivors of the control draw are a lane's starting second minimum, which matters
 only when the first edge of a row has a magnitude of 31 or more while the previous row's
-second minimum is smaller, and the carrier frequency shift, which a loop at the dead zone of its
-phase detector hides.
-
-Of the seven survivors of the second draw, the scoreboard mark of word 27 behaves as that of
-word 7, and the FIFO's read pause and the synchronizer's first flop without reset are
-cleared within a cycle of the reset as above. The others are a turn of the timing CORDIC,
-the re-estimator's second read address for one code, a deep tap of the interpolator's
-history and the change flag of one posterior position in the stop rule. We did not find a
-test for these in the time given.
+second minimum is smaller, and the carrier frequency shift, which a loop at the dead zone of
+its phase detector hides.
 
 What the bench does not cover
 -----------------------------
 
-* The decoder is compared bit for bit only with channel LLRs of ±31, ±3 and ±1 and with
+* The decoder is compared bit for bit only with channel LLRs of ±31, ±3, ±2 and ±1 and with
   pass 2 starting from the pass-1 LLRs. Other LLRs are checked for consistency alone. The
   decoder vectors cover the rest.
-* A stream whose code changes at every codeword from the start (case ``codechg``) is run by
-  a second bench entry, since the main bench holds twelve runs. It stopped after the first
-  frame before the loop took its pilot spacing from the copied code, and now locks and
-  decodes all twelve codewords.
+* The runs of the second bench entry do not count at a release. The ``codechg`` stream
+  stopped after the first frame before the loop took its pilot spacing from the copied code,
+  and now locks and decodes all twelve codewords.
 * A stale or repeated FIFO entry is mostly not visible at the ports, because the loop
   resynchronizes after any gap longer than thirty core cycles. The FIFO unit bench numbers
   its samples for that. The bench checks the outcome (counts, lock and whole frames
-  afterwards) and that no sample is dropped around a stream pause, which is where a wrong
-  pointer comparison makes the FIFO look full.
+  afterwards) and that no sample is dropped around a stream pause or a short sample reset in
+  test mode, which is where a wrong pointer comparison makes the FIFO look full.
+* The bench's register reads take RDATA at the edge where they first see RVALID and lower
+  RREADY at that edge. In Verilator the register file sees the lowered RREADY at that same
+  edge, so each read completes its R handshake only when the next access raises RREADY. The
+  data is held meanwhile and no result changes, but the R channel's timing is checked only by
+  the held read of the registers run, which drives the bus on falling edges.
 * A write-1-to-clear in the same cycle as the event it clears, and CLEAR_COUNTERS in the cycle
   a counter increments, are not hit on purpose, since the bench cannot see those cycles.
 * ``CTRL.CODE`` = 3, the loop gains and ``SYNC.LOSS_COUNT`` are left at their reset values in

@@ -61,9 +61,11 @@ class Uplink:
     def add_idle(self, count):
         self.symbols.extend([0.0] * count)
 
-    def add_frame(self, n, rng):
+    def add_frame(self, n, rng, zero=False):
         code = get_code(n)
         information = rng.integers(0, 2, code.k).astype(np.uint8)
+        if zero:
+            information[:] = 0
         codeword = code.encode(information)
         self.frames.append(Frame(n, information, codeword, len(self.symbols)))
         self.symbols.extend(pilot_symbols(self.pilot))
@@ -107,7 +109,7 @@ def sample_times(symbol_count, settings):
 
 def render_signal(uplink, settings):
     """Noise-free matched-filter output at the sample times."""
-    symbols = np.array(uplink.symbols, dtype=float)
+    symbols = np.array(uplink.symbols, dtype=complex)
     times = sample_times(len(symbols), settings)
 
     signal = np.zeros(len(times), dtype=complex)

@@ -50,9 +50,21 @@ DEFAULT_CASES = {
     "n128_caps": "--codes 128 --codewords 20 --ebn0 6 --frequency 3e-5 --phase 45 --timing=-0.15 --ppm 5 --et 0",
     "reset512": "--codes 512 --codewords 7 --ebn0 7 --frequency 3e-5 --phase 30 --et 0 --caps 0x33",
     "resets256": "--codes 256 --codewords 10 --ebn0 6 --frequency 3e-5 --phase 30 --timing 0.1 --et 0",
-    "settings": "--codes 256,256,256,256,256,128,128,128,128,512,512,256,256,128,128,128 --codewords 16 --amplitude 1900 --phase=-90 --pilot 0xe36ee2c0",
+    "settings": "--codes 256,256,256,256,256,128,128,128,128,512,512,256,256,128,128,128 --codewords 16 --amplitude 1900 --phase=-90 --timing 0.04 --pilot 0xe36ee2c0",
     "fullscale_mixed": "--codes 512,512,256,128,512,256,128,512,256 --codewords 21 --amplitude 1024 --scale 255 --et 0 --phase=-90",
     "codechg": "--codes 512,128,256 --codewords 12 --ebn0 7 --frequency 3e-5 --phase 30",
+    "lane_phase": "--codes 512 --codewords 5 --timing 0.05 --et 0 --lane-phase 60",
+    # Each flipped codeword of stoprule (all-zero information) reaches an iteration in which
+    # every row reads even parity while decisions still change, all in one lane position, 0 to
+    # 7 in codewords 1 to 8 and 6 in codeword 9. A search with the model over random inverted
+    # symbols found them.
+    "stoprule": "--codes 128,128,128,128,128,128,128,128,128,512 --codewords 10 --amplitude 1024 --scale 8"
+                " --et 0 --zero 1 --zero 2 --zero 3 --zero 4 --zero 5 --zero 6 --zero 7 --zero 8 --zero 9"
+                " --flips 1:44,63,71,77,96 --flips 2:21,35,47,98,111,126 --flips 3:45,64,69,102,104,118"
+                " --flips 4:54,61,70,90,91,117 --flips 5:38,41,64,67,126 --flips 6:29,33,67,68,110"
+                " --flips 7:16,28,51,67,92,127 --flips 8:15,48,51,56,73,78"
+                " --flips 9:7,48,122,124,129,194,230,291,327,356,394,437,476,503,508"
+                " --amplitude-of 2:512 --amplitude-of 8:512 --amplitude-of 9:512",
     "workload_caps": "--codes 512 --codewords 10 --ebn0 5 --frequency 5e-5 --phase 20 --timing 0.1 --ppm 10 --et 0",
 }
 
@@ -82,6 +94,14 @@ def parse_arguments(argv):
     parser.add_argument("--caps", type=lambda text: int(text, 0), default=0xFF)
     parser.add_argument("--pilot", type=lambda text: int(text, 0), default=DEFAULT_PILOT)
     parser.add_argument("--lanes", type=int, default=8, help="lane count for the model's caps")
+    parser.add_argument("--lane-phase", type=float, default=0.0, metavar="DEGREES",
+                        help="codeword symbols in alternate groups of eight turned by +DEGREES and -DEGREES")
+    parser.add_argument("--zero", type=int, action="append", default=[], metavar="FRAME",
+                        help="frame with all-zero information bits")
+    parser.add_argument("--flips", action="append", default=[], metavar="FRAME:SYMBOLS",
+                        help="codeword symbols of a frame sent inverted, comma-separated")
+    parser.add_argument("--amplitude-of", action="append", default=[], metavar="FRAME:LSB",
+                        help="codeword symbol amplitude of a frame, the pilot keeping --amplitude")
     return parser.parse_args(argv)
 
 
@@ -96,8 +116,30 @@ def build_uplink(arguments, rng):
     for index in range(arguments.codewords):
         if gap_symbols and index == gap_frame:
             uplink.add_idle(gap_symbols)
-        uplink.add_frame(codes[index % len(codes)], rng)
+        uplink.add_frame(codes[index % len(codes)], rng, zero=index in arguments.zero)
     uplink.add_idle(arguments.trailing)
+
+    # CODEWORD SYMBOL CHANGES
+    # The turn and the amplitude are relative to the pilot, whose symbols keep --amplitude.
+    flips = {}
+    for text in arguments.flips:
+        frame, positions = text.split(":")
+        flips[int(frame)] = [int(position) for position in positions.split(",")]
+    amplitudes = {}
+    for text in arguments.amplitude_of:
+        frame, value = text.split(":")
+        amplitudes[int(frame)] = float(value) / arguments.amplitude
+    turn = np.exp(1j * np.radians(arguments.lane_phase))
+    for index, frame in enumerate(uplink.frames):
+        assert all(position < frame.n for position in flips.get(index, [])), "flip outside the codeword"
+        first = frame.first_symbol + PILOT_LENGTH
+        for position in range(frame.n):
+            value = uplink.symbols[first + position] * amplitudes.get(index, 1.0)
+            if position in flips.get(index, []):
+                value = -value
+            if arguments.lane_phase:
+                value *= turn if position >> 3 & 1 else np.conj(turn)
+            uplink.symbols[first + position] = value
     return uplink, gap_frame if gap_symbols else 0, gap_symbols
 
 

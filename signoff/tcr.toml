@@ -1,5 +1,10 @@
 include = "signoff/tcr.limits.toml"
 design = "design.json"
+# 45,000 cells and a 4.6 mm2 die: every tool's time-out is taken three times.
+patience = 3
+
+# clk_reg is clk_core divided by two outside the block with aligned edges, so paths between them are timed.
+related_clocks = [["clk_core", "clk_reg"]]
 
 # The locked planned size is twice the requirements' estimate of about 35,000 cells. This
 # bar holds the synthesized netlist to 1.5 times the estimate (0.75 x 70,000 = 52,500).
@@ -111,9 +116,60 @@ modes = ["shift"]
 output_ns = [0.0, 6.0]
 load_ff = 10
 
-# The main bench holds twelve runs, so the stream whose code changes at every codeword from
-# the start runs here.
+# The main bench holds twelve runs, so these run here: the stream whose code changes at every
+# codeword from the start, codeword symbols turned by lane for the re-estimator, and the stop
+# rule against the reference decoder.
 [[extra_bench]]
 top = "tcr_tb"
 files = ["tb/tcr_tb.sv"]
-plusargs = ["+test=stream +case=codechg"]
+plusargs = ["+test=stream +case=codechg", "+test=stream +case=lane_phase",
+            "+test=stream +case=stoprule +reference"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "Asserted asynchronously and released through two flops in the core domain and on both sides of the sample FIFO. The core's synchronous clear and the CORE_RESET status bit take the pin through two-flop synchronizers of their own. Test mode bypasses the chains."
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+modes = ["func"]
+reason = "Asserted asynchronously and released through two flops in the register domain, with a second two-flop chain for the synchronous clear. Test mode bypasses both."
+
+[[crossing]]
+scheme = "reset"
+from = ["sample_rst_n"]
+modes = ["func"]
+reason = "Asserted asynchronously and released through two flops for the drop counter and on both sides of the sample FIFO. Test mode bypasses the chains."
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "reg_rst_n", "sample_rst_n"]
+modes = ["shift"]
+reason = "In scan test the reset pins bypass their synchronizers and reach the flops directly, and the tester holds them still during shift."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.write_gray"]
+to = ["u_fifo.u_write_gray_sync.meta"]
+reason = "Gray write pointer of the sample FIFO, one bit changing per write, into two flops in the core domain."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.read_gray"]
+to = ["u_fifo.u_read_gray_sync.meta"]
+reason = "Gray read pointer of the sample FIFO, one bit changing per read, into two flops in the sample domain."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.drop_count*"]
+to = ["u_regs.u_drop_count_sync.meta"]
+reason = "Gray count of dropped samples, one bit changing at most once a sample cycle, into two flops in the register domain. Synthesis merges its top bit with that of the binary count, hence the wildcard."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.entry"]
+to = ["u_fifo.sample_i[*]_reg", "u_fifo.sample_q[*]_reg"]
+reason = "Each FIFO entry is written on the sample edge that moves the write pointer past it. The output register's clock gate opens only on a read, which waits for that pointer to pass two core flops, so the entry has settled for at least one core cycle before it is captured."
