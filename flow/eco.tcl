@@ -2,7 +2,10 @@
 # Runs on the routed database ahead of fill. Timing is judged on wires extracted with the kit's slow rules,
 # which the hold check at the fast corner reads too. A round is made only when the slow corner misses setup,
 # the fast corner misses hold or a transition limit is broken.
+# The extracted values reach the timer only through a SPEF.
 extract_parasitics -ext_model_file $rcx_dir/rules.openrcx.sky130A.max.calibre
+write_spef $build_dir/6_eco_before.spef
+read_spef $build_dir/6_eco_before.spef
 set eco_before [timing_summary]
 set setup_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
@@ -123,6 +126,8 @@ if {[file exists $build_dir/6_eco.drc]} {
 puts "eco: $touched nets routed again, $markers router markers, $antennas antenna violations"
 
 extract_parasitics -ext_model_file $rcx_dir/rules.openrcx.sky130A.max.calibre
+write_spef $build_dir/6_eco_after.spef
+read_spef $build_dir/6_eco_after.spef
 puts $eco_report "nets routed again $touched\nrouter markers $markers\nantenna violations $antennas\nafter\n[timing_summary]\ntransition misses [sta::max_slew_violation_count]"
 close $eco_report
 fail_if {$markers} "$markers router markers after the ECO, see $build_dir/6_eco.drc"

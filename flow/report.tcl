@@ -24,6 +24,9 @@ read_constraints $flow_dir/constraints/$mode.sdc
 
 # PARASITICS
 extract_parasitics -ext_model_file $rcx_dir/rules.openrcx.sky130A.$rules.calibre
+set spef [expr {$mode eq "func" ? "$handoff/tcr_$corner.spef" : "$build_dir/6_report_$name.spef"}]
+write_spef $spef
+read_spef $spef
 # Every driver with a load must have extracted parasitics. Nets without loads (unused SRAM outputs) have
 # no wire to extract.
 report_parasitic_annotation -report_unannotated > $build_dir/6_report_$name.annotation
@@ -46,7 +49,6 @@ foreach line [lrange $lines 1 end] {
   if {$loads} { lappend missing $pin }
 }
 fail_if {[llength $missing]} "[llength $missing] of $unannotated unannotated drivers have loads, first [lrange $missing 0 4]"
-if {$mode eq "func"} { write_spef $handoff/tcr_$corner.spef }
 if {$corner eq "slow"} { write_sdc -no_timestamp $handoff/tcr_$mode.sdc }
 
 # REPORTS
