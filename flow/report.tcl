@@ -39,11 +39,19 @@ foreach line [lrange $lines 1 end] {
   set pin [string trim $line]
   if {$pin eq "" || [string match Found* $pin]} break
   if {[string first / $pin] < 0} {
+    set bterm [[ord::get_db_block] findBTerm $pin]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL" || [llength [[$bterm getNet] getITerms]]} { lappend missing $pin }
+    continue
+  }
+  set found [sta::find_pin $pin]
+  if {$found eq "NULL"} {
     lappend missing $pin
     continue
   }
+  set net [$found net]
+  if {$net eq "NULL"} continue
   set loads 0
-  foreach other [get_pins -of_objects [get_nets -of_objects [get_pins $pin]]] {
+  foreach other [get_pins -of_objects [get_nets [get_full_name $net]]] {
     if {[get_property $other direction] eq "input"} { incr loads }
   }
   if {$loads} { lappend missing $pin }
