@@ -27,4 +27,4 @@ set options [list -display_option {Instances/Physical/Welltap false} -display_op
   -display_option {Nets/Power false} -display_option {Nets/Ground false}]
 save_image -width 1800 {*}$options $build_dir/6_final.png
 save_image -width 640 {*}$options $build_dir/6_final_small.png
-save_image -width 1800 {*}$options -display_option {Nets/Signal false} -display_option {Instances/StdCells false} $build_dir/6_clock.png
+save_image -width 1800 {*}$options -display_option {Nets/Signal false} $build_dir/6_clock.png
