@@ -1,6 +1,8 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
+# Reports are kept once made, though only the hand-off views name them.
+.SECONDARY:
 
 DESIGN_JSON ?= design.json
 BUILD ?= build/tcr

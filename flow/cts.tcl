@@ -224,7 +224,23 @@ remove_buffers {*}$roots
 estimate_parasitics -placement
 
 # Each SRAM clock pin gets a buffer of its own beside it, driven from the net above the core tree's leaf
-# buffer nearest to the pin, so the macro is clocked with the registers of that leaf.
+# buffer nearest to the pin, so the macro is clocked with the registers of that leaf. Only leaves that no
+# clock gate feeds are taken: run back-2 hung CB1 on the loop's gated clock, which equivalence found.
+set ungated {}
+set queue [list [[$block findBTerm clk_core] getNet]]
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  if {[dict exists $ungated [$net getName]]} continue
+  dict set ungated [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {__(clk)?(buf|inv)} [[$inst getMaster] getName]]} continue
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+    }
+  }
+}
 set leaf_buffers {}
 dict for {name kind} [clock_tree_nets clk_core] {
   if {$kind ne "leaf"} continue
@@ -232,7 +248,8 @@ dict for {name kind} [clock_tree_nets clk_core] {
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
-    if {[regexp {__clkbuf_} [[$inst getMaster] getName]]} { lappend leaf_buffers $inst }
+    if {![regexp {__clkbuf_} [[$inst getMaster] getName]]} continue
+    if {[dict exists $ungated [[[$inst findITerm A] getNet] getName]]} { lappend leaf_buffers $inst }
   }
 }
 fail_if {![llength $leaf_buffers]} "clk_core has no leaf buffers"
