@@ -586,3 +586,21 @@ the estimate, mostly in the loop (planned at about 9,000) and the re-estimator (
 The loop was then rebuilt around time-shared multipliers, and the synthesis of run
 ``place-2`` gives 45,027 logic cells at 8 lanes: decoder 14,083, loop 12,014, re-estimator
 9,019, and the rest as above. The remaining excess over 35,000 is listed as open.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``cef86a0``. Its synthesis gives 44,938 logic cells at
+``LANES`` = 8 (buffers and ties left out), and the outline that 46% utilization in a 1.5:1
+rectangle gives is fixed as follows.
+
+========  ==========  ===========  ================
+outline   width (um)  height (um)  area (um²)
+========  ==========  ===========  ================
+die       2,622.46    1,748.96     4,586,578
+core      2,592.10    1,727.20     4,477,075
+========  ==========  ===========  ================
+
+The core holds 342,554 um² of cells at synthesis and 1,713,352 um² of macros (45.9%, floorplan
+of run back-2). A later change of the RTL needs a reason from a report, a review finding or a
+failing test, and is recorded in runs/.

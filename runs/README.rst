@@ -6,7 +6,7 @@ One row a run of the flow on the full design. WNS and TNS are setup at the slow 
 corner, with ideal clocks up to scan stitching and propagated clocks after. Area is the standard-cell area without
 the macros. A dash means the stage did not produce the figure.
 
-=======  =======  ===================  ==============  ========  ========  =========  ========  ===  ======  ==========
+=======  ===================  ==============  ========  ========  =========  ========  ===  ======  ==========
 run      RTL commit           stage           WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC  cells   area (um²)
 =======  ===================  ==============  ========  ========  =========  ========  ===  ======  ==========
 synth-1  b6c233a, 16 lanes    synthesis       -         -         -          -         -    60,427  450,822
@@ -17,7 +17,16 @@ back-1   5374188              scan            +1.255    0         +0.075     -  
 back-1   5374188              clock tree      -0.335    -276      +0.080     -         -    -       -
 back-1   5374188              global route    -1.118    -1,120    -0.075     49        -    -       -
 back-1   5374188              detailed route  -         -         -          -         0    -       -
+back-2   cef86a0              placement       +1.522    0         +0.035     -         -    44,938  420,457
+back-2   cef86a0              scan            +1.454    0         +0.063     -         -    -       -
+back-2   cef86a0              clock tree      +0.107    0         +0.092     -         -    -       -
+back-2   cef86a0              global route    -0.654    -66.7     -0.062     75        -    -       -
+back-2   cef86a0              detailed route  +0.474    0         -0.045     -         0    -       -
 =======  ===================  ==============  ========  ========  =========  ========  ===  ======  ==========
+
+Back-2's detailed-route row is read on wires extracted with the kit's slow rules, the fast
+corner's hold included. The sign-off command's own figures for the final database of run
+back-2 are in ``signoff.csv``, written by ``signoff run signoff/tcr.toml --record``.
 
 Records
 -------
@@ -27,3 +36,6 @@ Records
   rework that followed.
 * ``2026-12-21-backend.rst``: the first pass through scan, clock trees and routing, which
   stopped after detailed routing.
+* ``2026-12-21-clock.rst``: the core clock tree, from 5.07 ns of insertion delay to the own
+  trunk of inverters.
+* ``2026-12-21-back2.rst``: the second pass, which reached GDS and the full sign-off run.

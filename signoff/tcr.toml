@@ -173,3 +173,19 @@ scheme = "qualified"
 from = ["u_fifo.entry"]
 to = ["u_fifo.sample_i[*]_reg", "u_fifo.sample_q[*]_reg"]
 reason = "Each FIFO entry is written on the sample edge that moves the write pointer past it. The output register's clock gate opens only on a read, which waits for that pointer to pass two core flops, so the entry has settled for at least one core cycle before it is captured."
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "The register file answers OKAY (0) or SLVERR (2) only, so bit 0 of each response is always 0."
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "Registers are 32-bit words at word addresses, so the two byte-address bits are not decoded."
+
+[[allow]]
+what = "unread_input"
+names = ["smp_data[0]", "smp_data[12]"]
+reason = "The loop takes each 12-bit sample with its LSB dropped (11 x 8 multiplier), as the loop notes specify."
