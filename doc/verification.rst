@@ -478,6 +478,40 @@ What the bench does not cover
   timing run, and ``scan_out`` is not checked, because the final netlist drives it from the
   stitched chains.
 
+Own checks on the layout
+------------------------
+
+The sign-off command leaves some targets to the project. These scripts cover them, and
+``make signoff`` runs each on the final layout. Each was seen to fail on a bad input.
+
+==========================  ===================================  ===================================
+check                       what it reads                        seen to fail on
+==========================  ===================================  ===================================
+``make check-clock``        core skew and insertion delay (SRAM  the placed database without a tree:
+(scripts/clock_report.tcl)  pins included), the register tree's  6 of 7 items fail (skew 28.8 ns,
+                            window, and the trunk rule on every  no trunk rule, no trunk wires)
+                            trunk segment, at the slow corner
+                            on the hand-off SPEF
+``make check-derated``      setup at the slow corner with and    the database straight after the
+(scripts/derated_slack.tcl) without the 8% aging derate, with    tree, before repair: -0.561 ns with
+                            the worst paths                      the derate
+``make check-final``        utilization, keep-out contents,      the placed database, before scan
+(scripts/check_floorplan    pin sides and layers, macro          stitching: every chain fails
+.tcl, final stage)          orientations, scan chains and
+                            routing layers
+``make check-scan``         a pattern shifted through every      a copy of the final netlist with one
+(tests/scan)                chain of the final netlist           scan input tied low: 1 miss
+``make check-xcheck``       no control output unknown after      the RTL before the reset fixes of
+(tests/xcheck)              reset, four-state, in Icarus         commit 5374188 (unknown response
+                                                                 codes and pilot detection)
+the final reports           every driver with loads has          the global-route database, which
+(flow/report.tcl)           extracted parasitics                 has no wires: 53,823 drivers
+==========================  ===================================  ===================================
+
+On the final layout of run back-2 the floorplan, derate, scan and four-state checks pass, and
+the clock report fails on skew (0.785 ns), the register window and 1,231 trunk segments below
+met3. Those figures stand in signoff/pending.
+
 Running
 -------
 

@@ -26,6 +26,32 @@ routed timing      -           setup +0.474 ns, hold -0.045 ns (fast, slow extra
                                rules), 181 transition misses
 =================  ==========  ===============================================================
 
+Sign-off run
+------------
+
+``signoff run signoff/tcr.toml --record`` on the final database ended in FAIL, with these
+lines among others (``runs/signoff.csv`` holds its figures):
+
+.. code-block:: text
+
+   FAIL  equiv        5 of 6 items passed
+           fail macros: 2 of 460 macro inputs differ from the synthesised netlist: u_dec.u_cb1.u_macro/clk0, u_dec.u_cb1.u_macro/clk1
+   FAIL  routing      4 of 7 items passed
+           fail opens: 62 of 54091 signal nets open: clknet_0_u_loop.u_correlator.history_clk ...
+   FAIL  slack        42 of 48 items passed
+           fail removal/shift/ss_100C_1v60: -0.53798 ns (at least 0), reg_rst_n to u_reg_reset_sync.release_meta_reg/RESET_B
+   FAIL  drc          3 of 5 items passed
+           fail rule/m3.6: 593 of 'm3.6 : min. m3 area : 0.240um²' ...
+
+Setup and hold in the functional mode pass at every corner, setup by +0.50 ns at the slow
+corner with the aging derate. The tree stage had hung both clock pins of CB1 on leaves below
+the loop's gated clock, since it took the nearest leaf buffer whatever fed it. That fault and
+the 62 open clock nets explain the gate-level runs that fail. The tree stage now takes only
+ungated leaves, and a probe of that stage leaves no SRAM clock pin gated, but the layout has
+not been built again. The open clock nets all carry the trunk rule or hang below such nets,
+and detailed routing reported no markers on them, so the next step is to find why the
+router leaves them open.
+
 Failures on the way
 -------------------
 
