@@ -48,9 +48,9 @@ corner with the aging derate. The tree stage had hung both clock pins of CB1 on 
 the loop's gated clock, since it took the nearest leaf buffer whatever fed it. That fault and
 the 62 open clock nets explain the gate-level runs that fail. The tree stage now takes only
 ungated leaves, and a probe of that stage leaves no SRAM clock pin gated, but the layout has
-not been built again. The open clock nets all carry the trunk rule or hang below such nets,
-and detailed routing reported no markers on them, so the next step is to find why the
-router leaves them open.
+not been built again. The 13 open nets that the reports name all carry the trunk rule (704
+nets do), and detailed routing reported no markers on them, so the next step is to find why
+the router leaves them open.
 
 Failures on the way
 -------------------
