@@ -77,5 +77,19 @@ Failures on the way
   there in a fresh session too. The cause is not found, so the final stage makes no repair
   round, and the routed design keeps its 181 transition misses and the hold figure above.
 
+What follows
+------------
+
+* Rebuild from the tree stage with the CB1 fix, and find why detailed routing leaves trunk
+  nets open without a marker. The trunk rule is assigned after global routing, so the guides
+  were drawn for single-width wires.
+* Check the routed database for opens inside the flow, so that a stage cannot pass with
+  them.
+* Balance the leaves and set the register tree's root delay on routed or global-route
+  parasitics, since the placement estimates gave 0.785 ns of skew once extracted.
+* Repair hold in shift mode as well as in the functional mode.
+* Find the cause of DRT-1010 after an ECO round; its coordinates lie on SRAM pin edges and
+  at the die edge's pins.
+
 Not run in this record: the ECO round to a clean result, and any change that the sign-off
 run's findings call for.
