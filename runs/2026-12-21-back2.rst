@@ -44,7 +44,11 @@ lines among others (``runs/signoff.csv`` holds its figures):
            fail rule/m3.6: 593 of 'm3.6 : min. m3 area : 0.240um²' ...
 
 Setup and hold in the functional mode pass at every corner, setup by +0.50 ns at the slow
-corner with the aging derate. The tree stage had hung both clock pins of CB1 on leaves below
+corner with the aging derate. Shift mode missed removal from ``reg_rst_n`` by 0.538 ns and
+hold into the drop count's synchronizer by 0.070 ns, on paths that the functional SDC already
+excepts. The shift SDC now takes the same exceptions, since the tester holds the resets still
+and ``scan_en`` selects every flop's scan input during shift, and a run of the slack checks
+alone then passes both modes at every corner (worst hold +0.022 ns, fast, functional). The tree stage had hung both clock pins of CB1 on leaves below
 the loop's gated clock, since it took the nearest leaf buffer whatever fed it. That fault and
 the 62 open clock nets explain the gate-level runs that fail. The tree stage now takes only
 ungated leaves, and a probe of that stage leaves no SRAM clock pin gated, but the layout has
@@ -87,7 +91,6 @@ What follows
   them.
 * Balance the leaves and set the register tree's root delay on routed or global-route
   parasitics, since the placement estimates gave 0.785 ns of skew once extracted.
-* Repair hold in shift mode as well as in the functional mode.
 * Find the cause of DRT-1010 after an ECO round; its coordinates lie on SRAM pin edges and
   at the die edge's pins.
 

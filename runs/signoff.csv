@@ -5,13 +5,13 @@ tcr,bench_frame_cycles_256,616
 tcr,cell_area_um2,469321
 tcr,core_area_um2,4.47708e+06
 tcr,die_area_um2,4.58658e+06
-tcr,excepted_endpoints,15256
-tcr,exceptions,13
-tcr,hold_slack_ns,-0.537978
-tcr,max_delays_ns,47.5
+tcr,excepted_endpoints,17095
+tcr,exceptions,17
+tcr,hold_slack_ns,0.021724
+tcr,max_delays_ns,92.5
 tcr,period_ns,12.5
 tcr,power_mw,56.6739
 tcr,setup_slack_ns,0.501572
 tcr,synth_cells,46982
-tcr,timed_endpoints,37449
+tcr,timed_endpoints,37579
 tcr,wire_length_um,2.29493e+06

@@ -80,3 +80,18 @@ set_input_delay {*}$reg_clock -max 11.0 $bus_inputs
 set_input_delay {*}$reg_clock -min 0.0 $bus_inputs
 set_output_delay {*}$reg_clock -max 11.0 $bus_outputs
 set_output_delay {*}$reg_clock -min 0.0 $bus_outputs
+
+# RESETS
+# The tester holds every reset still during shift, so a reset pin has no removal check here, only a bound
+# that keeps its wire within the shift period. In functional mode the same pins are released through
+# their synchronizers.
+set_max_delay -ignore_clock_latency 45.0 -from [get_ports {core_rst_n reg_rst_n sample_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n reg_rst_n sample_rst_n}]
+
+# CROSSINGS
+# The three clocks come from one tester clock during shift, but scan_en selects every flop's scan input,
+# so the functional paths between the sample domain and the others carry no data and get no hold check,
+# as in functional mode. No chain crosses between domains.
+set_false_path -hold -from [get_clocks clk_sample] -to [get_clocks {clk_core clk_reg}]
+set_false_path -hold -from [get_clocks {clk_core clk_reg}] -to [get_clocks clk_sample]
+

@@ -24,7 +24,7 @@ every failure on the open list (signoff/pending). The RTL is frozen at commit `c
 | target (specification) | result | source |
 |---|---|---|
 | core clock 80 MHz, slow corner, 5% OCV, 8% aging derate, 0.4 ns uncertainty | setup WNS +0.50 ns, functional mode | signoff slack |
-| hold, slow and fast corners | functional mode met; shift mode misses removal on `reg_rst_n` by 0.538 ns and hold on the drop count's synchronizer by 0.070 ns (open) | signoff slack |
+| hold, slow and fast corners | met in both modes at every corner, worst +0.022 ns (fast, functional) | signoff slack |
 | derated end-of-life slack | +0.474 ns with the 8% aging derate, +0.984 ns without | scripts/derated_slack.tcl |
 | core insertion delay 3.5 ns | 2.753 ns | scripts/clock_report.tcl |
 | core skew 0.6 ns | 0.785 ns (open) | scripts/clock_report.tcl |
@@ -51,8 +51,10 @@ every failure on the open list (signoff/pending). The RTL is frozen at commit `c
 The layout figures come from run back-2 (runs/), on the RTL of commit `cef86a0` and the flow
 of commit `7de8d6a`. The flow has changed once since (commit `339de88`, the CB1 clock fault),
 so a rebuild from this commit gives a different tree. The sign-off figures come from
-`signoff run signoff/tcr.toml --record` on the back-2 database with the configuration of this
-commit (runs/signoff.csv), and the bench, coverage and mutant figures from the same run. The
+`signoff run signoff/tcr.toml --record` on the back-2 database (runs/signoff.csv), and the
+bench, coverage and mutant figures from the same run. The slack, constraint and exception
+figures were renewed by a run of those checks alone after the shift-mode exceptions for the
+resets and the sample-domain crossings were added. The
 SRAM figures are estimates, since the SRAMs have a typical-only timing view.
 
 ## Use
