@@ -16,8 +16,8 @@ and the keep-out at the north-east corner).
 ## State
 
 The block is **not signed off**. The flow runs from RTL to GDS and the hand-off views, and
-the sign-off command has judged the routed block once in both modes. Its verdict is FAIL with
-every failure on the open list (signoff/pending). The RTL is frozen at commit `cef86a0`:
+the sign-off command has judged the routed block in both modes. Its verdict is OPEN: 19
+checks pass and every failure stands on the open list (signoff/pending). The RTL is frozen at commit `cef86a0`:
 44,938 logic cells at `LANES` = 8 in a die of 2,622.46 x 1,748.96 um (core 2,592.10 x
 1,727.20 um, 45.9% at the floorplan).
 
@@ -49,13 +49,14 @@ every failure on the open list (signoff/pending). The RTL is frozen at commit `c
 | no control output unknown after reset | passes on the RTL and the final netlist | tests/xcheck |
 
 The layout figures come from run back-2 (runs/), on the RTL of commit `cef86a0` and the flow
-of commit `7de8d6a`. The flow has changed once since (commit `339de88`, the CB1 clock fault),
-so a rebuild from this commit gives a different tree. The sign-off figures come from
+of commit `7de8d6a`. The flow has changed twice since (commit `339de88`, the CB1 clock fault,
+and commit `f97a8d5`, the shift-mode exceptions), so a rebuild from this commit gives a
+different tree. The sign-off figures come from
 `signoff run signoff/tcr.toml --record` on the back-2 database (runs/signoff.csv), and the
 bench, coverage and mutant figures from the same run. The slack, constraint and exception
 figures were renewed by a run of those checks alone after the shift-mode exceptions for the
-resets and the sample-domain crossings were added. The
-SRAM figures are estimates, since the SRAMs have a typical-only timing view.
+resets and the sample-domain crossings were added. The SRAM figures are estimates, since the
+SRAMs have a typical-only timing view.
 
 ## Use
 
