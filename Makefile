@@ -26,7 +26,7 @@ SDC := flow/constraints/func.sdc flow/constraints/shift.sdc
 BACK_LIB := $(FLOW_LIB) flow/lib/scan.tcl flow/lib/layout.tcl flow/lib/clock.tcl
 CORNERS := slow fast
 HANDOFF := $(BUILD)/handoff/tcr.lef $(BUILD)/handoff/tcr.v $(foreach c,$(CORNERS),$(BUILD)/handoff/tcr_$(c).lib $(BUILD)/handoff/tcr_$(c).spef) \
-  $(foreach m,func shift,$(BUILD)/handoff/tcr_$(m).sdc) $(BUILD)/handoff/tcr.gds
+  $(BUILD)/handoff/tcr_slow_aged.lib $(foreach m,func shift,$(BUILD)/handoff/tcr_$(m).sdc) $(BUILD)/handoff/tcr.gds
 
 export BUILD_DIR := $(BUILD)
 export THREADS TOP RTL_FILES RTL_INC RTL_DEFINES
@@ -91,7 +91,7 @@ $(BUILD)/stamps/antenna.sum: flow/antenna.tcl flow/lib/opens.tcl $(BACK_LIB) $(S
 $(BUILD)/stamps/eco.sum: flow/eco_extract.tcl flow/eco_repair.tcl flow/lib/opens.tcl $(BACK_LIB) $(SDC) $(BUILD)/5_route.odb FORCE
 	$(call stamp,$(THREADS))
 
-$(BUILD)/stamps/final.sum: flow/finish.tcl flow/eco.tcl $(BACK_LIB) $(SDC) $(BUILD)/5_route.odb FORCE
+$(BUILD)/stamps/final.sum: flow/finish.tcl flow/eco.tcl $(BACK_LIB) $(SDC) $(BUILD)/5_eco.odb FORCE
 	$(call stamp,$(THREADS))
 
 # RUN-TIME KIT VIEWS
@@ -131,9 +131,7 @@ $(BUILD)/5_route.odb: $(BUILD)/stamps/antenna.sum $(VIEWS)
 	$(OPENROAD) -no_init -exit -threads $(THREADS) -log $(BUILD)/5_route.log flow/antenna.tcl
 
 # ECO round: slew, load and hold repaired on extracted parasitics. Extraction runs in a session of its own,
-# since it rewrites the wires in a way the detailed router misreads. The final stage does not take its
-# database yet: its new cells were legalized far from where the repair put them, and two SRAM read paths
-# then missed setup by up to 2.07 ns (run back-3).
+# since it rewrites the wires in a way the detailed router misreads.
 $(BUILD)/5_eco.odb: $(BUILD)/stamps/eco.sum $(VIEWS)
 	$(OPENROAD) -no_init -exit -threads $(THREADS) -log $(BUILD)/5_3_eco_extract.log flow/eco_extract.tcl
 	$(OPENROAD) -no_init -exit -threads $(THREADS) -log $(BUILD)/5_eco.log flow/eco_repair.tcl
@@ -173,11 +171,16 @@ $(BUILD)/handoff/tcr_func.sdc: $(BUILD)/6_report_func_slow.rpt
 $(BUILD)/handoff/tcr_shift.sdc: $(BUILD)/6_report_shift_slow.rpt
 	@test -s $@
 
-$(BUILD)/handoff/tcr_%.lib: $(BUILD)/handoff/tcr_%.spef flow/views.tcl
-	CORNER=$* $(OPENROAD) -no_init -exit -threads $(THREADS) -log $(BUILD)/handoff/views_$*.log flow/views.tcl
+# Timing models at the slow corner with and without the aging derate, and at the fast corner, each in a
+# session of its own.
+MODELS := slow_aged slow fast
+$(foreach m,$(MODELS),$(BUILD)/handoff/tcr_$(m).lib): $(BUILD)/handoff/tcr_%.lib: $(BUILD)/6_final.odb \
+  $(BUILD)/handoff/tcr_slow.spef $(BUILD)/handoff/tcr_fast.spef flow/views.tcl $(BACK_LIB) $(SDC)
+	VIEW=$* $(OPENROAD) -no_init -exit -threads $(THREADS) -log $(BUILD)/6_model_$*.log flow/views.tcl
 
-$(BUILD)/handoff/tcr.lef: $(BUILD)/handoff/tcr_slow.lib
-	@test -s $@
+$(BUILD)/handoff/tcr.lef: $(BUILD)/6_final.odb flow/views.tcl flow/settings.tcl
+	@mkdir -p $(dir $@)
+	VIEW=abstract $(OPENROAD) -no_init -exit -threads $(THREADS) -log $(BUILD)/6_abstract.log flow/views.tcl
 
 $(BUILD)/handoff/tcr.v: $(BUILD)/6_final.v
 	@mkdir -p $(dir $@)
@@ -187,13 +190,38 @@ $(BUILD)/handoff/tcr.gds: $(BUILD)/6_final.gds
 	@mkdir -p $(dir $@)
 	cp $< $@
 
+# Every view is read back in a fresh session, against the netlist's ports, and the GDS against the LEF. A
+# tool warning in any session counts as a mismatch, except the kit cell LEF's obsolete statement
+# (LEFPARS-2008), which the netlist sessions read.
+VIEW_READS := netlist abstract $(MODELS) sdc:func sdc:shift
+.PHONY: check-views
+check-views: $(HANDOFF) $(foreach m,$(MODELS),$(BUILD)/handoff/tcr_$(m).lib)
+	@mkdir -p $(BUILD)/readback
+	@test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE must name KLayout's Python"; false; }
+	@status=0; \
+	for read in $(VIEW_READS); do \
+	  log=$(BUILD)/readback/$${read/:/_}.log; \
+	  READ=$$read $(OPENROAD) -no_init -exit -threads $(THREADS) -log $$log scripts/read_views.tcl > /dev/null || status=1; \
+	  grep -E '^(MISMATCH|MISSING)' $$log; \
+	  if grep -E '^\[(WARNING|ERROR)' $$log | grep -v LEFPARS-2008; then echo "read-back $$read: FAIL, tool messages above"; status=1; fi; \
+	  grep -E '^read-back' $$log || { echo "read-back $$read: FAIL, no verdict"; status=1; }; \
+	done; \
+	$(PYTHON_EXE) scripts/read_gds.py $(BUILD)/handoff/tcr.gds $(BUILD)/handoff/tcr.lef flow/settings.tcl > $(BUILD)/readback/gds.log 2>&1 || status=1; \
+	grep -E '^(MISMATCH|MISSING)' $(BUILD)/readback/gds.log; \
+	tail -1 $(BUILD)/readback/gds.log; \
+	exit $$status
+
 # OWN CHECKS ON THE FINAL LAYOUT
-.PHONY: check-clock check-derated check-final check-scan check-xcheck
+.PHONY: check-clock check-derated check-trunk check-final check-scan check-xcheck
 check-clock: $(BUILD)/6_final.odb $(BUILD)/handoff/tcr_slow.spef
 	CHECK_DB=$(BUILD)/6_final.odb CHECK_SPEF=$(BUILD)/handoff/tcr_slow.spef $(OPENROAD) -no_init -exit -log $(BUILD)/clock_report.log scripts/clock_report.tcl
 
-check-derated: $(BUILD)/6_final.odb $(BUILD)/handoff/tcr_slow.spef
-	CHECK_DB=$(BUILD)/6_final.odb CHECK_SPEF=$(BUILD)/handoff/tcr_slow.spef $(OPENROAD) -no_init -exit -log $(BUILD)/derated_slack.log scripts/derated_slack.tcl
+check-derated: $(BUILD)/6_final.odb $(BUILD)/handoff/tcr_slow.spef $(BUILD)/handoff/tcr_fast.spef
+	CHECK_DB=$(BUILD)/6_final.odb CHECK_SPEF=$(BUILD)/handoff/tcr_slow.spef CHECK_SPEF_FAST=$(BUILD)/handoff/tcr_fast.spef \
+	  $(OPENROAD) -no_init -exit -threads $(THREADS) -log $(BUILD)/derated_slack.log scripts/derated_slack.tcl
+
+check-trunk: $(BUILD)/6_final.odb
+	CHECK_DB=$(BUILD)/6_final.odb $(OPENROAD) -no_init -exit -threads 1 -log $(BUILD)/trunk_report.log scripts/trunk_report.tcl
 
 check-final: $(BUILD)/6_final.odb
 	CHECK_STAGE=final CHECK_DB=$(BUILD)/6_final.odb $(OPENROAD) -no_init -exit -log $(BUILD)/check_final.log scripts/check_floorplan.tcl
@@ -213,7 +241,7 @@ signoff:
 	status=0; \
 	signoff run signoff/tcr.toml -j $(THREADS) | tee $(BUILD)/signoff.log || status=1; \
 	tail -1 $(BUILD)/signoff.log | grep -q '^SIGNOFF PASS' || status=1; \
-	$(MAKE) check-clock check-derated check-final check-scan check-xcheck THREADS=$(THREADS) || status=1; \
+	$(MAKE) -k check-clock check-derated check-trunk check-views check-final check-scan check-xcheck THREADS=$(THREADS) || status=1; \
 	exit $$status
 
 # CHECKS

@@ -3,9 +3,9 @@ Integration notes
 
 The block is one hard macro of 2,622.46 x 1,748.96 um. Its signal pins are on met2 and met3,
 its supply pins are the met5 straps of its own grid, and its north-east corner is left free
-for the chip's process and aging monitor. The hand-off views are the GDS, the LEF, Liberty and
-SPEF at the slow and fast corners, the netlist and an SDC for each mode (``func`` and
-``shift``).
+for the chip's process and aging monitor. The hand-off views are the GDS, the LEF, three
+Liberty timing models, SPEF at the slow and fast corners, the netlist and an SDC for each mode
+(``func`` and ``shift``).
 
 Clocks
 ------
@@ -102,9 +102,9 @@ holds the chip's process and aging monitor. The block places no rows, cells or m
 has routing blockages on met1 to met3, so nothing of the block lies below met4 in that corner.
 The block's met4 and met5 supply straps cross it, and its met4 signal wires can.
 
-Note that the hand-off LEF obstructs every layer over the whole outline, the keep-out
-included. The monitor's layers up to met3 must be cut out of that obstruction before the
-monitor can be placed there.
+The hand-off LEF obstructs li1 and met1 to met3 over the outline less the keep-out, and met4 over
+the whole outline. It has no obstruction on met5, where the supply pins are. The rows end one
+site short of the keep-out, since a cell's n-well reaches 0.09 um past its edge.
 
 Supply
 ------
@@ -123,6 +123,29 @@ taken at 3 mW or more. The sign-off run on the final database of run back-3 foun
 0.139% (2.5 mV), with 27.6 mW of the block's 61.3 mW in the SRAMs (an estimate, since it rests on the SRAMs' typical-only view). That check feeds
 each rail over its met5 pins, which are the whole straps, so the drop along the straps from
 the edges where the chip feeds them is not in the block's figure and is the chip's to add.
+
+Timing models
+-------------
+
+Three Liberty models are written, each in a session with only its own corner loaded.
+
+==========================  ===========================  =====================================
+model                       corner                       derates inside the model
+==========================  ===========================  =====================================
+``tcr_slow_aged.lib``       ss, 1.60 V, 100 °C           5% OCV and the 8% aging derate
+``tcr_slow.lib``            ss, 1.60 V, 100 °C           5% OCV (start of life)
+``tcr_fast.lib``            ff, 1.95 V, -40 °C           5% OCV
+==========================  ===========================  =====================================
+
+The derates are folded into every arc before the model is written, since the model writer
+drops them. The chip must therefore not apply OCV or aging to this instance again. The models
+hold the block's port-to-register and register-to-port paths only. The SRAMs' half-cycle read
+paths lie wholly inside the block and so carry no arc of their own; they are closed inside the
+block. The clock-to-output values are read with each output pin's own capacitance counted in
+the load, as OpenSTA counts it in the chip's net. A chip timer that leaves the pin capacitance
+out reads them up to 0.29 ns optimistic (``scan_out[0]``). Each model has one delay per arc, so
+hold at the chip on the block's outputs uses the late clock-to-output, about 0.15 ns
+optimistic at the fast corner (an estimate from the OCV ratio, not measured).
 
 Port budgets
 ------------

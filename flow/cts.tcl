@@ -13,16 +13,34 @@ set block [ord::get_db_block]
 # The rows between each SRAM and the die edge lead nowhere but round the macro. Buffers that the resizer
 # legalizes there pull their wires straight across the SRAM, where global routing has no capacity, so those
 # rows are cut back to the channels, their taps removed and their cells moved out before the tree is built.
+# The band of rows next to the macro that holds its pin cells is kept, one row beyond the farthest of them:
+# cut with the rest in run back-3, it sent the port-1 read-data gates up to 300 um away from their pins.
 set core [$block getCoreArea]
+set row_height [expr {round(2.72 * [$block getDbUnitsPerMicron])}]
+set pin_cells [sram_pin_cells]
 set strips {}
+set bands {}
 foreach inst [sram_instances] {
   set box [$inst getBBox]
-  if {[$box yMin] - [$core yMin] < [$core yMax] - [$box yMax]} {
-    lappend strips [list [$box xMin] [$core yMin] [$box xMax] [$box yMin]]
+  set south [expr {[$box yMin] - [$core yMin] < [$core yMax] - [$box yMax]}]
+  set band $row_height
+  foreach cell $pin_cells {
+    set cell_box [$cell getBBox]
+    if {[$cell_box xMax] <= [$box xMin] || [$cell_box xMin] >= [$box xMax]} continue
+    if {$south && [$cell_box yMax] <= [$box yMin]} {
+      set band [expr {max($band, [$box yMin] - [$cell_box yMin] + $row_height)}]
+    } elseif {!$south && [$cell_box yMin] >= [$box yMax]} {
+      set band [expr {max($band, [$cell_box yMax] - [$box yMax] + $row_height)}]
+    }
+  }
+  lappend bands [format "%s %.1f" [$inst getName] [expr {double($band) / [$block getDbUnitsPerMicron]}]]
+  if {$south} {
+    lappend strips [list [$box xMin] [$core yMin] [$box xMax] [expr {[$box yMin] - $band}]]
   } else {
-    lappend strips [list [$box xMin] [$box yMax] [$box xMax] [$core yMax]]
+    lappend strips [list [$box xMin] [expr {[$box yMax] + $band}] [$box xMax] [$core yMax]]
   }
 }
+puts "rows kept behind each SRAM for its pin cells (um): [join $bands {, }]"
 foreach strip $strips {
   lassign $strip x0 y0 x1 y1
   foreach row [$block getRows] {
@@ -178,13 +196,63 @@ for {set column 0} {$column < $trunk_columns} {incr column} {
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 legalize -max_displacement {400 40}
 
+# SAMPLE CLOCK
+# The sample registers stand in two groups, the input FIFO by the west edge and the drop counter by the
+# register interface on the east edge. Given both on one net, the tree builder put leaf buffers 500 um from
+# their registers (550 ps of clock transition at the typical corner, run back-3). Each half of the die gets a
+# leaf net of its own instead, the east one fed by repeaters every 600 um, and the builder works below them.
+set sample_net [[$block findBTerm clk_sample] getNet]
+set die [$block getDieArea]
+set die_middle_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set sample_groups {west {} east {}}
+foreach iterm [$sample_net getITerms] {
+  fail_if {[$iterm isOutputSignal]} "clk_sample is driven by [[$iterm getInst] getName]"
+  dict lappend sample_groups [expr {[lindex [$iterm getAvgXY] 1] < $die_middle_x ? "west" : "east"}] $iterm
+}
+set sample_leaf_nets {}
+set sample_repeaters 0
+foreach side {west east} {
+  set sinks [dict get $sample_groups $side]
+  if {![llength $sinks]} continue
+  lassign [mean_location $sinks] leaf_x($side) leaf_y($side)
+  set input_net $sample_net
+  if {$side eq "east" && [info exists leaf_x(west)]} {
+    # along the band at the west group's height, then down or up the east channel
+    set spacing [expr {600 * $dbu}]
+    set legs [list [list $leaf_x(west) $leaf_y(west) $leaf_x(east) $leaf_y(west)] \
+      [list $leaf_x(east) $leaf_y(west) $leaf_x(east) $leaf_y(east)]]
+    set travelled 0.0
+    set next $spacing
+    foreach leg $legs {
+      lassign $leg x0 y0 x1 y1
+      set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      while {$next < $travelled + $length - $spacing / 3} {
+        set fraction [expr {($next - $travelled) / double($length)}]
+        set input_net [place_clock_buffer clk_sample_repeater_$sample_repeaters sky130_fd_sc_hd__clkbuf_16 \
+          [expr {$x0 + $fraction * ($x1 - $x0)}] [expr {$y0 + $fraction * ($y1 - $y0)}] $input_net]
+        incr sample_repeaters
+        set next [expr {$next + $spacing}]
+      }
+      set travelled [expr {$travelled + $length}]
+    }
+  }
+  set leaf_net [place_clock_buffer clk_sample_$side sky130_fd_sc_hd__clkbuf_16 $leaf_x($side) $leaf_y($side) $input_net]
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $leaf_net
+  }
+  lappend sample_leaf_nets [$leaf_net getName]
+}
+puts "clk_sample: [llength [dict get $sample_groups west]] sinks west, [llength [dict get $sample_groups east]] east, $sample_repeaters repeaters"
+
 # LOCAL TREES
 # Given a list of nets, the builder makes trees for those only, so the gated nets of every clock and the
 # ports of the other two clocks are listed with the taps.
 set tree_nets $taps
 foreach clock {clk_core clk_reg clk_sample} {
   set port_net [[$block findBTerm $clock] getNet]
-  if {$clock ne "clk_core"} { lappend tree_nets [$port_net getName] }
+  if {$clock eq "clk_reg"} { lappend tree_nets [$port_net getName] }
+  if {$clock eq "clk_sample"} { lappend tree_nets {*}$sample_leaf_nets }
   dict for {name kind} [clock_tree_nets $clock] {
     set net [$block findNet $name]
     foreach iterm [$net getITerms] {

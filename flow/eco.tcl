@@ -20,9 +20,6 @@ foreach clock {clk_core clk_reg clk_sample} {
   }
 }
 
-# No repair round is made. A round of repair_design, hold repair, legalization of the new cells and
-# incremental global routing stopped the router in track assignment (DRT-1010, a diagonal wire) on nets
-# that it had not touched, in the same session and in a fresh one (run back-2).
 set report [open $build_dir/6_eco.rpt w]
-puts $report "routed, extracted with the slow rules\n[timing_summary]\ntransition misses $slew_misses\ntrunk nets without the rule $lost_rule\nno repair round"
+puts $report "routed, extracted with the slow rules\n[timing_summary]\ntransition misses $slew_misses\ntrunk nets without the rule $lost_rule"
 close $report

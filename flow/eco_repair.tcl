@@ -29,18 +29,14 @@ foreach inst [$block getInsts] {
 # The clock nets stay as the tree stage built them. The SRAM pin nets are left alone as well: the rows
 # beside the pins are full, and a buffer put on such a net was legalized up to 300 um away, where it
 # drove the whole read-data wire (-4.957 ns of setup, run back-3).
-set clock_nets {}
+set held {}
 foreach clock {clk_core clk_reg clk_sample} {
-  dict for {name kind} [clock_tree_nets $clock] { lappend clock_nets $name }
+  dict for {name kind} [clock_tree_nets $clock] { lappend held [$block findNet $name] }
 }
-foreach sram [sram_instances] {
-  foreach iterm [$sram getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend clock_nets [$net getName] }
-  }
-}
-set clock_nets [lsort -unique $clock_nets]
-set_dont_touch [get_nets $clock_nets]
+lappend held {*}[sram_pin_nets]
+set held [lsort -unique $held]
+set held_nets [sta_nets $held]
+set_dont_touch $held_nets
 global_route -start_incremental
 unset_case_analysis [get_ports test_mode]
 repair_design
@@ -48,25 +44,51 @@ set_case_analysis 0 [get_ports test_mode]
 # The margin covers the difference between the flow's extraction and sign-off's.
 set eco_hold_margin 0.05
 repair_timing -hold -hold_margin $eco_hold_margin
-unset_dont_touch [get_nets $clock_nets]
+unset_dont_touch $held_nets
 
 # LEGALIZATION
-# Only new and resized cells move. Every other cell is locked while the legalizer runs and gets its status
-# back after it.
-set moved {}
+# New and resized cells go to the nearest free sites, and their neighbours may move up to 20 um aside to
+# make room. With every other cell locked (run back-3), a buffer on an SRAM read-data net landed 300 um
+# from its place. Clock cells, the SRAM pin cells and fixed cells stay where they are.
+set clock_cells {}
+foreach net $held {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { dict set clock_cells [[$iterm getInst] getName] 1 }
+  }
+}
+set locations {}
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  dict set locations $name [$inst getLocation]
+  if {[[$inst getMaster] isBlock]} continue
   if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-    lappend moved $inst
+    lappend changed $inst
     $inst setPlacementStatus PLACED
-  } elseif {[$inst getPlacementStatus] ne "LOCKED" && ![[$inst getMaster] isBlock]} {
+  } elseif {[$inst getPlacementStatus] in {FIXED FIRM LOCKED COVER}} {
+    continue
+  } elseif {[dict exists $clock_cells $name] || [odb::dbBoolProperty_find $inst sram_pin_cell] ne "NULL"} {
     $inst setPlacementStatus LOCKED
+  } else {
+    $inst setPlacementStatus PLACED
   }
 }
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
+if {[catch {detailed_placement -max_displacement {20 10}}]} {
+  puts $report "legalization within 20 um failed, retried within 100 um"
+  detailed_placement -max_displacement {100 20}
+}
 foreach inst [$block getInsts] {
   if {[dict exists $status [$inst getName]]} { $inst setPlacementStatus [dict get $status [$inst getName]] }
+}
+set moved $changed
+set shifted 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $locations $name] && [dict get $locations $name] ne [$inst getLocation] && $inst ni $changed} {
+    lappend moved $inst
+    incr shifted
+  }
 }
 global_connect
 check_placement_but_srams
@@ -87,7 +109,7 @@ global_route -end_incremental -allow_congestion
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-puts $report "round: [llength $moved] cells new or resized, [dict size $rerouted] nets routed again, hold margin $eco_hold_margin ns"
+puts $report "round: [llength $changed] cells new or resized, $shifted neighbours moved aside, [dict size $rerouted] nets routed again, hold margin $eco_hold_margin ns"
 
 # DETAILED ROUTE AND ANTENNA ROUNDS
 detailed_route -output_drc $build_dir/5_eco.drc -verbose 1

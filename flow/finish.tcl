@@ -7,7 +7,7 @@ source [file dirname [info script]]/lib/clock.tcl
 set_thread_count $::env(THREADS)
 
 set ::clock_tree_built 1
-load_stage $build_dir/5_route.odb func
+load_stage $build_dir/5_eco.odb func
 
 # FILL
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

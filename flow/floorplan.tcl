@@ -86,7 +86,8 @@ foreach row [$block getRows] {
   set origin [$row getOrigin]
   set orient [$row getOrient]
   set spacing [$row getSpacing]
-  set sites [expr {([lindex $keepout_dbu 0] - [lindex $origin 0]) / $spacing}]
+  # one site short, since a cell's n-well reaches 0.09 um past its edge
+  set sites [expr {([lindex $keepout_dbu 0] - [lindex $origin 0]) / $spacing - 1}]
   odb::dbRow_destroy $row
   odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites $spacing
 }

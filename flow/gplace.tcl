@@ -131,8 +131,7 @@ foreach entry $pin_cells {
   take $y $site $count
   $cell setOrient $orient
   $cell setLocation $x $y
-  $cell setPlacementStatus FIRM
-  odb::dbBoolProperty_create $cell sram_pin_cell 1
+  hold_sram_pin_cell $cell
   set worst [expr {max($worst, $cost)}]
   incr placed
 }

@@ -26,11 +26,16 @@ global_route -congestion_report_file $build_dir/5_1_grt.congestion.rpt -verbose 
 
 # REPAIR
 # Routes detour round the SRAMs, and some nets then break the transition limit (4.4 ns on a clock gate's
-# enable). The resizer runs again on global-route parasitics, and the nets it touched are routed again.
+# enable). The resizer runs again on global-route parasitics, and the nets it touched are routed again. The
+# SRAM pin nets are held: each joins its pin to a cell beside it, and the buffers that repair put on the
+# detours of their global routes stood up to 90 um from the pin.
 estimate_parasitics -global_routing
+set pin_nets [sta_nets [sram_pin_nets]]
+set_dont_touch $pin_nets
 unset_case_analysis [get_ports test_mode]
 repair_design
 set_case_analysis 0 [get_ports test_mode]
+unset_dont_touch $pin_nets
 global_route -start_incremental
 legalize
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_1_grt.congestion.rpt

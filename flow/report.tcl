@@ -20,13 +20,15 @@ set ::env(SIGNOFF_MODE) $mode
 set ::env(SIGNOFF_CORNER) $lib
 set ::env(SIGNOFF_ROLE) $corner
 set ::clock_tree_built 1
-read_constraints $flow_dir/constraints/$mode.sdc
 
 # PARASITICS
+# The SDC is read after the SPEF, since it takes the clock latency of its reference registers from the timer
+# (read first, it named a register 0.15 ns earlier than the extracted mean, run back-3).
 extract_parasitics -ext_model_file $rcx_dir/rules.openrcx.sky130A.$rules.calibre
 set spef [expr {$mode eq "func" ? "$handoff/tcr_$corner.spef" : "$build_dir/6_report_$name.spef"}]
 write_spef $spef
 read_spef $spef
+read_constraints $flow_dir/constraints/$mode.sdc
 # Every driver with a load must have extracted parasitics. Nets without loads (unused SRAM outputs) have
 # no wire to extract.
 report_parasitic_annotation -report_unannotated > $build_dir/6_report_$name.annotation

@@ -42,17 +42,19 @@ dict for {clock count} $scan_chains {
 
 # STITCHING
 # The chain's own domain clocks every flop, so no lockup latch is needed between them. The last flop drives
-# its scan output through a buffer, after the tie cell that held the port low is removed.
+# its scan output through a buffer, after the tie cell that held the port low is removed. A flop that drives an
+# SRAM pin passes the chain on through a buffer of its own.
 set index 0
 set enables {}
 set report_lines {}
+set ::scan_tap_count 0
 foreach chain $chains {
   lassign $chain clock flops
   set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
   foreach inst $flops {
     dict lappend enables $clock [$inst findITerm SCE]
     connect_pin $inst SCD $previous
-    set previous [output_net $inst]
+    set previous [scan_tap $inst [output_net $inst]]
   }
   drive_port "scan_out\[$index\]" $previous [lindex $flops end]
   lappend report_lines [format "chain %d  %-10s %5d flops  first %s  last %s" $index $clock [llength $flops] \
@@ -99,6 +101,7 @@ check_constrained $build_dir/4_scan.setup
 # REPORT
 set report [open $build_dir/4_scan.rpt w]
 puts $report [join $report_lines "\n"]
+puts $report "SRAM pin flops passing the chain on through a buffer: $::scan_tap_count"
 puts $report [timing_summary]
 close $report
 write_db $build_dir/4_scan.odb

@@ -3,7 +3,6 @@ source $root/flow/settings.tcl
 if {![info exists ::env(BUILD_DIR)]} { set ::env(BUILD_DIR) build/tcr }
 source $root/flow/lib/kit.tcl
 source $root/flow/lib/timing.tcl
-source $root/flow/lib/clock.tcl
 set db_file [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_dir/6_final.odb"}]
 
 set failures 0
@@ -80,60 +79,6 @@ item register:insertion [expr {$reg_low >= $low && $reg_high <= $high}] [format 
   $reg_low $reg_high $reg_mean $low $high $mean]
 lassign [spread [dict values [arrivals clk_sample]]] sample_low sample_high sample_mean
 puts [format "INFO clk_sample %.3f to %.3f ns, skew %.3f ns" $sample_low $sample_high [expr {$sample_high - $sample_low}]]
-
-# TRUNK RULE
-set block [ord::get_db_block]
-set tech [ord::get_db_tech]
-set dbu [$block getDbUnitsPerMicron]
-set trunk_layers {met3 met4}
-set stub_limit [expr {round(2.0 * $dbu)}]
-set nets 0
-set wrong_rule {}
-set segments 0
-set stubs 0
-set wrong_wires {}
-set length {}
-set unrouted 0
-foreach clock {clk_core clk_reg clk_sample} {
-  dict for {name kind} [clock_tree_nets $clock] {
-    if {$kind ne "trunk"} continue
-    incr nets
-    set net [$block findNet $name]
-    set rule [$net getNonDefaultRule]
-    set rule_ok [expr {$rule ne "NULL"}]
-    if {$rule_ok} {
-      foreach layer_name $trunk_layers {
-        set layer [$tech findLayer $layer_name]
-        set layer_rule [$rule getLayerRule $layer]
-        if {$layer_rule eq "NULL" || [$layer_rule getWidth] < 2 * [$layer getWidth] || [$layer_rule getSpacing] < 2 * [$layer getSpacing]} {
-          set rule_ok 0
-        }
-      }
-    }
-    if {!$rule_ok} { lappend wrong_rule $name }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} { incr unrouted; continue }
-    foreach shape [wire_segments $wire] {
-      lassign $shape layer_name x0 y0 x1 y1
-      set layer [$tech findLayer $layer_name]
-      set along [expr {max($x1 - $x0, $y1 - $y0)}]
-      set across [expr {min($x1 - $x0, $y1 - $y0)}]
-      if {$layer_name in $trunk_layers} {
-        incr segments
-        dict incr length $layer_name $along
-        if {$across < 2 * [$layer getWidth]} { lappend wrong_wires [format "%s %s %.2f um wide" $name $layer_name [expr {double($across) / $dbu}]] }
-      } elseif {$along <= $stub_limit} {
-        incr stubs
-      } else {
-        lappend wrong_wires [format "%s %s %.2f um long" $name $layer_name [expr {double($along) / $dbu}]]
-      }
-    }
-  }
-}
-item trunk:rule [expr {$nets > 0 && ![llength $wrong_rule]}] "$nets trunk nets, [llength $wrong_rule] without the double width and spacing rule [lrange $wrong_rule 0 4]"
-item trunk:routed [expr {$unrouted == 0}] "$unrouted trunk nets without wires"
-item trunk:segments [expr {$segments > 0 && ![llength $wrong_wires]}] [format "%d segments on met3 and met4 (%s um), %d pin stubs up to 2 um below met3, %d wrong %s" \
-  $segments [join [lmap {layer value} $length { format "%s %.0f" $layer [expr {double($value) / $dbu}] }] ", "] $stubs [llength $wrong_wires] [lrange $wrong_wires 0 4]]
 
 puts "clock_report: $failures failed"
 exit [expr {$failures ? 1 : 0}]

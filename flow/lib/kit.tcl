@@ -150,14 +150,53 @@ proc sram_pin_cells {} {
   return [lsort -unique $cells]
 }
 
-# Detailed placement in which the SRAM pin cells move only where a resized neighbour overlaps them, and are
-# held again after it.
+# The signal nets on SRAM pins.
+proc sram_pin_nets {} {
+  set nets {}
+  foreach sram [sram_instances] {
+    foreach iterm [$sram getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend nets $net }
+    }
+  }
+  return [lsort -unique $nets]
+}
+
+# The timer's nets for database nets, found through a pin of each. A name pattern misses a bus bit, whose
+# brackets the database escapes and the timer does not (STA-0361 on every SRAM data net, run back-3).
+proc sta_nets {nets} {
+  set found {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$pin ne "NULL"} {
+        lappend found [$pin net]
+        break
+      }
+    }
+  }
+  fail_if {[llength $found] != [llength $nets]} "[expr {[llength $nets] - [llength $found]}] nets not found in the timer"
+  return $found
+}
+
+# Detailed placement around the SRAM pin cells. A pin cell moves only once repair has resized it, since it
+# may then overlap a neighbour. Cells that repair put on a pin net since the last call join the pin cells.
 proc legalize {args} {
-  set cells [sram_pin_cells]
-  foreach cell $cells { $cell setPlacementStatus PLACED }
+  foreach cell [sram_pin_cells] {
+    set size [odb::dbStringProperty_find $cell sram_pin_master]
+    if {$size eq "NULL" || [$size getValue] ne [[$cell getMaster] getName]} { $cell setPlacementStatus PLACED }
+  }
   detailed_placement {*}$args
-  foreach cell $cells {
-    $cell setPlacementStatus FIRM
-    if {[odb::dbBoolProperty_find $cell sram_pin_cell] eq "NULL"} { odb::dbBoolProperty_create $cell sram_pin_cell 1 }
+  foreach cell [sram_pin_cells] { hold_sram_pin_cell $cell }
+}
+
+proc hold_sram_pin_cell {cell} {
+  $cell setPlacementStatus FIRM
+  if {[odb::dbBoolProperty_find $cell sram_pin_cell] eq "NULL"} { odb::dbBoolProperty_create $cell sram_pin_cell 1 }
+  set size [odb::dbStringProperty_find $cell sram_pin_master]
+  if {$size eq "NULL"} {
+    odb::dbStringProperty_create $cell sram_pin_master [[$cell getMaster] getName]
+  } else {
+    $size setValue [[$cell getMaster] getName]
   }
 }

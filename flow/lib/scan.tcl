@@ -85,6 +85,28 @@ proc output_net {inst} {
   return $net
 }
 
+# A flop whose output drives an SRAM pin hands the chain on through a buffer beside it, so that the pin's net
+# keeps its one cell beside the pin and no wire runs from it to the next flop of the chain (run back-3: 49
+# SRAM input nets reached up to 513 um so, and repair then buffered them far from the pins). Other nets are
+# returned as they are.
+proc scan_tap {inst net} {
+  set sram 0
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} { set sram 1 }
+  }
+  if {!$sram} { return $net }
+  set block [ord::get_db_block]
+  regsub -all {[^A-Za-z0-9_]+} [$inst getName] _ name
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2] ${name}_scan_tap]
+  $buffer setLocation {*}[center $inst]
+  $buffer setPlacementStatus PLACED
+  set tap [odb::dbNet_create $block ${name}_scan_tap_net]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $tap
+  incr ::scan_tap_count
+  return $tap
+}
+
 # The output port leaves its old driver (a tie cell) and is driven from the net through a new buffer placed
 # beside the given instance.
 proc drive_port {port net beside} {
