@@ -224,10 +224,15 @@ that is filling or being decoded. The copy is taken in two steps, two core cycle
   LLR.SCALE.
 
 A codeword is decoded only when ENABLE is 1 at both steps, and a codeword that has started
-runs to its end when ENABLE is cleared. While the receiver is locked, PILOT, SYNC and LOOP act
-through the copy taken at the last pilot position, so a write to them takes effect at the
-next pilot position. While it is unlocked, the search uses the registers directly and a write
-takes effect at once.
+runs to its end when ENABLE is cleared.
+
+While the receiver is locked, the loop handles each pilot block with the PILOT, SYNC and LOOP
+values copied at the previous pilot position. A write in the middle of codeword k is
+therefore copied at the start of codeword k + 1 and first used at the pilot block that starts
+k + 2. The reset_sample run measured this for PILOT: a pattern written in the middle of
+codeword 6 was first missed at the pilot of codeword 8. SYNC and LOOP are held by the same copy
+in the RTL, but a write to them while locked has not been simulated. While the receiver is
+unlocked, the search uses the registers directly and a write takes effect at once.
 
 Resets
 ------
@@ -289,13 +294,16 @@ Requests that meet
 | ``clk_reg`` cycle in which a codeword    | the write and ET_EN, CAPS and SCALE from after it,   |
 | starts                                   | since the two copy steps are two core cycles apart   |
 +------------------------------------------+------------------------------------------------------+
-| PILOT, SYNC or LOOP write while locked   | takes effect at the next pilot position              |
+| PILOT, SYNC or LOOP write while locked   | first used at the pilot after next (see section      |
+|                                          | `Register writes and a running codeword`_)           |
 +------------------------------------------+------------------------------------------------------+
 | IRQ_STATUS write-1-to-clear in the cycle | the event wins and the bit stays 1                   |
 | an event sets the same bit               |                                                      |
 +------------------------------------------+------------------------------------------------------+
-| CLEAR_COUNTERS in the cycle a counter    | the clear wins and that increment is lost            |
-| increments                               |                                                      |
+| CLEAR_COUNTERS in the cycle a counter    | the clear wins and that increment is lost. SENT      |
+| increments                               | counts a frame at the ``clk_reg`` edge at which      |
+|                                          | IRQ_STATUS.FRAME is set, one cycle before            |
+|                                          | ``irq_frame``, as measured in the reset_core run     |
 +------------------------------------------+------------------------------------------------------+
 | read and write handshakes at the same    | both complete, and the read returns the value before |
 | edge on one register                     | the write                                            |

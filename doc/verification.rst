@@ -2,11 +2,12 @@ Verification
 ============
 
 The top-level testbench (``tb/tcr_tb.sv``) drives ``tcr`` through its ports alone, as the
-spacecraft's command chip would. We wrote it from the block plan, the interface
-specification and the loop notes, without the RTL. Each run plays one uplink case into
-``smp_data``, takes every frame off the stream port, checks it against the transmitted
-payload and against the settings its codeword started with, and uses the register bus as the
-flight software would. A run ends with ``BENCH PASS`` or ``BENCH FAIL`` after a summary line.
+spacecraft's command chip would. It was first written from the block plan, the interface
+specification and the loop notes. The register file and the loop's pilot copy were read later,
+while the cases in which two requests meet were added. Each run plays one uplink case into
+``smp_data``, takes every frame off the stream port, checks it against the transmitted payload
+and against the settings its codeword started with, and uses the register bus as the flight
+software would. A run ends with ``BENCH PASS`` or ``BENCH FAIL`` after a summary line.
 
 Testbench
 ---------
@@ -100,9 +101,11 @@ Checks across a run
   0 from the fourth ``clk_reg`` cycle, since they clear through the synchronized reset.
 * Every register access must complete within 200 ``clk_reg`` cycles, with its response after
   its request and no unknown read data.
-* Reads are driven and sampled on falling edges of ``clk_reg``, so each rising edge judges
-  the handshake on settled values. RREADY rises with ARVALID and stays high, so every read is
-  taken at the first rising edge with RVALID at 1, and RVALID must be 0 after that edge.
+* Register reads and writes are driven and sampled on falling edges of ``clk_reg``, so each
+  rising edge judges the handshake on settled values. RREADY and BREADY rise with the request
+  and stay high, so every response is taken at the first rising edge with RVALID or BVALID at
+  1, and that signal must be 0 after the edge. With no response waiting, every read and every
+  write takes three ``clk_reg`` edges.
 * A watchdog ends the run after the case's sample time plus 1 ms of simulated time, and every
   wait for a frame gives up three n = 512 frame times after the stream ends.
 
@@ -171,65 +174,107 @@ run (plusargs)                                  what it does
                                                 drops at once, the codeword in progress gives no
                                                 frame, and lock returns within three codewords.
 ``+test=reset_core +case=resets256``            ``core_rst_n`` alone while a frame is held half
-                                                sent. Checks ``m_axis_tvalid`` at 0 right after
-                                                the pin falls, STATUS.CORE_RESET, SLVERR and no
-                                                effect for COMMAND during the reset, no
-                                                interrupt, the dropped-sample count, SEQ from 0
-                                                and whole frames afterwards. A COMMAND write in
-                                                the first register cycle after the release must
-                                                act exactly when it answers OKAY.
+                                                sent. STATUS shows LOCKED and FRAME_PENDING before
+                                                the reset. The pin falls between the ready edge and
+                                                the handshake edge of a COMMAND RESYNC write, which
+                                                must answer OKAY. ``m_axis_tvalid`` is 0 right after
+                                                the pin falls, and a STATUS read handled at the
+                                                first edge more than two ``clk_reg`` cycles after it
+                                                must return exactly CORE_RESET, with PHASE at 0.
+                                                Then SLVERR and no effect for COMMAND during the
+                                                reset, no interrupt and the dropped-sample count.
+                                                The pin rises 0.3 core period after a COMMAND write
+                                                is offered, so its handshake comes within two
+                                                ``clk_reg`` cycles of the release, and the write
+                                                must answer SLVERR and have no effect. The next
+                                                COMMAND write must answer OKAY and clear the
+                                                counters, so a COMMAND write after the release acts
+                                                exactly when it answers OKAY. Five frames then end
+                                                at chosen edges. The first gives the edge at which
+                                                IRQ_STATUS.FRAME is set (one cycle before
+                                                ``irq_frame``), and reads of FRAME_COUNT at that
+                                                edge and one edge later place the SENT increment. A
+                                                write-1-to-clear at the event's edge must leave the
+                                                bit set, and one edge later must clear it.
+                                                CLEAR_COUNTERS at the increment's edge must leave
+                                                SENT at 0, and one edge earlier at 1. SEQ from 0 and
+                                                whole frames follow.
 ``+test=reset_reg +case=reset512``              ``reg_rst_n`` alone while codeword k fills and a
-                                                held frame finishes inside the reset. The first
-                                                read after the release returns the reset value,
-                                                every register is back at its reset value but
-                                                ``SAMPLE_DROPS.SAMPLES``, lock is kept, k keeps
-                                                its settings and k + 1 takes the reset values. A
-                                                second, short reset falls where codeword j copies
-                                                its settings, and j must show one set or the
-                                                other.
-``+test=reset_sample +case=resets256``          First ``smp_valid`` falls for 16 sample periods
-                                                in the middle of codeword p, starting when the
-                                                FIFO has taken 4 modulo 8 samples. The pause is a
-                                                lost stream: lock drops, p gives no frame, p + 1
-                                                does, lock returns within two codewords, and no
-                                                sample is counted as dropped, since the core reads
-                                                faster than samples arrive. Then
-                                                ``sample_rst_n`` falls alone for 40 samples in the
-                                                middle of codeword k, with samples presented
-                                                through the release. That gap is a lost stream
-                                                too, so lock drops, k gives no frame, the codeword
-                                                before it does, the search finds the next pilot,
-                                                and no sample is counted as dropped.
+                                                held frame finishes inside the reset. Before the
+                                                first reset, a write and a read are handled with
+                                                BREADY and RREADY low, and both responses must be
+                                                gone right after the pin falls. The first read after
+                                                the release returns the reset value, every register
+                                                is back at its reset value but
+                                                ``SAMPLE_DROPS.SAMPLES``, lock is kept, k keeps its
+                                                settings and k + 1 takes the reset values. A second,
+                                                short reset falls where codeword j copies its
+                                                settings, and j must show one set or the other. At
+                                                the end ``sample_rst_n`` falls between the ready and
+                                                handshake edges of a SAMPLE_DROPS read, with SAMPLES
+                                                non-zero. That read must answer OKAY with no unknown
+                                                bit, and the read that follows, more than two
+                                                ``clk_reg`` cycles after the pin fell, must show
+                                                SAMPLES at 0 and FAILED kept.
+``+test=reset_sample +case=resets256``          First ``smp_valid`` falls for 16 sample periods in
+                                                the middle of codeword p, starting when the FIFO has
+                                                taken 4 modulo 8 samples. The pause is a lost
+                                                stream: lock drops, p gives no frame, p + 1 does,
+                                                lock returns within two codewords, and no sample is
+                                                counted as dropped, since the core reads faster than
+                                                samples arrive. Then ``sample_rst_n`` falls alone
+                                                for 40 samples in the middle of codeword k, with
+                                                samples presented through the release. That gap is a
+                                                lost stream too, so lock drops, k gives no frame,
+                                                the codeword before it does, the search finds the
+                                                next pilot, and no sample is counted as dropped.
+                                                With the receiver locked again, half of PILOT is
+                                                inverted in the middle of codeword k + 3 and
+                                                restored in the middle of k + 4. Codewords k + 3 to
+                                                k + 6 must all give frames, lock must hold, and
+                                                exactly one of the pilots of k + 4 and k + 5 must be
+                                                missed, which the bench accepts as a flywheel start.
+                                                In the run PILOT is inverted in codeword 6 and the
+                                                pilot of codeword 8 is missed.
 ``+test=backpressure +case=workload_caps``      ``m_axis_tready`` held low for four codeword
                                                 times from a status beat, then random. Frames
                                                 must stay whole and in order, at least one
                                                 codeword must be dropped, and STATUS.FRAME_PENDING
                                                 must read 1 while the stream is held.
-``+test=registers +case=settings +clean``       Reset value and access type of every register,
-                                                byte strobes, SLVERR on six unmapped addresses
-                                                with no effect, address bits [1:0] ignored, a
-                                                read and a write in one cycle, six reads back to
-                                                back, each request at the falling edge after
-                                                the previous read was taken and each read three
-                                                ``clk_reg`` edges long, a read whose
-                                                RDATA must hold while RREADY stays low for six
+``+test=registers +case=settings +clean``       Reset value and access type of every register, byte
+                                                strobes, SLVERR on six unmapped addresses with no
+                                                effect, address bits [1:0] ignored, a read and a
+                                                write handled at one edge (the read must return the
+                                                value from before the write), a read one edge after
+                                                a write (it must return the new value), four writes
+                                                back to back in three edges each, a write whose
+                                                response waits six cycles for BREADY while a second
+                                                write is offered (BVALID and BRESP hold, no ready
+                                                until the response is taken, then the second write
+                                                is accepted in the cycle after), write address
+                                                offered five cycles before write data and then write
+                                                data before address (no ready until both, then both
+                                                together), six reads back to back, each request at
+                                                the falling edge after the previous read was taken
+                                                and each read three ``clk_reg`` edges long, a read
+                                                whose RDATA must hold while RREADY stays low for six
                                                 cycles and the read address moves on, then
                                                 noise-free traffic at 1,900 LSB, -90° and 0.04
                                                 symbol of delay with a non-default pilot (the
-                                                default pattern bit-reversed) and SYNC at
-                                                0x3338. THRESHOLD 56 asks for M = 224,
-                                                which a pilot block reaches only with every soft
-                                                value at its limit of 7. For two codewords PILOT
-                                                has two bits wrong (M = 196), and nothing may be
-                                                detected. Then STATUS.LOCKED must be 0 after two
-                                                pilot blocks and 1 after the third (LOCK_COUNT 3).
-                                                The traffic goes on with code changes written in
-                                                mid-codeword, CAPS and ET_EN changed mid-codeword
-                                                (including CAPS at 0), the frame interrupt set,
-                                                masked, unmasked and cleared, STATUS.BUSY,
-                                                PHASE against the status beat, CLEAR_COUNTERS,
-                                                and ``CTRL.ENABLE`` low for two codewords.
-                                                Last comes the quadrature block described below.
+                                                default pattern bit-reversed) and SYNC at 0x3338.
+                                                THRESHOLD 56 asks for M = 224, which a pilot block
+                                                reaches only with every soft value at its limit of
+                                                7. For two codewords PILOT has two bits wrong (M =
+                                                196), and nothing may be detected. Then
+                                                STATUS.LOCKED must be 0 after two pilot blocks and 1
+                                                after the third (LOCK_COUNT 3). The traffic goes on
+                                                with code changes written in mid-codeword, CAPS and
+                                                ET_EN changed mid-codeword (including CAPS at 0),
+                                                the frame interrupt set, masked, unmasked and
+                                                cleared, STATUS.BUSY, PHASE against the status beat,
+                                                CLEAR_COUNTERS, and ``CTRL.ENABLE`` low for two
+                                                codewords. Last comes the quadrature block described
+                                                below.
 ==============================================  ====================================================
 
 Every run that ends its stream also checks that lock was held during the last codeword and,
@@ -265,6 +310,37 @@ run (plusargs)                                  what it does
 ``+test=stream +case=carrier``                  n = 256 with 2e-4 cycle/symbol of carrier offset,
                                                 60° of phase and a 45° phase step.
 ==============================================  ====================================================
+
+Requests that meet
+------------------
+
+The interface specification gives an outcome for each case in which two requests meet. The
+table names the run that places each case and what it checks, or notes that it is not placed.
+
+============================================  ============================================
+case in the interface specification           run and check
+============================================  ============================================
+configuration write during fill or decode     registers, fullscale_mixed, reset_reg
+                                              (settings of every codeword)
+CTRL, CAPS or LLR write in the start cycle    accepted by the settings check, not placed
+PILOT, SYNC or LOOP write while locked        reset_sample (PILOT only)
+write-1-to-clear against its event            reset_core (FRAME only)
+CLEAR_COUNTERS against an increment           reset_core (SENT only)
+read and write at one edge on one register    registers
+write address before write data               registers (both orders)
+back-pressure with both slots full            backpressure
+completion while the other buffer is decoded  backpressure
+codeword completes as its buffer is freed     not placed
+drop in the cycle a status word is built      not placed, either frame accepted
+RESYNC at a pilot detection                   not placed
+core reset during a frame                     reset_core
+STATUS or PHASE read during a core reset      reset_core
+COMMAND within two cycles of the assertion    reset_core (RESYNC only)
+COMMAND within two cycles of the release      reset_core
+SAMPLE_DROPS read at a sample reset           reset_reg (OKAY and no unknown bit only)
+``reg_rst_n`` while a response waits          reset_reg (withdrawal only)
+buffer word read and written in one cycle     not visible at the ports
+============================================  ============================================
 
 Coverage of the design review
 -----------------------------
@@ -335,9 +411,31 @@ still 1 after the read of 000 was taken". With the read address taken only while
 low in the cycle before, which loses the address of a read that follows another at once, it
 fails on the back-to-back reads alone ("read 1 back to back, 008: 54435201, response 0,
 expected 00000035"), and with ARREADY held back for one cycle after RVALID falls it fails
-there with "read 1 back to back took 4 clk_reg edges, not 3". The checks added for the mutant
-check were each seen to fail on a scratch copy of the RTL with the mutant written in by hand,
-as listed below.
+there with "read 1 back to back took 4 clk_reg edges, not 3".
+
+The checks of requests that meet were seen to fail in the same way, each on a scratch copy of
+the register file with one change, built with the bench:
+
+============================================  ===========  =============================================
+change                                        run          first message
+============================================  ===========  =============================================
+write-1-to-clear wins over the frame event    reset_core   "write-1-to-clear at the edge of a frame
+                                                           event: register 020 reads 00000001"
+increment wins over CLEAR_COUNTERS            reset_core   "CLEAR_COUNTERS at the edge of a SENT
+                                                           increment: register 028 reads 00000001"
+write ready ignores a waiting response        registers    "write response waiting, cycle 1: BVALID 1,
+                                                           BRESP 0, AWREADY 1, WREADY 1"
+write ready on either channel                 registers    "write address offered alone, cycle 0:
+                                                           AWREADY 1, WREADY 1, BVALID 0"
+BVALID kept through the register reset        reset_reg    "BVALID 1 and RVALID 0 right after reg_rst_n
+                                                           fell with both responses waiting"
+COMMAND gated by the raw ``core_rst_n`` pin   reset_core   "COMMAND within two clk_reg cycles of the
+                                                           release has no effect: register 028 reads
+                                                           00000000"
+============================================  ===========  =============================================
+
+The checks added for the mutant check were each seen to fail on a scratch copy of the RTL with
+the mutant written in by hand, as listed below.
 
 Sign-off figures
 ~~~~~~~~~~~~~~~~
@@ -479,15 +577,22 @@ What the bench does not cover
   its samples for that. The bench checks the outcome (counts, lock and whole frames
   afterwards) and that no sample is dropped around a stream pause or a short sample reset in
   test mode, which is where a wrong pointer comparison makes the FIFO look full.
-* Register writes are still driven after a rising edge of ``clk_reg`` and lower BREADY at
-  the edge where they see BVALID. In Verilator the register file sees the lowered BREADY at
-  that same edge, so each write completes its B handshake only when the next write raises
-  BREADY. A monitor in a scratch copy of the bench counted 28,068 ``clk_reg`` cycles with
-  BVALID waiting over the 69 writes of the registers run, against 6 cycles with RVALID
-  waiting, those of the held read. No result changes, but a write response taken in the
-  cycle BVALID rises is not exercised.
-* A write-1-to-clear in the same cycle as the event it clears, and CLEAR_COUNTERS in the cycle
-  a counter increments, are not hit on purpose, since the bench cannot see those cycles.
+* A CTRL, CAPS or LLR write is never placed in the ``clk_reg`` cycle of a codeword start on
+  purpose. The ports show that cycle only to within the jitter of the sample FIFO crossing,
+  and a CODE change that the loop takes at the wrong start breaks the stream. The settings
+  check does accept the combinations the interface specification allows for such a write.
+* A write-1-to-clear of IRQ_STATUS.LOCK is not placed on a lock change, and CLEAR_COUNTERS is
+  placed only on a SENT increment, not on a DROPPED or FAILED one.
+* RESYNC is not placed on a pilot detection, for the reason given with the RESYNC survivor.
+* A codeword that completes in the cycle its buffer is released, and a drop in the cycle a
+  status word is built, are not placed on purpose. The DROPPED check accepts either frame
+  within 300 cycles of a drop.
+* After a register reset that withdraws a write response, only the withdrawal is checked.
+  The write (LLR with its own value) has no effect that the ports show.
+* A locked-receiver write is checked for PILOT only, not for SYNC or LOOP.
+* The clear collision assumes that SENT counts a frame at the edge at which IRQ_STATUS.FRAME
+  is set. The interface specification took that edge from this run's measurement, so the run
+  measures it with two reads and fails if the two differ.
 * ``CTRL.CODE`` = 3, the loop gains and ``SYNC.LOSS_COUNT`` are left at their reset values in
   traffic. Only their reset values and access types are checked. The threshold is set in
   the fullscale_mixed and registers runs, and ``SYNC.LOCK_COUNT`` in the registers run.
@@ -517,13 +622,22 @@ The sign-off command leaves some targets to the project. These scripts cover the
 check                       what it reads                        seen to fail on
 ==========================  ===================================  ===================================
 ``make check-clock``        core skew and insertion delay (SRAM  the placed database without a tree:
-(scripts/clock_report.tcl)  pins included), the register tree's  6 of 7 items fail (skew 28.8 ns,
-                            window, and the trunk rule on every  no trunk rule, no trunk wires)
-                            trunk segment, at the slow corner
+(scripts/clock_report.tcl)  pins included) and the register      skew 28.8 ns
+                            tree's window, at the slow corner
                             on the hand-off SPEF
-``make check-derated``      setup at the slow corner with and    the database straight after the
-(scripts/derated_slack      without the 8% aging derate, with    tree, before repair: -0.561 ns with
-.tcl)                       the worst paths                      the derate
+``make check-trunk``        every segment of every trunk net:    back-3's final database (1,331 long
+(scripts/trunk_report.tcl)  layer, width, the rule's width and   stubs, 83 segments touching no pin);
+                            spacing; stubs below met3 by their   a copy with one net's rule and
+                            reach past the pin                   another's wire removed
+``make check-derated``      setup at the slow corner with and    a missing SPEF; a copy with 0.9 ns
+(scripts/derated_slack      without the 8% aging derate, and     of uncertainty (-0.178 ns register
+.tcl)                       hold at the fast corner, per path    to register)
+                            group, with the five worst paths
+``make check-views``        each hand-off view read back in a    a LEF and a Liberty with one pin
+(scripts/read_views.tcl,    fresh session: LEF and Liberty       renamed; an SDC with a misspelt
+scripts/read_gds.py)        against the netlist's ports and the  port; a missing model; a LEF with
+                            flat paths, the SDCs against the     an unknown statement; back-3's GDS
+                            netlist, the GDS against the LEF     (filler n-well in the keep-out)
 ``make check-final``        the fixed outline, utilization,      the placed database, before scan
 (scripts/check_floorplan    keep-out contents, pin sides and     stitching: every chain fails; a
 .tcl, final stage)          layers, macro orientations, scan     floorplan 2,700 um wide: the outline
@@ -540,9 +654,13 @@ the routing stages          every signal net's wires join all    the final datab
                                                                  removed: 1 open
 ==========================  ===================================  ===================================
 
-On the final layout of run back-3 the floorplan, derate, scan and four-state checks pass, and
-the clock report fails on the core insertion delay (3.598 ns) and on 1,000 trunk segments below
-met3. Those figures stand in signoff/pending.
+The trunk report allows a segment below met3 only as a stub that touches a pin of its net,
+directly or through another stub, and reaches at most 1.66 um past the pin shape (one met2
+pitch and the rule's met3 pitch) plus half its own width. The drawn spacing between shapes is
+not measured, only the rule's. The end-of-life report groups the paths as register to
+register, SRAM read capture, SRAM write and address, clock-gate enables, crossings under a
+maximum delay, each port budget, the resets and scan, and fails if a path falls in no group.
+The SRAM groups are estimates, since the SRAM timing view is typical only.
 
 Running
 -------
