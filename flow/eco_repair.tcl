@@ -41,6 +41,32 @@ global_route -start_incremental
 unset_case_analysis [get_ports test_mode]
 repair_design
 set_case_analysis 0 [get_ports test_mode]
+
+# repair_design judges the nets it works on by placement estimates and left 12 of 122 transition misses
+# that the extracted wires show (run back-4). The driver of each net still over its limit is sized up a step,
+# apart from the held nets.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set lines [split [sta::redirect_string_end] "\n"]
+set sized {}
+foreach line $lines {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
+  set pin [sta::find_pin $pin_name]
+  if {$pin eq "NULL" || [$pin net] eq "NULL" || [sta::sta_to_db_net [$pin net]] in $held} continue
+  foreach driver [get_pins -of_objects [$pin net] -filter "direction == output"] {
+    set inst [sta::sta_to_db_inst [$driver instance]]
+    if {[dict exists $sized [$inst getName]] || [[$inst getMaster] isBlock]} continue
+    if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} [[$inst getMaster] getName] -> family size]} continue
+    foreach larger {1 2 4 6 8 12 16} {
+      if {$larger <= $size || [[ord::get_db] findMaster ${family}_$larger] eq "NULL"} continue
+      replace_cell [$driver instance] ${family}_$larger
+      dict set sized [$inst getName] ${family}_$larger
+      break
+    }
+  }
+}
+puts $report "drivers sized up for transition misses left by repair_design: [dict size $sized]"
+
 # The margin covers the difference between the flow's extraction and sign-off's.
 set eco_hold_margin 0.05
 repair_timing -hold -hold_margin $eco_hold_margin
