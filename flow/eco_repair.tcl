@@ -37,6 +37,13 @@ lappend held {*}[sram_pin_nets]
 set held [lsort -unique $held]
 set held_nets [sta_nets $held]
 set_dont_touch $held_nets
+# The trunk rule is off while the global router works incrementally, which stopped on a trunk net with the
+# rule in the antenna stage of run back-5 (GRT-0183).
+set trunks {}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} { lappend trunks $net [$net getNonDefaultRule] }
+}
+foreach {net rule} $trunks { $net setNonDefaultRule NULL }
 global_route -start_incremental
 unset_case_analysis [get_ports test_mode]
 repair_design
@@ -132,8 +139,9 @@ foreach inst $moved {
   }
 }
 global_route -end_incremental -allow_congestion
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+foreach {net rule} $trunks {
+  $net setNonDefaultRule $rule
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 puts $report "round: [llength $changed] cells new or resized, $shifted neighbours moved aside, [dict size $rerouted] nets routed again, hold margin $eco_hold_margin ns"
 
@@ -144,10 +152,12 @@ set antennas [check_antennas]
 puts $report "antenna violations after detailed routing $antennas"
 while {$antennas && $rounds < 4} {
   incr rounds
+  foreach {net rule} $trunks { $net setNonDefaultRule NULL }
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30 -allow_congestion
   global_connect
-  foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  foreach {net rule} $trunks {
+    $net setNonDefaultRule $rule
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
   detailed_route -output_drc $build_dir/5_eco.drc -verbose 1
   set antennas [check_antennas]
