@@ -3,6 +3,7 @@ source [file dirname [info script]]/lib/kit.tcl
 source [file dirname [info script]]/lib/timing.tcl
 source [file dirname [info script]]/lib/checks.tcl
 source [file dirname [info script]]/lib/opens.tcl
+source [file dirname [info script]]/lib/reroute.tcl
 set_thread_count $::env(THREADS)
 
 set ::clock_tree_built 1
@@ -51,7 +52,7 @@ while {($antennas || ($stuck && !$rounds)) && $rounds < 4} {
     $net setNonDefaultRule $rule
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
-  detailed_route -output_drc $build_dir/5_route.drc -verbose 1
+  detailed_route_again $build_dir/5_route.drc
   set antennas [check_antennas]
   puts $report "round $rounds: antenna violations $antennas"
 }

@@ -5,6 +5,7 @@ source [file dirname [info script]]/lib/checks.tcl
 source [file dirname [info script]]/lib/layout.tcl
 source [file dirname [info script]]/lib/clock.tcl
 source [file dirname [info script]]/lib/opens.tcl
+source [file dirname [info script]]/lib/reroute.tcl
 set_thread_count $::env(THREADS)
 
 set ::clock_tree_built 1
@@ -146,7 +147,7 @@ foreach {net rule} $trunks {
 puts $report "round: [llength $changed] cells new or resized, $shifted neighbours moved aside, [dict size $rerouted] nets routed again, hold margin $eco_hold_margin ns"
 
 # DETAILED ROUTE AND ANTENNA ROUNDS
-detailed_route -output_drc $build_dir/5_eco.drc -verbose 1
+detailed_route_again $build_dir/5_eco.drc
 set rounds 0
 set antennas [check_antennas]
 puts $report "antenna violations after detailed routing $antennas"
@@ -159,7 +160,7 @@ while {$antennas && $rounds < 4} {
     $net setNonDefaultRule $rule
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
-  detailed_route -output_drc $build_dir/5_eco.drc -verbose 1
+  detailed_route_again $build_dir/5_eco.drc
   set antennas [check_antennas]
   puts $report "round $rounds: antenna violations $antennas"
 }
