@@ -85,10 +85,10 @@ $(BUILD)/stamps/grt.sum: flow/grt.tcl $(BACK_LIB) $(SDC) $(BUILD)/4_cts.odb FORC
 $(BUILD)/stamps/route.sum: flow/route.tcl flow/lib/opens.tcl $(BACK_LIB) $(SDC) $(BUILD)/5_1_grt.odb FORCE
 	$(call stamp,$(THREADS))
 
-$(BUILD)/stamps/antenna.sum: flow/antenna.tcl flow/lib/opens.tcl flow/lib/reroute.tcl $(BACK_LIB) $(SDC) $(BUILD)/5_2_route.odb FORCE
+$(BUILD)/stamps/antenna.sum: flow/antenna.tcl flow/lib/opens.tcl $(BACK_LIB) $(SDC) $(BUILD)/5_2_route.odb FORCE
 	$(call stamp,$(THREADS))
 
-$(BUILD)/stamps/eco.sum: flow/eco_extract.tcl flow/eco_repair.tcl flow/lib/opens.tcl flow/lib/reroute.tcl $(BACK_LIB) $(SDC) $(BUILD)/5_route.odb FORCE
+$(BUILD)/stamps/eco.sum: flow/eco_extract.tcl flow/eco_repair.tcl flow/lib/opens.tcl $(BACK_LIB) $(SDC) $(BUILD)/5_route.odb FORCE
 	$(call stamp,$(THREADS))
 
 $(BUILD)/stamps/final.sum: flow/finish.tcl flow/eco.tcl $(BACK_LIB) $(SDC) $(BUILD)/5_eco.odb FORCE

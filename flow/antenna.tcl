@@ -3,7 +3,6 @@ source [file dirname [info script]]/lib/kit.tcl
 source [file dirname [info script]]/lib/timing.tcl
 source [file dirname [info script]]/lib/checks.tcl
 source [file dirname [info script]]/lib/opens.tcl
-source [file dirname [info script]]/lib/reroute.tcl
 set_thread_count $::env(THREADS)
 
 set ::clock_tree_built 1
@@ -17,42 +16,17 @@ load_stage $build_dir/5_2_route.odb func
 # The repair's incremental global route drops the trunk rule where it meets overflow (GRT-0273), so the
 # clock report is read after this stage.
 set rounds 0
-set block [ord::get_db_block]
-
-# Signal nets that detailed routing left in a marker lose their wires, so that the first round routes them
-# whole: two shorts to VGND at an SRAM edge stayed through the router's last passes (run back-5).
-set stuck 0
-if {[file exists $build_dir/5_2_route.drc]} {
-  set file [open $build_dir/5_2_route.drc]
-  foreach line [split [read $file] "\n"] {
-    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-      set net [$block findNet $name]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-      odb::dbWire_destroy [$net getWire]
-      incr stuck
-    }
-  }
-  close $file
-}
 set antennas [check_antennas]
 set report [open $build_dir/5_route.rpt w]
-puts $report "antenna violations after detailed routing $antennas, nets in router markers routed again $stuck"
-# The trunk rule is taken off while the repair reroutes: with it, the repair's global route dropped the rule
-# on one trunk net and then stopped on another (GRT-0273, GRT-0183 heap underflow, run back-5).
-set trunks {}
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} { lappend trunks $net [$net getNonDefaultRule] }
-}
-while {($antennas || ($stuck && !$rounds)) && $rounds < 4} {
+puts $report "antenna violations after detailed routing $antennas"
+while {$antennas && $rounds < 4} {
   incr rounds
-  foreach {net rule} $trunks { $net setNonDefaultRule NULL }
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30 -allow_congestion
   global_connect
-  foreach {net rule} $trunks {
-    $net setNonDefaultRule $rule
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
-  detailed_route_again $build_dir/5_route.drc
+  detailed_route -output_drc $build_dir/5_route.drc -verbose 1
   set antennas [check_antennas]
   puts $report "round $rounds: antenna violations $antennas"
 }

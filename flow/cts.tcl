@@ -20,7 +20,6 @@ set row_height [expr {round(2.72 * [$block getDbUnitsPerMicron])}]
 set pin_cells [sram_pin_cells]
 set strips {}
 set bands {}
-set band_boxes {}
 foreach inst [sram_instances] {
   set box [$inst getBBox]
   set south [expr {[$box yMin] - [$core yMin] < [$core yMax] - [$box yMax]}]
@@ -37,10 +36,8 @@ foreach inst [sram_instances] {
   lappend bands [format "%s %.1f" [$inst getName] [expr {double($band) / [$block getDbUnitsPerMicron]}]]
   if {$south} {
     lappend strips [list [$box xMin] [$core yMin] [$box xMax] [expr {[$box yMin] - $band}]]
-    lappend band_boxes [list [$box xMin] [expr {[$box yMin] - $band}] [$box xMax] [$box yMin]]
   } else {
     lappend strips [list [$box xMin] [expr {[$box yMax] + $band}] [$box xMax] [$core yMax]]
-    lappend band_boxes [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $band}]]
   }
 }
 puts "rows kept behind each SRAM for its pin cells (um): [join $bands {, }]"
@@ -347,98 +344,6 @@ foreach {iterm original} $sram_pins {
 global_connect
 legalize
 estimate_parasitics -placement
-
-# LEAVES BEHIND THE MACROS
-# The builder put the leaf buffers of the registers in the bands behind the north macros below the macros,
-# with 400 um of wire round them (361 ps of clock transition at the typical corner, run back-4). A leaf
-# buffer whose registers all stand in one band goes to their middle, and one with registers elsewhere too
-# gets a twin on its input net for those in the band.
-set moved_leaves 0
-set twin_leaves 0
-foreach clock {clk_core clk_reg clk_sample} {
-  dict for {name kind} [clock_tree_nets $clock] {
-    if {$kind ne "leaf"} continue
-    set net [$block findNet $name]
-    set driver ""
-    set sinks {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { lappend sinks $iterm }
-    }
-    if {$driver eq "" || ![regexp {__clkbuf_} [[$driver getMaster] getName]]} continue
-    set behind {}
-    foreach band $band_boxes {
-      lassign $band x0 y0 x1 y1
-      set inside {}
-      foreach iterm $sinks {
-        lassign [$iterm getAvgXY] found x y
-        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { lappend inside $iterm }
-      }
-      if {[llength $inside] > [llength $behind]} { set behind $inside }
-    }
-    if {![llength $behind]} continue
-    lassign [mean_location $behind] x y
-    if {[llength $behind] == [llength $sinks]} {
-      $driver setLocation [expr {round($x)}] [expr {round($y)}]
-      $driver setPlacementStatus PLACED
-      incr moved_leaves
-      continue
-    }
-    set twin [place_clock_buffer [$driver getName]_behind [[$driver getMaster] getName] $x $y [[$driver findITerm A] getNet]]
-    foreach iterm $behind {
-      $iterm disconnect
-      $iterm connect $twin
-    }
-    incr twin_leaves
-  }
-}
-puts "leaf buffers moved behind the macros $moved_leaves, twins added there $twin_leaves"
-legalize
-estimate_parasitics -placement
-
-# A leaf whose registers see more than 0.25 ns of clock transition at the slow corner (about 150 ps at the
-# typical corner, the sign-off limit) is split in two along its longer side, the far half on a twin.
-set split_leaves 0
-for {set round 0} {$round < 3} {incr round} {
-  set count 0
-  foreach clock {clk_core clk_reg clk_sample} {
-    dict for {name kind} [clock_tree_nets $clock] {
-      if {$kind ne "leaf"} continue
-      set net [$block findNet $name]
-      set driver ""
-      set sinks {}
-      set worst 0.0
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
-        lappend sinks $iterm
-        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        if {$pin ne "NULL"} { set worst [expr {max($worst, [get_property $pin slew_max])}] }
-      }
-      if {$driver eq "" || $worst <= 0.25 || [llength $sinks] < 4 || ![regexp {__clkbuf_} [[$driver getMaster] getName]]} continue
-      set xs [lmap iterm $sinks { lindex [$iterm getAvgXY] 1 }]
-      set ys [lmap iterm $sinks { lindex [$iterm getAvgXY] 2 }]
-      set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-      set sorted [lsort -real -command [list apply {{axis a b} { expr {[lindex [$a getAvgXY] $axis] - [lindex [$b getAvgXY] $axis]} }} $axis] $sinks]
-      set half [expr {[llength $sorted] / 2}]
-      set low [lrange $sorted 0 [expr {$half - 1}]]
-      set high [lrange $sorted $half end]
-      lassign [$driver getLocation] driver_x driver_y
-      set driver_position [expr {$axis == 1 ? $driver_x : $driver_y}]
-      set far [expr {abs([lindex [mean_location $high] [expr {$axis - 1}]] - $driver_position) > abs([lindex [mean_location $low] [expr {$axis - 1}]] - $driver_position) ? $high : $low}]
-      lassign [mean_location $far] x y
-      set twin [place_clock_buffer [$driver getName]_split$round [[$driver getMaster] getName] $x $y [[$driver findITerm A] getNet]]
-      foreach iterm $far {
-        $iterm disconnect
-        $iterm connect $twin
-      }
-      incr count
-    }
-  }
-  incr split_leaves $count
-  if {!$count} break
-  legalize
-  estimate_parasitics -placement
-}
-puts "leaves split for clock transition $split_leaves"
 
 # LEAF BALANCE
 # The tree builder balances the gated branches against the free ones only coarsely (about 1.3 ns apart

@@ -5,7 +5,6 @@ source [file dirname [info script]]/lib/checks.tcl
 source [file dirname [info script]]/lib/layout.tcl
 source [file dirname [info script]]/lib/clock.tcl
 source [file dirname [info script]]/lib/opens.tcl
-source [file dirname [info script]]/lib/reroute.tcl
 set_thread_count $::env(THREADS)
 
 set ::clock_tree_built 1
@@ -38,43 +37,10 @@ lappend held {*}[sram_pin_nets]
 set held [lsort -unique $held]
 set held_nets [sta_nets $held]
 set_dont_touch $held_nets
-# The trunk rule is off while the global router works incrementally, which stopped on a trunk net with the
-# rule in the antenna stage of run back-5 (GRT-0183).
-set trunks {}
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} { lappend trunks $net [$net getNonDefaultRule] }
-}
-foreach {net rule} $trunks { $net setNonDefaultRule NULL }
 global_route -start_incremental
 unset_case_analysis [get_ports test_mode]
 repair_design
 set_case_analysis 0 [get_ports test_mode]
-
-# repair_design judges the nets it works on by placement estimates and left 12 of 122 transition misses
-# that the extracted wires show (run back-4). The driver of each net still over its limit is sized up a step,
-# apart from the held nets.
-sta::redirect_string_begin
-report_check_types -max_slew -violators
-set lines [split [sta::redirect_string_end] "\n"]
-set sized {}
-foreach line $lines {
-  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
-  set pin [sta::find_pin $pin_name]
-  if {$pin eq "NULL" || [$pin net] eq "NULL" || [sta::sta_to_db_net [$pin net]] in $held} continue
-  foreach driver [get_pins -of_objects [$pin net] -filter "direction == output"] {
-    set inst [sta::sta_to_db_inst [$driver instance]]
-    if {[dict exists $sized [$inst getName]] || [[$inst getMaster] isBlock]} continue
-    if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} [[$inst getMaster] getName] -> family size]} continue
-    foreach larger {1 2 4 6 8 12 16} {
-      if {$larger <= $size || [[ord::get_db] findMaster ${family}_$larger] eq "NULL"} continue
-      replace_cell [$driver instance] ${family}_$larger
-      dict set sized [$inst getName] ${family}_$larger
-      break
-    }
-  }
-}
-puts $report "drivers sized up for transition misses left by repair_design: [dict size $sized]"
-
 # The margin covers the difference between the flow's extraction and sign-off's.
 set eco_hold_margin 0.05
 repair_timing -hold -hold_margin $eco_hold_margin
@@ -140,27 +106,24 @@ foreach inst $moved {
   }
 }
 global_route -end_incremental -allow_congestion
-foreach {net rule} $trunks {
-  $net setNonDefaultRule $rule
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 puts $report "round: [llength $changed] cells new or resized, $shifted neighbours moved aside, [dict size $rerouted] nets routed again, hold margin $eco_hold_margin ns"
 
 # DETAILED ROUTE AND ANTENNA ROUNDS
-detailed_route_again $build_dir/5_eco.drc
+detailed_route -output_drc $build_dir/5_eco.drc -verbose 1
 set rounds 0
 set antennas [check_antennas]
 puts $report "antenna violations after detailed routing $antennas"
 while {$antennas && $rounds < 4} {
   incr rounds
-  foreach {net rule} $trunks { $net setNonDefaultRule NULL }
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30 -allow_congestion
   global_connect
-  foreach {net rule} $trunks {
-    $net setNonDefaultRule $rule
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
-  detailed_route_again $build_dir/5_eco.drc
+  detailed_route -output_drc $build_dir/5_eco.drc -verbose 1
   set antennas [check_antennas]
   puts $report "round $rounds: antenna violations $antennas"
 }
