@@ -568,7 +568,10 @@ A mouth between two macros carries the port-1 address and select registers of th
 west (9 nets), half of the read-data nets of each neighbour (16 + 16) and both port-1 clock
 pins, and a strip carries at most the 32 read-data nets and the clock of its own macro. Both
 stay under a third of their supply, so the macro rows, their orientation and the 60 um channels
-are kept. Global routing of run back-3 confirmed it with no overflow.
+are kept. In each strip only a band of rows one row deeper than the farthest pin cell is kept
+for cells (8.5 to 12.9 um), and the rest of the strip is left to routing. Global routing then
+ends with an overflow of 135, one track at a time on gcells along the SRAM edges, which
+detailed routing clears (run back-4).
 
 Test
 ----

@@ -31,11 +31,33 @@ back-3   cef86a0              global route    -1.373    -206.8    +0.073     0  
 back-3   cef86a0              detailed route  +0.158    0         +0.051     -         0    -       -
 back-3   cef86a0              ECO round 1     -4.957    -6.717    +0.050     -         0    -       -
 back-3   cef86a0              ECO round 2     -2.070    -4.357    +0.050     -         0    -       -
+trial    cef86a0              global route,   -1.454    -         -0.045     101       -    -       -
+                              all pin cells
+                              released
+trial    cef86a0              global route,   -1.369    -202.6    -0.005     113       -    -       -
+                              resized ones
+                              released
+trial    cef86a0              global route,   -1.372    -229.8    -0.285     32        -    -       -
+                              no rows cut
+trial    cef86a0              global route,   -1.369    -193.4    -0.142     108       -    -       -
+                              pin nets held
+back-4   cef86a0              placement       +1.024    0         +0.068     -         -    44,938  419,690
+back-4   cef86a0              scan            +0.840    0         +0.057     -         -    -       -
+back-4   cef86a0              clock tree      +0.064    0         +0.089     -         -    -       -
+back-4   cef86a0              global route    -1.710    -42.2     -0.143     135       -    -       -
+back-4   cef86a0              detailed route  +0.360    0         +0.043     -         0    -       -
+back-4   cef86a0              final, after    +0.367    0         +0.041     -         0    -       476,760
+                              ECO
+back-5   cef86a0              global route    -1.614    -56.5     -0.138     126       -    -       -
+back-5   cef86a0              detailed route  -         -         -          -         2    -       -
+back-5   cef86a0              antenna stage,  -         -         -          -         -    -       -
+                              stopped
 =======  ===================  ==============  ========  ========  =========  ========  ===  ======  ==========
 
-Back-2's and back-3's detailed-route rows are read on wires extracted with the kit's slow
-rules, the fast corner's hold included, and so are the ECO rounds' rows, which the final
-stage did not take. Back-3's first global route, with the trunk rule given to the router, was
+Back-2's, back-3's and back-4's detailed-route and final rows are read on wires extracted with
+the kit's slow rules, the fast corner's hold included, and so are back-3's ECO rounds' rows, which
+the final stage did not take. The trials ran from back-3's floorplan with the stages of
+``2026-12-22-back4.rst``; their hold column is the fast corner's after global-route repair. Back-3's first global route, with the trunk rule given to the router, was
 stopped after 20 minutes (``2026-12-21-back3.rst``). The sign-off command's own figures for the final database of run
 back-2 are in ``signoff.csv``, written by ``signoff run signoff/tcr.toml --record``.
 
