@@ -59,7 +59,8 @@ the kit's slow rules, the fast corner's hold included, and so are back-3's ECO r
 the final stage did not take. The trials ran from back-3's floorplan with the stages of
 ``2026-12-22-back4.rst``; their hold column is the fast corner's after global-route repair. Back-3's first global route, with the trunk rule given to the router, was
 stopped after 20 minutes (``2026-12-21-back3.rst``). The sign-off command's own figures for the final database of run
-back-2 are in ``signoff.csv``, written by ``signoff run signoff/tcr.toml --record``.
+back-4 are in ``signoff.csv``, written by ``signoff run signoff/tcr.toml --record`` on back-4's
+build (verdict ``SIGNOFF OPEN tcr (not signed off): 27 passed; open: clocks, electrical``).
 
 Records
 -------
