@@ -219,6 +219,10 @@ twice and was stopped. The neighbours of the register had not moved; the cause w
 Back-5's changes were taken out again (commit 606a1d5), so the flow is the one that built
 back-4, and back-4 stands as the run of record. Its figures are in the README.
 
+Back-4's build was then recorded (``signoff run signoff/tcr.toml --record``: ``SIGNOFF OPEN
+tcr (not signed off): 27 passed; open: clocks, electrical``), and judged at the release bar
+(``--release``: ``SIGNOFF FAIL tcr (not signed off): 28 passed; failed: clocks, electrical``).
+
 Excerpts of back-4
 ------------------
 

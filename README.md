@@ -89,10 +89,10 @@ Every open item stands in signoff/pending with its figure.
 
 ## Release notes
 
-Release 1.0 is not made. The release bar (`signoff run signoff/tcr.toml --release`) leaves
-nothing open, and run back-4 has the open items above; its verdict on back-4's build is in
-runs/2026-12-22-back4.rst. A second `make signoff` from a clean checkout of a release commit
-was not run.
+Release 1.0 is not made. `signoff run signoff/tcr.toml --release` on back-4's build, after
+its figures were recorded, ended `SIGNOFF FAIL tcr (not signed off): 28 passed; failed: clocks,
+electrical`, since the release bar leaves nothing open. A second `make signoff` from a clean
+checkout of a release commit was not run.
 
 ## Use
 
