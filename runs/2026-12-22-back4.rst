@@ -223,6 +223,27 @@ Back-4's build was then recorded (``signoff run signoff/tcr.toml --record``: ``S
 tcr (not signed off): 27 passed; open: clocks, electrical``), and judged at the release bar
 (``--release``: ``SIGNOFF FAIL tcr (not signed off): 28 passed; failed: clocks, electrical``).
 
+Run back-6
+----------
+
+Back-6 is ``make signoff`` from an empty folder on a clean checkout of commit 4e1afb7, which is
+back-4's flow with a tie cell beside every constant load, the one change aimed at back-4's
+electrical misses. It ran in one go (global route: overflow 135, 907 trunk nets; detailed
+route: 0 markers, 0 open nets; antenna rounds 105, 8, 1, 0; ECO round: 14 cells, 0 markers).
+The sign-off command again left electrical and clocks open:
+
+* The constant net ``u_dec.u_cb0.we0`` is gone from the misses, but 17 pins stay over
+  0.75 ns (worst 0.961 ns at ``_46055_/A``), on two nets that repair buffers drive
+  (``net14832`` from ``wire14833``, a ``buf_6``, with four antenna diodes, and ``net10312``
+  from ``place10312``, a ``buf_4``, with six). The antenna stage put the diodes on after the
+  global-route repair, and the ECO round's ``repair_design`` judges nets by placement
+  estimates, so it leaves them; it left 12 of 122 misses on back-4's database in the same way.
+  Sizing up the driver of each miss that the extracted report still shows is the next step.
+* 196 register clock pins over 150 ps at the typical corner, the same cause as back-4.
+
+Back-6 is therefore not taken over back-4: its worst transition is higher, and back-4 stays
+the run of record. The tie cells are not on the main branch.
+
 Excerpts of back-4
 ------------------
 

@@ -52,6 +52,10 @@ back-5   cef86a0              global route    -1.614    -56.5     -0.138     126
 back-5   cef86a0              detailed route  -         -         -          -         2    -       -
 back-5   cef86a0              antenna stage,  -         -         -          -         -    -       -
                               stopped
+back-6   cef86a0              global route    -1.704    -46.2     -0.143     135       -    -       -
+back-6   cef86a0              detailed route  -         -         -          -         0    -       -
+back-6   cef86a0              final, after    +0.351    0         +0.075     -         0    -       -
+                              ECO
 =======  ===================  ==============  ========  ========  =========  ========  ===  ======  ==========
 
 Back-2's, back-3's and back-4's detailed-route and final rows are read on wires extracted with

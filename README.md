@@ -74,8 +74,9 @@ are estimates, since the SRAMs have a typical-only timing view.
 Every open item stands in signoff/pending with its figure.
 
 - Electrical: the constant `u_dec.u_cb0.we0` is driven from one tie cell to registers and gates
-  across the die. A tie cell beside every load is the fix; it has not yet been carried through
-  a full run.
+  across the die. A tie cell beside every load cleared that net in run back-6, but 17 pins on
+  two repair-buffer nets with antenna diodes stayed over (worst 0.961 ns), which the ECO
+  round's `repair_design` leaves, so back-4 stays the run of record.
 - Clock-pin slew: the read-data registers in the bands behind the north macros are clocked
   from leaf buffers below the macros. Moving those buffers into the bands and splitting slow
   leaves cleared the pins at the tree stage, but the run that carried it (back-5) stopped in
