@@ -226,7 +226,8 @@ tcr (not signed off): 27 passed; open: clocks, electrical``), and judged at the 
 Run back-6
 ----------
 
-Back-6 is ``make signoff`` from an empty folder on a clean checkout of commit 4e1afb7, which is
+Back-6 is ``make signoff`` from an empty folder on a clean checkout of commit 4e1afb7 (branch
+``back6``), which is
 back-4's flow with a tie cell beside every constant load, the one change aimed at back-4's
 electrical misses. It ran in one go (global route: overflow 135, 907 trunk nets; detailed
 route: 0 markers, 0 open nets; antenna rounds 105, 8, 1, 0; ECO round: 14 cells, 0 markers).
