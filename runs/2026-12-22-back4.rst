@@ -231,7 +231,9 @@ Back-6 is ``make signoff`` from an empty folder on a clean checkout of commit 4e
 back-4's flow with a tie cell beside every constant load, the one change aimed at back-4's
 electrical misses. It ran in one go (global route: overflow 135, 907 trunk nets; detailed
 route: 0 markers, 0 open nets; antenna rounds 105, 8, 1, 0; ECO round: 14 cells, 0 markers).
-The sign-off command again left electrical and clocks open:
+The sign-off command ended ``SIGNOFF FAIL tcr (not signed off): 27 passed; failed: record;
+open: clocks, electrical`` (``record`` against back-3's figures, which that branch still held),
+and again left electrical and clocks open:
 
 * The constant net ``u_dec.u_cb0.we0`` is gone from the misses, but 17 pins stay over
   0.75 ns (worst 0.961 ns at ``_46055_/A``), on two nets that repair buffers drive
