@@ -4,7 +4,9 @@ source [file dirname [info script]]/lib/timing.tcl
 set_thread_count $::env(THREADS)
 
 set ::clock_tree_built 1
-load_stage $build_dir/5_route.odb func
+# ECO_ROUND names the round: the first reads the routed database, the second the first round's.
+set eco_round $::env(ECO_ROUND)
+load_stage $build_dir/[expr {$eco_round == 1 ? "5_route" : "5_eco_1"}].odb func
 
 # EXTRACTION
 # This session only extracts and writes nothing else. Extraction rewrites every wire of the database as one
@@ -12,5 +14,5 @@ load_stage $build_dir/5_route.odb func
 # back-2), so the repair round reads the routed database afresh with these SPEFs.
 foreach {corner lib rules} $corners {
   extract_parasitics -ext_model_file $rcx_dir/rules.openrcx.sky130A.$rules.calibre
-  write_spef $build_dir/5_3_eco_$corner.spef
+  write_spef $build_dir/5_3_eco${eco_round}_$corner.spef
 }

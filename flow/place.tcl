@@ -6,6 +6,14 @@ set_thread_count $::env(THREADS)
 
 load_stage $build_dir/3_gplace.odb func
 set unstitched [check_constrained $build_dir/3_place.setup]
+
+# TIE CELLS
+# Synthesis drives each constant from one tie cell, whose net then ran across the die (0.81 ns of transition
+# on u_dec.u_cb0.we0 after routing, run back-4). Every load gets a tie cell of its own beside it.
+set tie_library [get_name [get_property [lindex [get_lib_cells sky130_fd_sc_hd__conb_1] 0] library]]
+repair_tie_fanout $tie_library/sky130_fd_sc_hd__conb_1/LO
+repair_tie_fanout $tie_library/sky130_fd_sc_hd__conb_1/HI
+
 estimate_parasitics -placement
 set before [timing_summary]
 
