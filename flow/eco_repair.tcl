@@ -30,6 +30,9 @@ foreach inst [$block getInsts] {
   dict set status [$inst getName] [$inst getPlacementStatus]
 }
 
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+fail_if {$trunk_rule eq "NULL"} "no trunk rule in the database"
+
 # The global router works incrementally from here, so that it routes every net that the round makes or
 # changes. A net made before this point got no guide and no wire (8 band leaves of the trial).
 global_route -start_incremental
@@ -44,8 +47,6 @@ global_route -start_incremental
 # the router dropped the rule on 9 nets of the trial, GRT-0273).
 set leaf_limit 0.2
 set leaf_buffers {}
-set trunk_rule [$block findNonDefaultRule clock_trunk]
-fail_if {$trunk_rule eq "NULL"} "no trunk rule in the database"
 if {$eco_round == 1} {
   set um [$block getDbUnitsPerMicron]
   foreach clock {clk_core clk_reg clk_sample} {
@@ -120,18 +121,56 @@ if {$eco_round == 1} {
   unset_case_analysis [get_ports test_mode]
   repair_design
   set_case_analysis 0 [get_ports test_mode]
-  repair_timing -hold -hold_margin $eco_hold_margin
-} else {
-  # The second round repairs hold on the extracted wires, then transitions on the global routes, whose
-  # detours round the macros the wire load model and the Steiner estimate both miss: they gave 0.94 ns where
-  # extraction gave 0.93 on the net that the first round left (run back-6). Hold on the global routes found
-  # 14 endpoints that extraction holds at +0.072 ns or more.
-  repair_timing -hold -hold_margin $eco_hold_margin
-  estimate_parasitics -global_routing
-  unset_case_analysis [get_ports test_mode]
-  repair_design
-  set_case_analysis 0 [get_ports test_mode]
 }
+
+# DRIVERS OF TRANSITION MISSES
+# repair_design judges a net that it changes by the wire load model, which has no wire (EST-0027): it
+# sized the buf_6 of a 1.3 mm net with four antenna diodes one step up and counted it repaired at 0.93 ns
+# (0.96 ns at sign-off, run back-6), and a buffer that it put into another long net left the wire behind it
+# over the limit. Each net whose extracted wires still take a pin over 0.675 ns (the limit less 10% for the
+# difference from sign-off's extraction) gets its driver sized up until its pins are under that or the
+# largest size is reached: a buf_16 there gave 0.59 ns. The second round, on the wires of the first, sizes
+# drivers and repairs hold alone, so that no net of its own is left unjudged.
+set slew_target 0.675
+set_max_transition $slew_target [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set lines [split [sta::redirect_string_end] "\n"]
+# Back to the functional constraint's limit.
+set_max_transition 0.75 [current_design]
+set held_names {}
+foreach net $held { dict set held_names [$net getName] 1 }
+set sized {}
+foreach line $lines {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
+  # The report prints bus bits without the escapes of the netlist's names.
+  set pin [sta::find_pin $pin_name]
+  if {$pin eq "NULL"} { set pin [sta::find_pin [string map {[ \\[ ] \\]} $pin_name]] }
+  fail_if {$pin eq "NULL"} "transition report names $pin_name, which the timer does not find"
+  if {[$pin net] eq "NULL"} continue
+  set net [$pin net]
+  if {[dict exists $held_names [[sta::sta_to_db_net $net] getName]]} continue
+  foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+    set inst [sta::sta_to_db_inst [$driver instance]]
+    if {[dict exists $sized [$inst getName]] || [[$inst getMaster] isBlock]} continue
+    if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} [[$inst getMaster] getName] -> family size]} continue
+    set from [[$inst getMaster] getName]
+    foreach larger {1 2 4 6 8 12 16} {
+      if {$larger <= $size || [[ord::get_db] findMaster ${family}_$larger] eq "NULL" || [lsearch $synth_dont_use ${family}_$larger] >= 0} continue
+      replace_cell [$driver instance] ${family}_$larger
+      dict set sized [$inst getName] "$from ${family}_$larger"
+      set worst 0.0
+      foreach load [get_pins -of_objects $net -filter "direction == input"] {
+        set worst [expr {max($worst, [get_property $load slew_max])}]
+      }
+      if {$worst <= $slew_target} break
+    }
+  }
+}
+puts $report "drivers sized up for transition: [dict size $sized]"
+dict for {name change} $sized { puts $report "  $name: $change" }
+
+repair_timing -hold -hold_margin $eco_hold_margin
 unset_dont_touch $held_nets
 
 # LEGALIZATION
@@ -162,10 +201,17 @@ foreach inst [$block getInsts] {
   }
 }
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-if {[catch {detailed_placement -max_displacement {20 10}}]} {
-  puts $report "legalization within 20 um failed, retried within 100 um"
-  detailed_placement -max_displacement {100 20}
+# A hold buffer amid the SRAM pin cells of the second round of the trial found no site within 100 um, so a
+# last try searches 500 um and 100 rows.
+set legalized 0
+foreach window {{20 10} {100 20} {500 100}} {
+  if {![catch {detailed_placement -max_displacement $window}]} {
+    set legalized 1
+    break
+  }
+  puts $report "legalization within [lindex $window 0] um and [lindex $window 1] rows failed"
 }
+fail_if {!$legalized} "legalization failed within 500 um"
 foreach inst [$block getInsts] {
   if {[dict exists $status [$inst getName]]} { $inst setPlacementStatus [dict get $status [$inst getName]] }
 }
@@ -194,24 +240,8 @@ foreach inst $moved {
   }
 }
 global_route -end_incremental -allow_congestion
-# Every trunk net carries the rule for detailed routing, whether it is new (the nets up to the leaf buffers
-# added above) or the global router dropped the rule on it where it met congestion (GRT-0273, two nets of
-# the trial). The detailed router draws the wide wires from single-width guides, as after the global-route
-# stage.
-proc restore_trunk_rule {rule} {
-  set block [ord::get_db_block]
-  set restored 0
-  foreach clock {clk_core clk_reg clk_sample} {
-    dict for {name kind} [clock_tree_nets $clock] {
-      set net [$block findNet $name]
-      if {$kind eq "trunk" && [$net getNonDefaultRule] eq "NULL"} {
-        $net setNonDefaultRule $rule
-        incr restored
-      }
-    }
-  }
-  return $restored
-}
+# Every trunk net carries the rule for detailed routing: the nets up to the leaf buffers added above, and
+# any on which the router dropped the rule (GRT-0273, two nets of the trial).
 puts $report "trunk nets given the rule after global routing: [restore_trunk_rule $trunk_rule]"
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }

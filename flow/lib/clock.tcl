@@ -150,3 +150,21 @@ proc balance_leaves {port cells guesses tolerance rounds} {
   puts [format "balance %s: %d delay cells past the target removed, latest leaf %.3f ns" $port [llength $removed] $latest]
   return [expr {$inserted - [llength $removed]}]
 }
+
+# Give the trunk rule to every trunk net that lacks it: a net that became a trunk, or one on which the global
+# router dropped the rule where it met congestion (GRT-0273). The detailed router draws the wide wires from
+# single-width guides, as after the global-route stage. Returns how many nets took the rule.
+proc restore_trunk_rule {rule} {
+  set block [ord::get_db_block]
+  set restored 0
+  foreach clock {clk_core clk_reg clk_sample} {
+    dict for {name kind} [clock_tree_nets $clock] {
+      set net [$block findNet $name]
+      if {$kind eq "trunk" && [$net getNonDefaultRule] eq "NULL"} {
+        $net setNonDefaultRule $rule
+        incr restored
+      }
+    }
+  }
+  return $restored
+}
