@@ -34,74 +34,8 @@ set trunk_rule [$block findNonDefaultRule clock_trunk]
 fail_if {$trunk_rule eq "NULL"} "no trunk rule in the database"
 
 # The global router works incrementally from here, so that it routes every net that the round makes or
-# changes. A net made before this point got no guide and no wire (8 band leaves of the trial).
+# changes. A net made before this point got no guide and no wire (8 clock nets of a trial).
 global_route -start_incremental
-
-# CLOCK LEAVES BEHIND THE MACROS
-# The tree builder left the leaf buffers of the registers in the bands behind the macros below the macros,
-# with up to 1 mm of wire round them (196 register clock pins over 150 ps at the typical corner, worst 366 ps,
-# run back-6; on its extracted wires 219 pins were over 0.22 ns at the slow corner, in 23 leaves). In the
-# first round, a leaf with registers over 0.2 ns at the slow corner gets a buffer of its driver's size amid
-# them, which drives them and the registers within 20 um of them, and the leaf's wire up to that buffer
-# takes the trunk rule once the global router has drawn it, as at the global-route stage (given before,
-# the router dropped the rule on 9 nets of the trial, GRT-0273).
-set leaf_limit 0.2
-set leaf_buffers {}
-if {$eco_round == 1} {
-  set um [$block getDbUnitsPerMicron]
-  foreach clock {clk_core clk_reg clk_sample} {
-    dict for {name kind} [clock_tree_nets $clock] {
-      if {$kind ne "leaf"} continue
-      set net [$block findNet $name]
-      set driver ""
-      set sinks {}
-      set slow {}
-      foreach iterm [$net getITerms] {
-        if {[$iterm getIoType] eq "OUTPUT"} { set driver [$iterm getInst]; continue }
-        lappend sinks $iterm
-        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        fail_if {$pin eq "NULL"} "no timer pin for a sink of $name"
-        if {[get_property $pin slew_max] > $leaf_limit} { lappend slow $iterm }
-      }
-      if {![llength $slow] || $driver eq ""} continue
-      set xs [lmap iterm $slow { lindex [$iterm getAvgXY] 1 }]
-      set ys [lmap iterm $slow { lindex [$iterm getAvgXY] 2 }]
-      set x0 [expr {[tcl::mathfunc::min {*}$xs] - 20 * $um}]
-      set x1 [expr {[tcl::mathfunc::max {*}$xs] + 20 * $um}]
-      set y0 [expr {[tcl::mathfunc::min {*}$ys] - 20 * $um}]
-      set y1 [expr {[tcl::mathfunc::max {*}$ys] + 20 * $um}]
-      set moved_sinks {}
-      set sx 0.0
-      set sy 0.0
-      foreach iterm $sinks {
-        lassign [$iterm getAvgXY] found x y
-        if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} continue
-        lappend moved_sinks $iterm
-        set sx [expr {$sx + $x}]
-        set sy [expr {$sy + $y}]
-      }
-      set buffer_name [$driver getName]_band
-      set buffer [odb::dbInst_create $block [$driver getMaster] $buffer_name]
-      $buffer setLocation [expr {round($sx / [llength $moved_sinks])}] [expr {round($sy / [llength $moved_sinks])}]
-      $buffer setPlacementStatus PLACED
-      set band_net [odb::dbNet_create $block ${name}_band]
-      $band_net setSigType CLOCK
-      foreach iterm [$buffer getITerms] {
-        switch [$iterm getIoType] {
-          INPUT { $iterm connect $net }
-          OUTPUT { $iterm connect $band_net }
-        }
-      }
-      foreach iterm $moved_sinks {
-        $iterm disconnect
-        $iterm connect $band_net
-      }
-      lappend leaf_buffers $buffer
-      puts $report "leaf $name: [llength $moved_sinks] of [llength $sinks] registers on $buffer_name"
-    }
-  }
-}
-puts $report "leaf buffers added behind the macros: [llength $leaf_buffers]"
 
 # REPAIR
 # The clock nets stay as the tree stage built them. The SRAM pin nets are left alone as well: the rows
@@ -138,8 +72,12 @@ report_check_types -max_slew -violators
 set lines [split [sta::redirect_string_end] "\n"]
 # Back to the functional constraint's limit.
 set_max_transition 0.75 [current_design]
+# The drivers of the SRAM pin nets are sized too (an SRAM data input took 0.77 ns on a trial); the clock nets
+# stay as they are.
 set held_names {}
-foreach net $held { dict set held_names [$net getName] 1 }
+foreach clock {clk_core clk_reg clk_sample} {
+  dict for {name kind} [clock_tree_nets $clock] { dict set held_names $name 1 }
+}
 set sized {}
 foreach line $lines {
   if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
@@ -240,8 +178,8 @@ foreach inst $moved {
   }
 }
 global_route -end_incremental -allow_congestion
-# Every trunk net carries the rule for detailed routing: the nets up to the leaf buffers added above, and
-# any on which the router dropped the rule (GRT-0273, two nets of the trial).
+# Every trunk net carries the rule for detailed routing, also where the router dropped it on meeting
+# congestion (GRT-0273, two nets of a trial).
 puts $report "trunk nets given the rule after global routing: [restore_trunk_rule $trunk_rule]"
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
@@ -255,8 +193,8 @@ set antennas [check_antennas]
 puts $report "antenna violations after detailed routing $antennas"
 while {$antennas && $rounds < 4} {
   incr rounds
-  # The rule is off while the repair routes globally: with it, the router stopped on a new trunk net of the
-  # trial (GRT-0183, heap underflow).
+  # The rule is off while the repair routes globally: with it, the router stopped on a trunk net of a trial
+  # (GRT-0183, heap underflow).
   foreach net [$block getNets] { if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL } }
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30 -allow_congestion
   global_connect

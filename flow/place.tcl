@@ -21,6 +21,10 @@ set before [timing_summary]
 # The resizer leaves nets alone that case analysis holds constant, and test_mode reaches every reset bypass,
 # so the case is lifted while it runs.
 unset_case_analysis [get_ports test_mode]
+# Sign-off wants a buffer or pad at every port that switches; 39 ports met logic directly in runs back-4
+# and back-6 (flop outputs that also feed a scan input, inputs into address decoders). Clock ports are left
+# to the tree. Left to itself the resizer chose clkdlybuf4s15_1, a delay cell.
+buffer_ports -buffer_cell [lindex [get_lib_cells sky130_fd_sc_hd__buf_4] 0]
 repair_design
 set_case_analysis 0 [get_ports test_mode]
 
