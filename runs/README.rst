@@ -56,6 +56,14 @@ back-6   cef86a0              global route    -1.704    -46.2     -0.143     135
 back-6   cef86a0              detailed route  -         -         -          -         0    -       -
 back-6   cef86a0              final, after    +0.351    0         +0.075     -         0    -       -
                               ECO
+back-7   cef86a0              placement       +1.024    0         +0.068     -         -    44,938  -
+back-7   cef86a0              clock tree      +0.064    0         +0.089     -         -    -       -
+back-7   cef86a0              global route    -1.705    -44.4     -0.143     133       -    -       -
+back-7   cef86a0              detailed route  -         -         -          -         0    -       -
+back-7   cef86a0              final, after    +0.385    0         +0.111     -         0    -       -
+                              two ECO rounds
+trial C  cef86a0              final, band     -         -         -          -         0    -       -
+                              clock buffers
 =======  ===================  ==============  ========  ========  =========  ========  ===  ======  ==========
 
 Back-2's, back-3's and back-4's detailed-route and final rows are read on wires extracted with
@@ -65,6 +73,9 @@ the final stage did not take. The trials ran from back-3's floorplan with the st
 stopped after 20 minutes (``2026-12-21-back3.rst``). The sign-off command's own figures for the final database of run
 back-4 are in ``signoff.csv``, written by ``signoff run signoff/tcr.toml --record`` on back-4's
 build (verdict ``SIGNOFF OPEN tcr (not signed off): 27 passed; open: clocks, electrical``).
+
+Back-7 (commit d129d46) is the run of record; trial C is the full ``make signoff`` of branch
+``candC`` (commit ccca5be), whose slack is in ``2026-12-22-back7.rst``.
 
 Records
 -------
@@ -79,3 +90,7 @@ Records
 * ``2026-12-21-back2.rst``: the second pass, which reached GDS and the full sign-off run.
 * ``2026-12-21-back3.rst``: the third pass, with the SRAM pin cells held beside their pins, the
   logic spread over the band, whole trunk nets and the router's patches kept.
+* ``2026-12-22-back4.rst``: back-4 to back-6, the SRAM pin cells, the tree stage and the ECO
+  round.
+* ``2026-12-22-back7.rst``: back-7, the two ECO rounds, the port buffers and three attempts at
+  the clock pins behind the macros.

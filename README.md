@@ -10,22 +10,23 @@ block. Eight SRAM macros hold the symbol buffers, the posteriors and the check m
 
 ![Routed block](doc/images/routed_small.png)
 
-The routed block of run back-4: the eight SRAMs in two rows, the logic in the central band and
+The routed block of run back-7: the eight SRAMs in two rows, the logic in the central band and
 in the bands behind the macros, and the keep-out at the north-east corner. A larger picture is
 doc/images/routed.png.
 
 ## State
 
 The block is **not signed off**. The flow runs from RTL to GDS and the hand-off views in one
-`make signoff` from an empty build folder, and the run of record (back-4) ended
-`SIGNOFF FAIL tcr (not signed off): 27 passed; failed: record; open: clocks, electrical`.
-`record` failed only because runs/signoff.csv still held back-3's figures; the run was then
-recorded with `signoff run signoff/tcr.toml --record` (runs/signoff.csv). Setup and hold at
-every corner, DRC, LVS, routing, antennas, equivalence, gate-level simulation, crossings and IR
-drop pass, and no SRAM pin is over its load limit. Open are 20 pins over the transition limit,
-all on one constant net, and 189 register clock pins over 150 ps at the typical corner, behind
-the north macros. Of the project's own checks, the core insertion delay (3.607 ns against
-3.5 ns) and the trunk segments below met3 fail; the rest pass.
+`make signoff` from an empty build folder, and the run of record (back-7, commit `d129d46`)
+ended `SIGNOFF FAIL tcr (not signed off): 27 passed; failed: record; open: clocks, electrical`
+(`record` only because runs/signoff.csv held back-4's figures). Setup and hold at every corner,
+DRC, LVS, routing, antennas, equivalence, gate-level simulation, crossings, IR drop and the
+port buffers pass, and no SRAM pin is over its load limit. Open are 2 pins at 0.7522 ns against
+the 0.75 ns transition limit, on one net of a hold buffer, and 189 register clock pins over
+150 ps at the typical corner, behind the macros. Of the project's own checks, the core
+insertion delay (3.701 ns against 3.5 ns) and the trunk segments below met3 fail; the rest pass.
+The targets table below still gives back-4's figures where back-7's are not yet entered;
+back-7's are in runs/2026-12-22-back7.rst.
 
 The RTL is frozen at commit `cef86a0`: 44,938 logic cells at `LANES` = 8 in the fixed outline
 of 2,622.46 x 1,748.96 um (core 2,592.10 x 1,727.20 um, 45.9% at the floorplan).
@@ -37,11 +38,11 @@ of 2,622.46 x 1,748.96 um (core 2,592.10 x 1,727.20 um, 45.9% at the floorplan).
 | core clock 80 MHz, slow corner, 5% OCV, 8% aging derate, 0.4 ns uncertainty | setup WNS +0.399 ns, both modes | signoff slack |
 | hold, at every corner | met in both modes, worst +0.117 ns (fast) | signoff slack |
 | derated end-of-life slack, per path group | +0.399 ns with the 8% aging derate, +0.999 ns without; register to register +0.446 and +1.400 ns; hold +0.117 ns | scripts/derated_slack.tcl |
-| core skew 0.6 ns | 0.480 ns | scripts/clock_report.tcl |
+| core skew 0.6 ns | 0.481 ns (back-4); 0.581 ns (back-7) | scripts/clock_report.tcl |
 | core insertion delay 3.5 ns | 3.607 ns (open) | scripts/clock_report.tcl |
 | register tree built to the core tree | clk_reg 3.274 to 3.344 ns inside the core's 3.128 to 3.607 ns | scripts/clock_report.tcl |
 | trunks on met3 and met4 at double width and spacing | 907 trunk nets with the rule; 1,477 stubs below met3 longer than the pin access needs and 112 segments below met3 off any pin (open) | scripts/trunk_report.tcl |
-| data and clock transition 0.75 ns and 0.4 ns | 20 pins over at the slow corner, 0.79 to 0.81 ns, all on one tie net (open) | signoff electrical |
+| data and clock transition 0.75 ns and 0.4 ns | back-7: 2 pins at 0.7522 ns at the slow corner, on one hold-buffer net (open) | signoff electrical |
 | SRAM output load 27.56 fF | no pin over (231 in back-3) | signoff electrical |
 | clock-pin slew 150 ps at typical | 189 of 7,037 pins over, worst 361 ps (open) | signoff clocks |
 | routing on met1 to met4, DRC, LVS | no open net, no DRC marker, LVS clean | signoff routing, drc, lvs |
