@@ -19,7 +19,9 @@ doc/images/routed.png.
 The block is **not signed off**. The flow runs from RTL to GDS and the hand-off views in one
 `make signoff` from an empty build folder, and the run of record (back-7, commit `d129d46`)
 ended `SIGNOFF FAIL tcr (not signed off): 27 passed; failed: record; open: clocks, electrical`
-(`record` only because runs/signoff.csv held back-4's figures). Setup and hold at every corner,
+(`record` only because runs/signoff.csv held back-4's figures); `signoff run signoff/tcr.toml
+--record` on back-7's build then ended `SIGNOFF OPEN tcr (not signed off): 27 passed; open:
+clocks, electrical` and wrote runs/signoff.csv. Setup and hold at every corner,
 DRC, LVS, routing, antennas, equivalence, gate-level simulation, crossings, IR drop and the
 port buffers pass, and no SRAM pin is over its load limit. Open are 2 pins at 0.7522 ns against
 the 0.75 ns transition limit, on one net of a hold buffer, and 189 register clock pins over
@@ -38,7 +40,7 @@ of 2,622.46 x 1,748.96 um (core 2,592.10 x 1,727.20 um, 45.9% at the floorplan).
 | core clock 80 MHz, slow corner, 5% OCV, 8% aging derate, 0.4 ns uncertainty | setup WNS +0.399 ns, both modes | signoff slack |
 | hold, at every corner | met in both modes, worst +0.117 ns (fast) | signoff slack |
 | derated end-of-life slack, per path group | +0.399 ns with the 8% aging derate, +0.999 ns without; register to register +0.446 and +1.400 ns; hold +0.117 ns | scripts/derated_slack.tcl |
-| core skew 0.6 ns | 0.481 ns (back-4); 0.581 ns (back-7) | scripts/clock_report.tcl |
+| core skew 0.6 ns | 0.581 ns (back-7) | scripts/clock_report.tcl |
 | core insertion delay 3.5 ns | 3.607 ns (open) | scripts/clock_report.tcl |
 | register tree built to the core tree | clk_reg 3.274 to 3.344 ns inside the core's 3.128 to 3.607 ns | scripts/clock_report.tcl |
 | trunks on met3 and met4 at double width and spacing | 907 trunk nets with the rule; 1,477 stubs below met3 longer than the pin access needs and 112 segments below met3 off any pin (open) | scripts/trunk_report.tcl |
