@@ -27,26 +27,25 @@ port buffers pass, and no SRAM pin is over its load limit. Open are 2 pins at 0.
 the 0.75 ns transition limit, on one net of a hold buffer, and 189 register clock pins over
 150 ps at the typical corner, behind the macros. Of the project's own checks, the core
 insertion delay (3.701 ns against 3.5 ns) and the trunk segments below met3 fail; the rest pass.
-The targets table below still gives back-4's figures where back-7's are not yet entered;
-back-7's are in runs/2026-12-22-back7.rst.
+The targets table below gives back-7's figures, and says which rows were not re-read.
 
 The RTL is frozen at commit `cef86a0`: 44,938 logic cells at `LANES` = 8 in the fixed outline
 of 2,622.46 x 1,748.96 um (core 2,592.10 x 1,727.20 um, 45.9% at the floorplan).
 
 ## Targets and results
 
-| target (specification) | result (run back-4) | source |
+| target (specification) | result (run back-7 unless marked) | source |
 |---|---|---|
-| core clock 80 MHz, slow corner, 5% OCV, 8% aging derate, 0.4 ns uncertainty | setup WNS +0.399 ns, both modes | signoff slack |
-| hold, at every corner | met in both modes, worst +0.117 ns (fast) | signoff slack |
-| derated end-of-life slack, per path group | +0.399 ns with the 8% aging derate, +0.999 ns without; register to register +0.446 and +1.400 ns; hold +0.117 ns | scripts/derated_slack.tcl |
+| core clock 80 MHz, slow corner, 5% OCV, 8% aging derate, 0.4 ns uncertainty | setup WNS +0.385 ns, both modes | signoff slack |
+| hold, at every corner | met in both modes, worst +0.111 ns (fast) | signoff slack |
+| derated end-of-life slack, per path group | +0.385 ns with the 8% aging derate; register to register +0.385 and +1.342 ns; hold +0.111 ns | scripts/derated_slack.tcl |
 | core skew 0.6 ns | 0.581 ns (back-7) | scripts/clock_report.tcl |
-| core insertion delay 3.5 ns | 3.607 ns (open) | scripts/clock_report.tcl |
-| register tree built to the core tree | clk_reg 3.274 to 3.344 ns inside the core's 3.128 to 3.607 ns | scripts/clock_report.tcl |
-| trunks on met3 and met4 at double width and spacing | 907 trunk nets with the rule; 1,477 stubs below met3 longer than the pin access needs and 112 segments below met3 off any pin (open) | scripts/trunk_report.tcl |
+| core insertion delay 3.5 ns | 3.701 ns (open) | scripts/clock_report.tcl |
+| register tree built to the core tree | clk_reg 3.288 to 3.358 ns inside the core's 3.121 to 3.701 ns | scripts/clock_report.tcl |
+| trunks on met3 and met4 at double width and spacing | 907 trunk nets with the rule; 1,601 stubs or segments below met3 wrong (back-4: 1,477 long stubs, 112 off any pin) (open) | scripts/trunk_report.tcl |
 | data and clock transition 0.75 ns and 0.4 ns | back-7: 2 pins at 0.7522 ns at the slow corner, on one hold-buffer net (open) | signoff electrical |
 | SRAM output load 27.56 fF | no pin over (231 in back-3) | signoff electrical |
-| clock-pin slew 150 ps at typical | 189 of 7,037 pins over, worst 361 ps (open) | signoff clocks |
+| clock-pin slew 150 ps at typical | 189 of 7,037 pins over, worst 359 ps (open) | signoff clocks |
 | routing on met1 to met4, DRC, LVS | no open net, no DRC marker, LVS clean | signoff routing, drc, lvs |
 | equivalence and gate-level simulation of the final netlist | pass, 24 of 24 gate-level runs | signoff equiv, rtl, gatesim |
 | antennas, placement, power grid | pass | signoff antenna, placement, grid |
@@ -56,7 +55,7 @@ of 2,622.46 x 1,748.96 um (core 2,592.10 x 1,727.20 um, 45.9% at the floorplan).
 | decode budget, 1,280 cycles at n = 128 | 754 cycles, back to back at the caps | signoff bench, n128_caps |
 | about 35,000 cells (estimate) | 44,938 logic cells at 8 lanes; the planned size is corrected unit by unit in doc/plan.rst | synthesis |
 | starting utilization 46% in a 1.5:1 rectangle, outline fixed at RTL freeze | 45.9%, die aspect 1.499, die 4,586,578 um² | scripts/check_floorplan.tcl |
-| SRAM read captured in half a cycle | +2.957 ns with the derate (estimate: typical-only SRAM view) | scripts/derated_slack.tcl |
+| SRAM read captured in half a cycle | +2.947 ns with the derate (estimate: typical-only SRAM view) | scripts/derated_slack.tcl |
 | hand-off views | GDS, LEF, three Liberty models, SPEF, netlist and SDCs; each read back in a fresh session, all pass | make check-views |
 | testbench | 17 of 17 runs pass (both bench entries) | signoff bench |
 | coverage 90% of lines and branches | 99.3% and 98.5% | signoff coverage |
@@ -64,27 +63,23 @@ of 2,622.46 x 1,748.96 um (core 2,592.10 x 1,727.20 um, 45.9% at the floorplan).
 | scan shift through 8 chains | 7,037 flops, 4,408 shift cycles, no miss on the final netlist | tests/scan |
 | no control output unknown after reset | passes on the RTL and the final netlist | tests/xcheck |
 
-The figures come from run back-4, `make signoff` from an empty build folder on a clean checkout
-of commit `228b8d4` at 8 threads (runs/2026-12-22-back4.rst), and from
-`signoff run signoff/tcr.toml --record` on the same build (runs/signoff.csv). The flow on this
-branch is that of `228b8d4`: the later flow changes of run back-5 were taken out again after
-that run stopped in its antenna stage (commit `606a1d5`), and the testbench, documents and
-records changed since. The SRAM figures
-are estimates, since the SRAMs have a typical-only timing view.
+The figures come from run back-7, `make signoff` from an empty build folder on a clean checkout
+of commit `d129d46` at 8 threads (runs/2026-12-22-back7.rst), and from
+`signoff run signoff/tcr.toml --record` on the same build (runs/signoff.csv), except rows marked
+back-4 or left as back-4 wrote them (IR drop, views, bench, coverage, mutants, scan and
+four-state rows were not re-read for back-7, though its sign-off run passed those checks).
+The SRAM figures are estimates, since the SRAMs have a typical-only timing view.
 
 ## Open items
 
 Every open item stands in signoff/pending with its figure.
 
-- Electrical: the constant `u_dec.u_cb0.we0` is driven from one tie cell to registers and gates
-  across the die. A tie cell beside every load cleared that net in run back-6, but 17 pins on
-  two repair-buffer nets with antenna diodes stayed over (worst 0.961 ns), which the ECO
-  round's `repair_design` leaves, so back-4 stays the run of record.
-- Clock-pin slew: the read-data registers in the bands behind the north macros are clocked
-  from leaf buffers below the macros. Moving those buffers into the bands and splitting slow
-  leaves cleared the pins at the tree stage, but the run that carried it (back-5) stopped in
-  its antenna stage, and the change went back out.
-- Core insertion delay 3.607 ns against 3.5 ns, after three changes to the tree that each made
+- Electrical: 2 pins at 0.7522 ns on one net from a hold buffer that the second ECO round adds
+  after its sizing step (run back-7).
+- Clock-pin slew: the registers in the bands behind the macros are clocked from leaf buffers on
+  the far side of the macros. Three attempts (tree stage, two ECO band-buffer variants) took
+  the pins down but broke routing or the port skew limit; back-7 has 189 pins over.
+- Core insertion delay 3.701 ns against 3.5 ns (back-4 3.607 ns), after three changes to the tree that each made
   it later.
 - Trunk wires: stubs on met1 and met2 past what the pin access needs, after three ways of
   routing the trunks.
@@ -93,10 +88,9 @@ Every open item stands in signoff/pending with its figure.
 
 ## Release notes
 
-Release 1.0 is not made. `signoff run signoff/tcr.toml --release` on back-4's build, after
-its figures were recorded, ended `SIGNOFF FAIL tcr (not signed off): 28 passed; failed: clocks,
-electrical`, since the release bar leaves nothing open. A second `make signoff` from a clean
-checkout of a release commit was not run.
+Release 1.0 is not made: the run of record (back-7) leaves clocks and electrical open, and the
+release bar leaves nothing open. A second `make signoff` from a clean checkout of a release
+commit was not run.
 
 ## Use
 
@@ -111,7 +105,7 @@ Python 3 with NumPy, and the sky130A PDK with sky130_fd_sc_hd and sky130_sram_ma
 | `make test` | model tests and unit benches only |
 | `make place` | synthesis, floorplan with power grid, placement |
 | `make route` | every stage to the routed database with its antenna rounds |
-| `make eco` | the ECO round on the routed database (slew, load and hold repair on extracted parasitics, reroute, antenna rounds), which the final stage takes |
+| `make eco` | two ECO rounds on the routed database (drivers of transition misses sized on extracted parasitics, slew, load and hold repair, reroute, antenna rounds), which the final stage takes |
 | `make handoff` | every stage to GDS, and the hand-off views under `build/tcr/handoff/`: GDS, LEF, Liberty models (slow corner with and without aging, fast corner), SPEF at the slow and fast corners, netlist, SDC for each mode |
 | `make signoff` | a clean build of the hand-off views, `signoff run signoff/tcr.toml`, and the project's own checks (`check-clock`, `check-derated`, `check-trunk`, `check-views`, `check-final`, `check-scan`, `check-xcheck`) on the final layout; only a last line `SIGNOFF PASS` signs the block off |
 | `signoff run signoff/tcr.toml --only lock,design,bench` | the top-level testbench under sign-off |
