@@ -131,13 +131,16 @@ $(BUILD)/5_route.odb: $(BUILD)/stamps/antenna.sum $(VIEWS)
 	$(OPENROAD) -no_init -exit -threads $(THREADS) -log $(BUILD)/5_route.log flow/antenna.tcl
 
 # ECO rounds: slew, load and hold repaired on extracted parasitics, twice, so that the nets that the first
-# round makes are judged on their wires in the second. Extraction runs in a session of its own, since it
+# round makes are judged on their wires in the second; a third round sizes alone, on the wires of the
+# second round's hold buffers. Extraction runs in a session of its own, since it
 # rewrites the wires in a way the detailed router misreads.
 $(BUILD)/5_eco.odb: $(BUILD)/stamps/eco.sum $(VIEWS)
 	ECO_ROUND=1 $(OPENROAD) -no_init -exit -threads $(THREADS) -log $(BUILD)/5_3_eco1_extract.log flow/eco_extract.tcl
 	ECO_ROUND=1 $(OPENROAD) -no_init -exit -threads $(THREADS) -log $(BUILD)/5_eco_1.log flow/eco_repair.tcl
 	ECO_ROUND=2 $(OPENROAD) -no_init -exit -threads $(THREADS) -log $(BUILD)/5_3_eco2_extract.log flow/eco_extract.tcl
-	ECO_ROUND=2 $(OPENROAD) -no_init -exit -threads $(THREADS) -log $(BUILD)/5_eco.log flow/eco_repair.tcl
+	ECO_ROUND=2 $(OPENROAD) -no_init -exit -threads $(THREADS) -log $(BUILD)/5_eco_2.log flow/eco_repair.tcl
+	ECO_ROUND=3 $(OPENROAD) -no_init -exit -threads $(THREADS) -log $(BUILD)/5_3_eco3_extract.log flow/eco_extract.tcl
+	ECO_ROUND=3 $(OPENROAD) -no_init -exit -threads $(THREADS) -log $(BUILD)/5_eco.log flow/eco_repair.tcl
 
 # The routed timing is read once the final database is written, since extraction drops the router's patches.
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(BUILD)/stamps/final.sum $(VIEWS)

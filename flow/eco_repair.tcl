@@ -11,9 +11,11 @@ set ::clock_tree_built 1
 # Two rounds. repair_design judges a net that it makes by the wire load model, which has no wire (EST-0027),
 # so a buffer that it put into a long net left 1 mm of wire behind it at 0.96 ns of transition (run back-6).
 # The second round judges those nets on their extracted wires.
+# A third round sizes alone, on the extracted wires of the nets that the second round's hold repair makes,
+# so that every net is judged on its wires after the last change to it.
 set eco_round $::env(ECO_ROUND)
-set eco_out [expr {$eco_round == 1 ? "5_eco_1" : "5_eco"}]
-load_stage $build_dir/[expr {$eco_round == 1 ? "5_route" : "5_eco_1"}].odb func
+set eco_out [dict get {1 5_eco_1 2 5_eco_2 3 5_eco} $eco_round]
+load_stage $build_dir/[dict get {1 5_route 2 5_eco_1 3 5_eco_2} $eco_round].odb func
 foreach {corner lib rules} $corners {
   read_spef -corner $corner $build_dir/5_3_eco${eco_round}_$corner.spef
 }
@@ -64,7 +66,7 @@ if {$eco_round == 1} {
 # over the limit. Each net whose extracted wires still take a pin over 0.675 ns (the limit less 10% for the
 # difference from sign-off's extraction) gets its driver sized up until its pins are under that or the
 # largest size is reached: a buf_16 there gave 0.59 ns. The second round, on the wires of the first, sizes
-# drivers and repairs hold alone, so that no net of its own is left unjudged.
+# drivers and repairs hold alone; the third sizes alone, on the wires of the second round's hold buffers.
 set slew_target 0.675
 set_max_transition $slew_target [current_design]
 sta::redirect_string_begin
@@ -78,7 +80,10 @@ set held_names {}
 foreach clock {clk_core clk_reg clk_sample} {
   dict for {name kind} [clock_tree_nets $clock] { dict set held_names $name 1 }
 }
+set held_db_names {}
+foreach net $held { dict set held_db_names [$net getName] 1 }
 set sized {}
+set buffered {}
 foreach line $lines {
   if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
   # The report prints bus bits without the escapes of the netlist's names.
@@ -103,12 +108,39 @@ foreach line $lines {
       }
       if {$worst <= $slew_target} break
     }
+    # A driver that has no larger size or is still over at its largest gets a buf_16 beside it, which
+    # drives the net; the driver then sees a short wire and one input. In run back-7 the hold buffer
+    # hold14945, a dlygate4sd3_1 that the first round's hold repair put in, drove 0.75 ns on the second
+    # round's extraction, and the second round, with no size to give it, passed it by. A buf_16 took a
+    # 1.3 mm net with four antenna diodes to 0.59 ns (run back-6). The SRAM pin nets are held, and a
+    # buffer of this step is not judged again in its own round.
+    if {![dict exists $buffered [$inst getName]] && ![string match eco*_buf_* [$inst getName]]
+        && ![dict exists $held_db_names [[sta::sta_to_db_net $net] getName]]} {
+      set worst 0.0
+      foreach load [get_pins -of_objects $net -filter "direction == input"] {
+        set worst [expr {max($worst, [get_property $load slew_max])}]
+      }
+      if {$worst > $slew_target} {
+        set location [$inst getLocation]
+        set name eco${eco_round}_buf_[dict size $buffered]
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_16 -net [get_full_name $net] \
+          -location [list [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]] \
+          -buffer_name $name -net_name ${name}_net
+        dict set buffered [$inst getName] "$name after [[$inst getMaster] getName], [format %.3f $worst] ns"
+      }
+    }
   }
 }
 puts $report "drivers sized up for transition: [dict size $sized]"
 dict for {name change} $sized { puts $report "  $name: $change" }
+puts $report "buffers put after drivers with no size left: [dict size $buffered]"
+dict for {name change} $buffered { puts $report "  $name: $change" }
 
-repair_timing -hold -hold_margin $eco_hold_margin
+# The third round repairs no hold, so that every net it makes or changes is one that it has judged; sizing
+# a driver up takes at most a few picoseconds of hold, against the margin below.
+if {$eco_round < 3} {
+  repair_timing -hold -hold_margin $eco_hold_margin
+}
 unset_dont_touch $held_nets
 
 # LEGALIZATION
