@@ -662,9 +662,9 @@ register, SRAM read capture, SRAM write and address, clock-gate enables, crossin
 maximum delay, each port budget, the resets and scan, and fails if a path falls in no group.
 The SRAM groups are estimates, since the SRAM timing view is typical only.
 
-On the final layout of run back-4 the derate, views, floorplan, scan and four-state checks
-pass. The clock report fails on the core insertion delay (3.607 ns) and the trunk report on
-1,477 long stubs and 112 segments off any pin below met3. Those figures stand in
+On the final layout of run back-8 the derate, views, floorplan, scan and four-state checks
+pass. The clock report fails on the core insertion delay (3.705 ns) and the trunk report on
+1,498 long stubs and 105 segments off any pin below met3. Those figures stand in
 signoff/pending.
 
 Running

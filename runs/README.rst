@@ -64,6 +64,14 @@ back-7   cef86a0              final, after    +0.385    0         +0.111     -  
                               two ECO rounds
 trial C  cef86a0              final, band     -         -         -          -         0    -       -
                               clock buffers
+back-8   cef86a0              global route    -1.705    -44.4     -0.143     133       -    -       -
+back-8   cef86a0              detailed route  -         -         -          -         0    -       -
+back-8   cef86a0              final, after    +0.390    0         +0.111     -         0    -       -
+                              three ECO
+                              rounds
+trial    cef86a0              final, band     +0.250    0         +0.005     -         0    -       -
+                              twins (back-7's
+                              routed database)
 =======  ===================  ==============  ========  ========  =========  ========  ===  ======  ==========
 
 Back-2's, back-3's and back-4's detailed-route and final rows are read on wires extracted with
@@ -71,11 +79,13 @@ the kit's slow rules, the fast corner's hold included, and so are back-3's ECO r
 the final stage did not take. The trials ran from back-3's floorplan with the stages of
 ``2026-12-22-back4.rst``; their hold column is the fast corner's after global-route repair. Back-3's first global route, with the trunk rule given to the router, was
 stopped after 20 minutes (``2026-12-21-back3.rst``). The sign-off command's own figures for the final database of run
-back-4 are in ``signoff.csv``, written by ``signoff run signoff/tcr.toml --record`` on back-4's
-build (verdict ``SIGNOFF OPEN tcr (not signed off): 27 passed; open: clocks, electrical``).
+back-8 are in ``signoff.csv``, written by ``signoff run signoff/tcr.toml --record`` on back-8's
+build (verdict ``SIGNOFF OPEN tcr (not signed off): 28 passed; open: clocks``).
 
-Back-7 (commit d129d46) is the run of record; trial C is the full ``make signoff`` of branch
-``candC`` (commit ccca5be), whose slack is in ``2026-12-22-back7.rst``.
+Back-8 (commit 6aedfd1) is the run of record; trial C is the full ``make signoff`` of branch
+``candC`` (commit ccca5be), whose slack is in ``2026-12-22-back7.rst``. Back-8's final row and
+the band-twin trial's are the sign-off command's figures (setup at the slow corner with the
+derate, hold at the worst corner); the trial's hold is at the slow corner, on an SRAM data input.
 
 Records
 -------
@@ -94,3 +104,5 @@ Records
   round.
 * ``2026-12-22-back7.rst``: back-7, the two ECO rounds, the port buffers and three attempts at
   the clock pins behind the macros.
+* ``2026-12-22-back8.rst``: back-8, the third ECO round that closed the transition limit, and
+  the band twins, a fourth attempt at the clock pins behind the macros.
