@@ -172,3 +172,42 @@ there. The delay cells are therefore copied one size up (``clkbuf_2``, ``clkdlyb
 and run back-9 builds commit 052d869 from an empty folder. Hold at +0.005 ns is on the SRAM
 data inputs of pb2 (estimates), whose launching registers now see their clock 0.1 to 0.3 ns
 earlier; the ECO rounds hold the SRAM pin nets, so hold repair leaves them (RSZ-0064).
+
+Run back-9
+----------
+
+``make signoff`` from an empty build folder on a clean checkout of commit 052d869 (back-8's
+flow with ECO round 0 and the delay copies one size up), at 8 threads, 21:03 to 22:55, beside
+back-8's record run. Round 0: 27 twins, 165 clock pins moved, 23 leaf buffers and delay cells
+removed, 920 trunk nets (907 before), 0 markers, 0 open nets. Rounds 1 to 3: 76, 6 and 1
+transition misses, 0 markers, 0 opens, 0 antenna faults after each.
+
+The sign-off command ended ``SIGNOFF FAIL tcr (not signed off): 29 passed; failed:
+electrical``. For the first time the clock items pass, all 22: no register clock pin over
+150 ps at the typical corner (worst 146.6 ps), and the port skew of ``clk_core`` 0.471 ns
+against 0.5 ns at the slow corner (``u_symbuf.u_sb0.rdata1[31]_reg``). Setup +0.256 ns, hold
++0.015 ns (slow corner, an SRAM data input of pb2, an estimate). Failed is one SRAM output,
+``u_dec.u_pb1.u_macro/dout1[29]``, at 64.25 fF against 27.56 fF at the slow corner:
+
+.. code-block:: text
+
+   net u_dec.u_pb1.dout1[29]         back-8                     back-9
+     ANTENNA_316 (diode)             (1684.1, 1691.8)           (1706.1, 1689.1)
+     _45745_ nand2_1 B               (1674.4, 1689.1)           (1674.4, 1689.1)
+     wire                            31.7 um                    329.6 um, 264.9 um of it met1
+
+``band_twin_12`` went amid the SRAM pin cells behind pb1; legalization, which held the pin
+cells and drivers but not the antenna diodes on those nets, pushed the diode 22 um aside, and
+the net, routed again in the full band, took 330 um. Commit 73ba68c locks every unchanged cell
+on an SRAM pin net in the ECO rounds' legalization, and run back-10 builds it.
+
+The own checks on back-9: core skew 0.841 ns against 0.6 ns fails (back-8 0.587 ns), from
+3.068 ns at ``u_dec.u_cb0.csb1_q_reg`` to 3.909 ns at ``u_symbuf.u_sb0.rdata1[31]_reg``; the
+insertion delay is 3.909 ns (back-8 3.705 ns); the trunk report reads 920 nets, 7,633
+segments and 1,849 wrong items (1,669 long stubs, 180 off any pin); the derate (+0.256 ns),
+read-back, floorplan, scan and four-state checks pass. The late registers hang from
+``band_twin_24``: its ``clkbuf_2`` delay copy and its ``clkbuf_16`` leaf copy stand 4 um apart
+behind sb0, but the net between them is a trunk net, and the router took it round 169 um on
+met3 and met4 through the full band. The tree stage's clock report reads the aging derate and
+OCV, which the sign-off command's port skew does not, so back-9 passes the one and fails the
+other.
