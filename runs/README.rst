@@ -72,6 +72,8 @@ back-8   cef86a0              final, after    +0.390    0         +0.111     -  
 trial    cef86a0              final, band     +0.250    0         +0.005     -         0    -       -
                               twins (back-7's
                               routed database)
+back-9   cef86a0              final, band     +0.256    0         +0.015     -         0    -       -
+                              twins
 =======  ===================  ==============  ========  ========  =========  ========  ===  ======  ==========
 
 Back-2's, back-3's and back-4's detailed-route and final rows are read on wires extracted with
@@ -84,8 +86,9 @@ build (verdict ``SIGNOFF OPEN tcr (not signed off): 28 passed; open: clocks``).
 
 Back-8 (commit 6aedfd1) is the run of record; trial C is the full ``make signoff`` of branch
 ``candC`` (commit ccca5be), whose slack is in ``2026-12-22-back7.rst``. Back-8's final row and
-the band-twin trial's are the sign-off command's figures (setup at the slow corner with the
-derate, hold at the worst corner); the trial's hold is at the slow corner, on an SRAM data input.
+the band-twin trial's and back-9's are the sign-off command's figures (setup at the slow corner
+with the derate, hold at the worst corner); the hold of the trial and of back-9 is at the slow
+corner, on an SRAM data input.
 
 Records
 -------
