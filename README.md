@@ -73,9 +73,10 @@ Every open item stands in signoff/pending with its figure.
 - Clock-pin slew: 182 register clock pins over 150 ps at the typical corner (back-8), in the
   bands behind the macros, whose leaf buffers stand on the other side of a macro row. Three
   attempts (tree stage, two ECO buffer variants after the leaf) took the pins down but broke
-  routing or the port skew limit. A fourth, a twin of the leaf buffer amid those registers,
-  took every pin under 150 ps on a trial but left clk_core's port skew at 0.841 ns against
-  0.5 ns through one delay copy (runs/2026-12-22-back8.rst).
+  routing or the port skew limit. A fourth, a twin of the leaf buffer amid those registers
+  (run back-9, commit 052d869), passed every clock item of the sign-off command (worst pin
+  146.6 ps, port skew 0.471 ns) but put one SRAM output at 64.25 fF against 27.56 fF and the
+  core skew of the own clock report at 0.841 ns against 0.6 ns (runs/2026-12-22-back8.rst).
 - Core insertion delay 3.705 ns against 3.5 ns, after three changes to the tree that each made
   it later.
 - Trunk wires: stubs on met1 and met2 past what the pin access needs, after three ways of
