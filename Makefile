@@ -132,9 +132,12 @@ $(BUILD)/5_route.odb: $(BUILD)/stamps/antenna.sum $(VIEWS)
 
 # ECO rounds: slew, load and hold repaired on extracted parasitics, twice, so that the nets that the first
 # round makes are judged on their wires in the second; a third round sizes alone, on the wires of the
-# second round's hold buffers. Extraction runs in a session of its own, since it
+# second round's hold buffers. Round 0 before them gives the clock sinks behind the macros a twin of their
+# leaf buffer (band_twins in flow/lib/clock.tcl). Extraction runs in a session of its own, since it
 # rewrites the wires in a way the detailed router misreads.
 $(BUILD)/5_eco.odb: $(BUILD)/stamps/eco.sum $(VIEWS)
+	ECO_ROUND=0 $(OPENROAD) -no_init -exit -threads $(THREADS) -log $(BUILD)/5_3_eco0_extract.log flow/eco_extract.tcl
+	ECO_ROUND=0 $(OPENROAD) -no_init -exit -threads $(THREADS) -log $(BUILD)/5_eco_0.log flow/eco_repair.tcl
 	ECO_ROUND=1 $(OPENROAD) -no_init -exit -threads $(THREADS) -log $(BUILD)/5_3_eco1_extract.log flow/eco_extract.tcl
 	ECO_ROUND=1 $(OPENROAD) -no_init -exit -threads $(THREADS) -log $(BUILD)/5_eco_1.log flow/eco_repair.tcl
 	ECO_ROUND=2 $(OPENROAD) -no_init -exit -threads $(THREADS) -log $(BUILD)/5_3_eco2_extract.log flow/eco_extract.tcl

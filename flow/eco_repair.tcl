@@ -14,8 +14,10 @@ set ::clock_tree_built 1
 # A third round sizes alone, on the extracted wires of the nets that the second round's hold repair makes,
 # so that every net is judged on its wires after the last change to it.
 set eco_round $::env(ECO_ROUND)
-set eco_out [dict get {1 5_eco_1 2 5_eco_2 3 5_eco} $eco_round]
-load_stage $build_dir/[dict get {1 5_route 2 5_eco_1 3 5_eco_2} $eco_round].odb func
+# Round 0 only gives far clock sinks a twin of their leaf buffer (band_twins in lib/clock.tcl), so that the
+# rounds after it judge those clock nets on their wires.
+set eco_out [dict get {0 5_eco_0 1 5_eco_1 2 5_eco_2 3 5_eco} $eco_round]
+load_stage $build_dir/[dict get {0 5_route 1 5_eco_0 2 5_eco_1 3 5_eco_2} $eco_round].odb func
 foreach {corner lib rules} $corners {
   read_spef -corner $corner $build_dir/5_3_eco${eco_round}_$corner.spef
 }
@@ -38,6 +40,21 @@ fail_if {$trunk_rule eq "NULL"} "no trunk rule in the database"
 # The global router works incrementally from here, so that it routes every net that the round makes or
 # changes. A net made before this point got no guide and no wire (8 clock nets of a trial).
 global_route -start_incremental
+
+# CLOCK SINKS BEHIND THE MACROS
+# Run back-7 left 189 register clock pins over 150 ps at the typical corner (worst 359 ps), all on 22 leaf
+# nets whose buffer stands on the other side of a macro from the registers, with up to 700 um of wire round
+# it. Those pins read 0.24 to 0.59 ns at the slow corner; 0.20 ns is the trigger. A buffer added after the
+# leaf (trial C) took them to 85 pins but put one stage more on those registers, and the port skew of
+# clk_core rose to 0.624 ns against 0.5 ns; a twin beside the leaf keeps the stage count.
+if {$eco_round == 0} {
+  lassign [band_twins 0.20] twins sinks removed touched
+  puts $report "band twins: $twins, $sinks register clock pins moved to them, $removed leaf buffers left without sinks and removed"
+  foreach name $touched {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+}
 
 # REPAIR
 # The clock nets stay as the tree stage built them. The SRAM pin nets are left alone as well: the rows
@@ -72,6 +89,7 @@ set_max_transition $slew_target [current_design]
 sta::redirect_string_begin
 report_check_types -max_slew -violators
 set lines [split [sta::redirect_string_end] "\n"]
+if {$eco_round == 0} { set lines {} }
 # Back to the functional constraint's limit.
 set_max_transition 0.75 [current_design]
 # The drivers of the SRAM pin nets are sized too (an SRAM data input took 0.77 ns on a trial); the clock nets
@@ -138,7 +156,7 @@ dict for {name change} $buffered { puts $report "  $name: $change" }
 
 # The third round repairs no hold, so that every net it makes or changes is one that it has judged; sizing
 # a driver up takes at most a few picoseconds of hold, against the margin below.
-if {$eco_round < 3} {
+if {$eco_round == 1 || $eco_round == 2} {
   repair_timing -hold -hold_margin $eco_hold_margin
 }
 unset_dont_touch $held_nets

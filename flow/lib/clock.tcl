@@ -168,3 +168,201 @@ proc restore_trunk_rule {rule} {
   }
   return $restored
 }
+
+# Which side of the macro rows a point lies on: N behind the north row, S behind the south row, gap:NAME in
+# the channel east of macro NAME within its row, C in the central band. The rows are the macros above and
+# below the die's middle. Coordinates in database units.
+proc macro_side {x y} {
+  global macro_rows
+  if {![info exists macro_rows]} {
+    set block [ord::get_db_block]
+    set middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
+    set macro_rows {}
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      set box [$inst getBBox]
+      set row [expr {[$box yMin] > $middle ? "N" : "S"}]
+      dict lappend macro_rows $row [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach row {N S} {
+    if {![dict exists $macro_rows $row]} continue
+    set low [tcl::mathfunc::min {*}[lmap m [dict get $macro_rows $row] { lindex $m 2 }]]
+    set high [tcl::mathfunc::max {*}[lmap m [dict get $macro_rows $row] { lindex $m 4 }]]
+    set under ""
+    foreach macro [dict get $macro_rows $row] {
+      lassign $macro name x0 y0 x1 y1
+      if {$x >= $x0 && $x <= $x1} { set under $macro }
+    }
+    if {$under ne ""} {
+      lassign $under name x0 y0 x1 y1
+      if {$row eq "N" && $y >= $y1} { return N }
+      if {$row eq "S" && $y <= $y0} { return S }
+    } elseif {$y > $low && $y < $high} {
+      # In a channel of this row: named by the nearest macro to its west.
+      set west ""
+      set best ""
+      foreach macro [dict get $macro_rows $row] {
+        lassign $macro name x0 y0 x1 y1
+        if {$x1 <= $x && ($best eq "" || $x1 > $best)} { set best $x1; set west $name }
+      }
+      return gap:$west
+    } elseif {$row eq "N" && $y >= $high} {
+      return N
+    } elseif {$row eq "S" && $y <= $low} {
+      return S
+    }
+  }
+  return C
+}
+
+# Register sinks of a leaf net that lie on another side of the macro rows than its driver, by side. A leaf
+# buffer that the tree builder puts in the central band and whose registers stand behind a macro reaches
+# them with up to 700 um of wire round the macro (over 150 ps of clock-pin slew at the typical corner).
+proc leaf_sides {net} {
+  set driver ""
+  foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+  if {$driver eq ""} { return {} }
+  set box [$driver getBBox]
+  set home [macro_side [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set sides {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+    set box [[$iterm getInst] getBBox]
+    set side [macro_side [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    dict lappend sides $side $iterm
+  }
+  return [list $driver $home $sides]
+}
+
+# BAND TWINS
+# Each leaf net whose register sinks reach more than max_slew (ns, the worst corner loaded) and stand on
+# another side of the macro rows than its driver gets, for each such side, a twin of its driver amid those
+# sinks, driven from the same net as the driver, so that the sinks keep the same number of stages and the
+# long wire becomes part of the trunk above them, at double width on met3 and met4. Sides whose sinks lie
+# within 100 um of each other take one twin. A driver left with no sink is removed with its net. Returns
+# {twins sinks removed nets}, where nets names the remaining nets whose loads changed.
+proc band_twins {max_slew} {
+  set block [ord::get_db_block]
+  set twins 0
+  set moved 0
+  set removed 0
+  set touched {}
+  foreach clock {clk_core clk_reg clk_sample} {
+    dict for {name kind} [clock_tree_nets $clock] {
+      if {$kind ne "leaf"} continue
+      set net [$block findNet $name]
+      lassign [leaf_sides $net] driver home sides
+      if {$driver eq "" || ![regexp {__clkbuf_[0-9]+$} [[$driver getMaster] getName]]} continue
+      set worst 0.0
+      dict for {side iterms} $sides {
+        foreach iterm $iterms {
+          set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+          if {$pin ne "NULL"} { set worst [expr {max($worst, [get_property $pin slew_max])}] }
+        }
+      }
+      if {$worst <= $max_slew} continue
+      # Groups of the other sides, merged while their centroids lie within 100 um.
+      set groups {}
+      dict for {side iterms} $sides {
+        if {$side ne $home} { lappend groups $iterms }
+      }
+      if {![llength $groups]} continue
+      set merged 1
+      while {$merged} {
+        set merged 0
+        set centers [lmap group $groups { iterm_centroid $group }]
+        for {set i 0} {$i < [llength $groups] && !$merged} {incr i} {
+          for {set j [expr {$i + 1}]} {$j < [llength $groups] && !$merged} {incr j} {
+            lassign [lindex $centers $i] xi yi
+            lassign [lindex $centers $j] xj yj
+            if {abs($xi - $xj) + abs($yi - $yj) <= 100000} {
+              set group [concat [lindex $groups $i] [lindex $groups $j]]
+              set groups [lreplace [lreplace $groups $j $j] $i $i $group]
+              set merged 1
+            }
+          }
+        }
+      }
+      # The delay cells that balance a leaf (clock_delay, clkdlybuf4s15_1 and the like) stand between the
+      # trunk and some leaf buffers. Driven from such a cell, a twin's wire took 3.6 ns of transition on a
+      # trial, so the twin copies them too and hangs from the trunk net above them.
+      set chain {}
+      set input [[$driver findITerm A] getNet]
+      while {1} {
+        set above ""
+        foreach iterm [$input getITerms] { if {[$iterm isOutputSignal]} { set above [$iterm getInst] } }
+        if {$above eq "" || ![regexp {__(clkdlybuf4s[0-9]+|clkbuf|buf|dlygate4sd[0-9]|dlymetal6s[0-9]s)_([0-9]+)$} \
+            [[$above getMaster] getName] -> kind size] || $size >= 8} break
+        set chain [linsert $chain 0 $above]
+        set input [[$above findITerm A] getNet]
+      }
+      foreach group $groups {
+        lassign [iterm_centroid $group] x y
+        set twin_name band_twin_$twins
+        set feed $input
+        set copies {}
+        foreach cell [concat $chain [list $driver]] {
+          # A delay cell is copied at size 2 of its family: its short net to the twin is a trunk net at double
+          # width, and in a full band the router took one such net round 174 um, where a clkbuf_1 copy put
+          # 1.03 ns of delay and clk_core's port skew at 0.841 ns (a trial on back-7's routed database).
+          set master [$cell getMaster]
+          if {$cell ne $driver && [regexp {^(.*)_1$} [$master getName] -> family]} {
+            set larger [[ord::get_db] findMaster ${family}_2]
+            if {$larger ne "NULL"} { set master $larger }
+          }
+          set twin [odb::dbInst_create $block $master ${twin_name}_[llength $copies]]
+          set output [odb::dbNet_create $block ${twin_name}_[llength $copies]_net]
+          $output setSigType CLOCK
+          [$twin findITerm A] connect $feed
+          [$twin findITerm X] connect $output
+          $twin setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+          $twin setPlacementStatus PLACED
+          lappend copies [$master getName]
+          set feed $output
+        }
+        foreach iterm $group {
+          $iterm disconnect
+          $iterm connect $output
+        }
+        puts [format "band twin %s of %s (%s): %d sinks at (%.1f, %.1f) um, worst slew %.3f ns" $twin_name [$driver getName] \
+          [join $copies " > "] [llength $group] [expr {$x / 1000.0}] [expr {$y / 1000.0}] $worst]
+        incr twins
+        incr moved [llength $group]
+      }
+      set loads 0
+      foreach iterm [$net getITerms] { if {![$iterm isOutputSignal]} { incr loads } }
+      if {$loads == 0} {
+        # The leaf buffer goes, and each delay cell above it that then drives nothing.
+        set cells [concat [list $driver] [lreverse $chain]]
+        foreach cell $cells {
+          set out [[$cell findITerm X] getNet]
+          set loads 0
+          foreach iterm [$out getITerms] { if {![$iterm isOutputSignal]} { incr loads } }
+          if {$loads} break
+          set in [[$cell findITerm A] getNet]
+          if {[$out getWire] ne "NULL"} { odb::dbWire_destroy [$out getWire] }
+          dict unset touched [$out getName]
+          odb::dbInst_destroy $cell
+          odb::dbNet_destroy $out
+          incr removed
+          dict set touched [$in getName] 1
+        }
+      } else {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+  return [list $twins $moved $removed [dict keys $touched]]
+}
+
+proc iterm_centroid {iterms} {
+  set sx 0
+  set sy 0
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2}]
+    set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [expr {$sx / [llength $iterms]}] [expr {$sy / [llength $iterms]}]]
+}

@@ -105,7 +105,7 @@ Python 3 with NumPy, and the sky130A PDK with sky130_fd_sc_hd and sky130_sram_ma
 | `make test` | model tests and unit benches only |
 | `make place` | synthesis, floorplan with power grid, placement |
 | `make route` | every stage to the routed database with its antenna rounds |
-| `make eco` | three ECO rounds on the routed database, each on a new extraction (drivers of transition misses sized; slew and load repair in the first, hold repair in the first two; reroute and antenna rounds), which the final stage takes |
+| `make eco` | four ECO rounds on the routed database, each on a new extraction: round 0 gives the register clock pins behind the macros a twin of their leaf buffer; rounds 1 to 3 size the drivers of transition misses, with slew and load repair in round 1 and hold repair in rounds 1 and 2; each reroutes and repairs antennas. The final stage takes the result |
 | `make handoff` | every stage to GDS, and the hand-off views under `build/tcr/handoff/`: GDS, LEF, Liberty models (slow corner with and without aging, fast corner), SPEF at the slow and fast corners, netlist, SDC for each mode |
 | `make signoff` | a clean build of the hand-off views, `signoff run signoff/tcr.toml`, and the project's own checks (`check-clock`, `check-derated`, `check-trunk`, `check-views`, `check-final`, `check-scan`, `check-xcheck`) on the final layout; only a last line `SIGNOFF PASS` signs the block off |
 | `signoff run signoff/tcr.toml --only lock,design,bench` | the top-level testbench under sign-off |
