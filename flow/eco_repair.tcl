@@ -171,6 +171,13 @@ foreach net $held {
     if {[$iterm isOutputSignal]} { dict set clock_cells [[$iterm getInst] getName] 1 }
   }
 }
+# Every other cell on an SRAM pin net stays too, antenna diodes included: a band twin of run back-9 pushed
+# the diode of u_dec.u_pb1.dout1[29] 22 um aside, and the net, routed again, took 330 um of wire and
+# 64.25 fF against the macro's 27.56 fF.
+set sram_net_cells {}
+foreach net [sram_pin_nets] {
+  foreach iterm [$net getITerms] { dict set sram_net_cells [[$iterm getInst] getName] 1 }
+}
 set locations {}
 set changed {}
 foreach inst [$block getInsts] {
@@ -182,7 +189,8 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   } elseif {[$inst getPlacementStatus] in {FIXED FIRM LOCKED COVER}} {
     continue
-  } elseif {[dict exists $clock_cells $name] || [odb::dbBoolProperty_find $inst sram_pin_cell] ne "NULL"} {
+  } elseif {[dict exists $clock_cells $name] || [odb::dbBoolProperty_find $inst sram_pin_cell] ne "NULL"
+            || [dict exists $sram_net_cells $name]} {
     $inst setPlacementStatus LOCKED
   } else {
     $inst setPlacementStatus PLACED
