@@ -89,7 +89,7 @@ $(BUILD)/stamps/antenna.sum: flow/antenna.tcl flow/lib/opens.tcl $(BACK_LIB) $(S
 	$(call stamp,$(THREADS))
 
 $(BUILD)/stamps/eco.sum: flow/eco_extract.tcl flow/eco_repair.tcl flow/lib/opens.tcl $(BACK_LIB) $(SDC) $(BUILD)/5_route.odb FORCE
-	$(call stamp,$(THREADS))
+	$(call stamp,$(THREADS) $(BAND_TWINS))
 
 $(BUILD)/stamps/final.sum: flow/finish.tcl flow/eco.tcl $(BACK_LIB) $(SDC) $(BUILD)/5_eco.odb FORCE
 	$(call stamp,$(THREADS))
@@ -133,11 +133,14 @@ $(BUILD)/5_route.odb: $(BUILD)/stamps/antenna.sum $(VIEWS)
 # ECO rounds: slew, load and hold repaired on extracted parasitics, twice, so that the nets that the first
 # round makes are judged on their wires in the second; a third round sizes alone, on the wires of the
 # second round's hold buffers. Round 0 before them gives the clock sinks behind the macros a twin of their
-# leaf buffer (band_twins in flow/lib/clock.tcl). Extraction runs in a session of its own, since it
-# rewrites the wires in a way the detailed router misreads.
+# leaf buffer (band_twins in flow/lib/clock.tcl); it runs with BAND_TWINS=1 alone, since its runs so far
+# (back-9, runs/2026-12-22-back8.rst) broke another limit. Extraction runs in a session of its own, since
+# it rewrites the wires in a way the detailed router misreads.
+BAND_TWINS ?= 0
+export BAND_TWINS
 $(BUILD)/5_eco.odb: $(BUILD)/stamps/eco.sum $(VIEWS)
-	ECO_ROUND=0 $(OPENROAD) -no_init -exit -threads $(THREADS) -log $(BUILD)/5_3_eco0_extract.log flow/eco_extract.tcl
-	ECO_ROUND=0 $(OPENROAD) -no_init -exit -threads $(THREADS) -log $(BUILD)/5_eco_0.log flow/eco_repair.tcl
+	$(if $(filter 1,$(BAND_TWINS)),ECO_ROUND=0 $(OPENROAD) -no_init -exit -threads $(THREADS) -log $(BUILD)/5_3_eco0_extract.log flow/eco_extract.tcl)
+	$(if $(filter 1,$(BAND_TWINS)),ECO_ROUND=0 $(OPENROAD) -no_init -exit -threads $(THREADS) -log $(BUILD)/5_eco_0.log flow/eco_repair.tcl)
 	ECO_ROUND=1 $(OPENROAD) -no_init -exit -threads $(THREADS) -log $(BUILD)/5_3_eco1_extract.log flow/eco_extract.tcl
 	ECO_ROUND=1 $(OPENROAD) -no_init -exit -threads $(THREADS) -log $(BUILD)/5_eco_1.log flow/eco_repair.tcl
 	ECO_ROUND=2 $(OPENROAD) -no_init -exit -threads $(THREADS) -log $(BUILD)/5_3_eco2_extract.log flow/eco_extract.tcl

@@ -6,7 +6,8 @@ set_thread_count $::env(THREADS)
 set ::clock_tree_built 1
 # ECO_ROUND names the round: the first reads the routed database, each later one the round before.
 set eco_round $::env(ECO_ROUND)
-load_stage $build_dir/[dict get {0 5_route 1 5_eco_0 2 5_eco_1 3 5_eco_2} $eco_round].odb func
+set first [expr {[info exists ::env(BAND_TWINS)] && $::env(BAND_TWINS) == 1 ? "5_eco_0" : "5_route"}]
+load_stage $build_dir/[dict get [list 0 5_route 1 $first 2 5_eco_1 3 5_eco_2] $eco_round].odb func
 
 # EXTRACTION
 # This session only extracts and writes nothing else. Extraction rewrites every wire of the database as one

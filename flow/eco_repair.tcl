@@ -17,7 +17,8 @@ set eco_round $::env(ECO_ROUND)
 # Round 0 only gives far clock sinks a twin of their leaf buffer (band_twins in lib/clock.tcl), so that the
 # rounds after it judge those clock nets on their wires.
 set eco_out [dict get {0 5_eco_0 1 5_eco_1 2 5_eco_2 3 5_eco} $eco_round]
-load_stage $build_dir/[dict get {0 5_route 1 5_eco_0 2 5_eco_1 3 5_eco_2} $eco_round].odb func
+set first [expr {[info exists ::env(BAND_TWINS)] && $::env(BAND_TWINS) == 1 ? "5_eco_0" : "5_route"}]
+load_stage $build_dir/[dict get [list 0 5_route 1 $first 2 5_eco_1 3 5_eco_2] $eco_round].odb func
 foreach {corner lib rules} $corners {
   read_spef -corner $corner $build_dir/5_3_eco${eco_round}_$corner.spef
 }
