@@ -303,13 +303,17 @@ proc band_twins {max_slew} {
         set feed $input
         set copies {}
         foreach cell [concat $chain [list $driver]] {
-          # A delay cell is copied at size 2 of its family: its short net to the twin is a trunk net at double
-          # width, and in a full band the router took one such net round 174 um, where a clkbuf_1 copy put
-          # 1.03 ns of delay and clk_core's port skew at 0.841 ns (a trial on back-7's routed database).
+          # A delay cell is copied at size 4 of its family, or 2 where there is no 4: its short net to the
+          # twin is a trunk net at double width, and in a full band the router took one such net round 174 um,
+          # where a clkbuf_1 copy put 1.03 ns of delay and clk_core's port skew at 0.841 ns (a trial on
+          # back-7's routed database). With clkbuf_2 (run back-9) the core skew of the own clock report
+          # read 0.841 ns, and with clkbuf_4 0.746 ns on a trial, against 0.6 ns.
           set master [$cell getMaster]
-          if {$cell ne $driver && [regexp {^(.*)_1$} [$master getName] -> family]} {
-            set larger [[ord::get_db] findMaster ${family}_2]
-            if {$larger ne "NULL"} { set master $larger }
+          if {$cell ne $driver && [regexp {^(.*)_[12]$} [$master getName] -> family]} {
+            foreach size {4 2} {
+              set larger [[ord::get_db] findMaster ${family}_$size]
+              if {$larger ne "NULL"} { set master $larger; break }
+            }
           }
           set twin [odb::dbInst_create $block $master ${twin_name}_[llength $copies]]
           set output [odb::dbNet_create $block ${twin_name}_[llength $copies]_net]
