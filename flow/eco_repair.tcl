@@ -172,12 +172,14 @@ foreach net $held {
     if {[$iterm isOutputSignal]} { dict set clock_cells [[$iterm getInst] getName] 1 }
   }
 }
-# Every other cell on an SRAM pin net stays too, antenna diodes included: a band twin of run back-9 pushed
-# the diode of u_dec.u_pb1.dout1[29] 22 um aside, and the net, routed again, took 330 um of wire and
-# 64.25 fF against the macro's 27.56 fF.
+# With the band twins, every other cell on an SRAM pin net stays too, antenna diodes included: a band twin
+# of run back-9 pushed the diode of u_dec.u_pb1.dout1[29] 22 um aside, and the net, routed again, took
+# 330 um of wire and 64.25 fF against the macro's 27.56 fF. Without them the rounds stay as in back-8.
 set sram_net_cells {}
-foreach net [sram_pin_nets] {
-  foreach iterm [$net getITerms] { dict set sram_net_cells [[$iterm getInst] getName] 1 }
+if {[info exists ::env(BAND_TWINS)] && $::env(BAND_TWINS) == 1} {
+  foreach net [sram_pin_nets] {
+    foreach iterm [$net getITerms] { dict set sram_net_cells [[$iterm getInst] getName] 1 }
+  }
 }
 set locations {}
 set changed {}
