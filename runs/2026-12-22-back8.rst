@@ -211,3 +211,11 @@ behind sb0, but the net between them is a trunk net, and the router took it roun
 met3 and met4 through the full band. The tree stage's clock report reads the aging derate and
 OCV, which the sign-off command's port skew does not, so back-9 passes the one and fails the
 other.
+
+A trial on back-7's routed database with the delay copies at size 4 (``clkbuf_4``,
+``clkdlybuf4s15_2``, ``clkdlybuf4s25_2``) and the SRAM pin net lock: ``signoff run --only
+timing`` passes every clock item and the slack, and fails electrical on 2 pins at 0.7996 ns
+against 0.75 ns (``u_dec.u_pb1.rdata1[22]_reg/D``, driven by ``_45767_``); the own clock
+report (on the sign-off command's slow SPEF) reads core skew 0.746 ns and insertion 3.845 ns.
+The band twins therefore stay off by default (``BAND_TWINS=1`` turns them on, commit cadaa54),
+and the default flow is back-8's.
