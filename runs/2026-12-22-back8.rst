@@ -199,7 +199,8 @@ against 0.5 ns at the slow corner (``u_symbuf.u_sb0.rdata1[31]_reg``). Setup +0.
 ``band_twin_12`` went amid the SRAM pin cells behind pb1; legalization, which held the pin
 cells and drivers but not the antenna diodes on those nets, pushed the diode 22 um aside, and
 the net, routed again in the full band, took 330 um. Commit 73ba68c locks every unchanged cell
-on an SRAM pin net in the ECO rounds' legalization, and run back-10 builds it.
+on an SRAM pin net in the ECO rounds' legalization (with the band twins alone), and run back-10
+builds it.
 
 The own checks on back-9: core skew 0.841 ns against 0.6 ns fails (back-8 0.587 ns), from
 3.068 ns at ``u_dec.u_cb0.csb1_q_reg`` to 3.909 ns at ``u_symbuf.u_sb0.rdata1[31]_reg``; the
@@ -219,3 +220,31 @@ against 0.75 ns (``u_dec.u_pb1.rdata1[22]_reg/D``, driven by ``_45767_``); the o
 report (on the sign-off command's slow SPEF) reads core skew 0.746 ns and insertion 3.845 ns.
 The band twins therefore stay off by default (``BAND_TWINS=1`` turns them on, commit cadaa54),
 and the default flow is back-8's.
+
+Run back-10
+-----------
+
+``make signoff BAND_TWINS=1`` from an empty build folder on a clean checkout of commit 73ba68c
+(back-9's flow with every cell on an SRAM pin net locked in the ECO rounds' legalization, the
+delay copies at size 2), at 8 threads, 22:41 to about 00:20. The flow's third ECO round read one
+transition miss on its extracted wires, against its 0.675 ns target.
+
+The figures below were read from the sign-off command's report before the machine that ran it
+was replaced; its build folder and logs went with it, and the own checks' reports were not read.
+Every clock item of the sign-off command passed (22 of 22), and the SRAM output of back-9 passed
+its load. Electrical failed on 11 pins at 0.7764 ns against 0.75 ns at the slow corner, all on
+one net:
+
+.. code-block:: text
+
+   net7692, driven by place7692 (buf_16, put in by placement's repair), 1,553 um of wire
+     loads: u_dec.u_pb0.read1_issued_reg/D, u_dec.u_pb1.read1_issued_reg/D,
+            and antenna diodes, ANTENNA_378 to ANTENNA_380 among them
+
+The driver is at its largest size, so no sizing mends the net, and a buf_16 beside it (the ECO
+step for a driver with no size left) leaves the wire as it is. The flow's extraction read the
+net under its 0.675 ns target, 10% under the limit, so no round touched it: on a wire this long
+the flow's figure falls more than 10% short of the sign-off command's. The ECO rounds therefore
+put a repeater halfway into each net with a load over 0.55 ns and one more than 600 um from its
+driver (flow/eco_repair.tcl, "repeaters in long nets"), and the next round judges both halves
+on their extracted wires.

@@ -74,6 +74,9 @@ trial    cef86a0              final, band     +0.250    0         +0.005     -  
                               routed database)
 back-9   cef86a0              final, band     +0.256    0         +0.015     -         0    -       -
                               twins
+back-10  cef86a0              final, band     -         -         -          -         0    -       -
+                              twins, SRAM
+                              pin nets locked
 =======  ===================  ==============  ========  ========  =========  ========  ===  ======  ==========
 
 Back-2's, back-3's and back-4's detailed-route and final rows are read on wires extracted with
@@ -88,7 +91,8 @@ Back-8 (commit 6aedfd1) is the run of record; trial C is the full ``make signoff
 ``candC`` (commit ccca5be), whose slack is in ``2026-12-22-back7.rst``. Back-8's final row and
 the band-twin trial's and back-9's are the sign-off command's figures (setup at the slow corner
 with the derate, hold at the worst corner); the hold of the trial and of back-9 is at the slow
-corner, on an SRAM data input.
+corner, on an SRAM data input. Back-10's slack was not read before its machine was replaced
+(``2026-12-22-back8.rst``).
 
 Records
 -------
