@@ -150,10 +150,111 @@ foreach line $lines {
     }
   }
 }
+# REPEATERS IN LONG NETS
+# A net whose transition comes from its wire is not mended at its driver. Run back-10 failed sign-off on
+# the 11 loads of net7692 at 0.7764 ns against 0.75 ns: a buf_16 of placement drove 1,553 um of wire to
+# read1_issued_reg of pb0 and pb1 and their antenna diodes, and the flow's extraction read the net under
+# 0.675 ns, so that no round touched it. A wire's own transition grows with the square of its length, and
+# over such lengths the flow's figure falls furthest short of sign-off's. So in the first two rounds each
+# net that has a load over 0.55 ns and one more than 600 um from its driver gets a buf_16 halfway between
+# the driver and its far loads (those beyond half the longest reach), which then drives them; the next
+# round judges both halves on their extracted wires and sizes their drivers.
+set repeated {}
+if {$eco_round == 1 || $eco_round == 2} {
+  set long_trigger 0.55
+  set long_reach 600.0
+  set_max_transition $long_trigger [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set long_lines [split [sta::redirect_string_end] "\n"]
+  set_max_transition 0.75 [current_design]
+  set macro_boxes [lmap inst [sram_instances] { set box [$inst getBBox]; list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
+  set core [$block getCoreArea]
+  set long_nets {}
+  foreach line $long_lines {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "NULL"} { set pin [sta::find_pin [string map {[ \\[ ] \\]} $pin_name]] }
+    fail_if {$pin eq "NULL"} "transition report names $pin_name, which the timer does not find"
+    if {[$pin net] eq "NULL"} continue
+    set db_net [sta::sta_to_db_net [$pin net]]
+    if {[dict exists $held_db_names [$db_net getName]] || [dict exists $held_names [$db_net getName]]} continue
+    dict set long_nets [$db_net getName] $db_net
+  }
+  dict for {name db_net} $long_nets {
+    if {[llength [$db_net getBTerms]]} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$db_net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {$driver eq "" || [[[$driver getInst] getMaster] isBlock] || ![llength $loads]} continue
+    set box [[$driver getInst] getBBox]
+    set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+    set reach {}
+    set longest 0
+    foreach iterm $loads {
+      set box [[$iterm getInst] getBBox]
+      set d [expr {abs(([$box xMin] + [$box xMax]) / 2 - $dx) + abs(([$box yMin] + [$box yMax]) / 2 - $dy)}]
+      lappend reach $d
+      set longest [expr {max($longest, $d)}]
+    }
+    if {$longest < $long_reach * 1000} continue
+    set far {}
+    foreach iterm $loads d $reach {
+      if {$d > $longest / 2} { lappend far $iterm }
+    }
+    lassign [iterm_centroid $far] fx fy
+    # Halfway along the straight line, or along either L-shaped path where the straight one ends in a
+    # macro; legalization then takes the buffer to the nearest free site.
+    set spot ""
+    set half [expr {(abs($fx - $dx) + abs($fy - $dy)) / 2}]
+    set candidates [list [list [expr {($dx + $fx) / 2}] [expr {($dy + $fy) / 2}]]]
+    # x first, then y
+    if {abs($fx - $dx) >= $half} {
+      lappend candidates [list [expr {$dx + ($fx > $dx ? $half : -$half)}] $dy]
+    } else {
+      lappend candidates [list $fx [expr {$dy + ($fy > $dy ? 1 : -1) * ($half - abs($fx - $dx))}]]
+    }
+    # y first, then x
+    if {abs($fy - $dy) >= $half} {
+      lappend candidates [list $dx [expr {$dy + ($fy > $dy ? $half : -$half)}]]
+    } else {
+      lappend candidates [list [expr {$dx + ($fx > $dx ? 1 : -1) * ($half - abs($fy - $dy))}] $fy]
+    }
+    foreach candidate $candidates {
+      lassign $candidate x y
+      set free [expr {$x > [$core xMin] && $x < [$core xMax] && $y > [$core yMin] && $y < [$core yMax]}]
+      foreach m $macro_boxes {
+        lassign $m x0 y0 x1 y1
+        if {$x > $x0 - 10000 && $x < $x1 + 10000 && $y > $y0 - 10000 && $y < $y1 + 10000} { set free 0 }
+      }
+      if {$free} { set spot $candidate; break }
+    }
+    if {$spot eq ""} { set spot [lindex $candidates 0] }
+    lassign $spot x y
+    set far_pins [lmap iterm $far { sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
+    fail_if {"NULL" in $far_pins} "a load of [$db_net getName] is not found in the timer"
+    set sta_net [[sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] net]
+    set worst 0.0
+    foreach load [get_pins -of_objects $sta_net -filter "direction == input"] {
+      set worst [expr {max($worst, [get_property $load slew_max])}]
+    }
+    set name eco${eco_round}_rep_[dict size $repeated]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_16 -net [get_full_name $sta_net] -load_pins $far_pins \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $name -net_name ${name}_net
+    dict set repeated $name [format "%s: %d of %d loads, %.0f um reach, %.3f ns, at (%.1f, %.1f) um" [$db_net getName] \
+      [llength $far] [llength $loads] [expr {$longest / 1000.0}] $worst [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  }
+}
+
 puts $report "drivers sized up for transition: [dict size $sized]"
 dict for {name change} $sized { puts $report "  $name: $change" }
 puts $report "buffers put after drivers with no size left: [dict size $buffered]"
 dict for {name change} $buffered { puts $report "  $name: $change" }
+puts $report "repeaters put into long nets: [dict size $repeated]"
+dict for {name change} $repeated { puts $report "  $name after $change" }
 
 # The third round repairs no hold, so that every net it makes or changes is one that it has judged; sizing
 # a driver up takes at most a few picoseconds of hold, against the margin below.
