@@ -69,7 +69,7 @@ lappend held {*}[sram_pin_nets]
 set held [lsort -unique $held]
 set held_nets [sta_nets $held]
 set_dont_touch $held_nets
-# The margin covers the difference between the flow's extraction and sign-off's.
+# The margin covers the changes that the rounds after this one make to the wires and the clock.
 set eco_hold_margin 0.05
 if {$eco_round == 1} {
   unset_case_analysis [get_ports test_mode]
@@ -81,8 +81,8 @@ if {$eco_round == 1} {
 # repair_design judges a net that it changes by the wire load model, which has no wire (EST-0027): it
 # sized the buf_6 of a 1.3 mm net with four antenna diodes one step up and counted it repaired at 0.93 ns
 # (0.96 ns at sign-off, run back-6), and a buffer that it put into another long net left the wire behind it
-# over the limit. Each net whose extracted wires still take a pin over 0.675 ns (the limit less 10% for the
-# difference from sign-off's extraction) gets its driver sized up until its pins are under that or the
+# over the limit. Each net whose extracted wires still take a pin over 0.675 ns (the limit less 10%, for the
+# nets that a later round routes again) gets its driver sized up until its pins are under that or the
 # largest size is reached: a buf_16 there gave 0.59 ns. The second round, on the wires of the first, sizes
 # drivers and repairs hold alone; the third sizes alone, on the wires of the second round's hold buffers.
 set slew_target 0.675
@@ -153,12 +153,14 @@ foreach line $lines {
 # REPEATERS IN LONG NETS
 # A net whose transition comes from its wire is not mended at its driver. Run back-10 failed sign-off on
 # the 11 loads of net7692 at 0.7764 ns against 0.75 ns: a buf_16 of placement drove 1,553 um of wire to
-# read1_issued_reg of pb0 and pb1 and their antenna diodes, and the flow's extraction read the net under
-# 0.675 ns, so that no round touched it. A wire's own transition grows with the square of its length, and
-# over such lengths the flow's figure falls furthest short of sign-off's. So in the first two rounds each
-# net that has a load over 0.55 ns and one more than 600 um from its driver gets a buf_16 halfway between
-# the driver and its far loads (those beyond half the longest reach), which then drives them; the next
-# round judges both halves on their extracted wires and sizes their drivers.
+# read1_issued_reg of pb0 and pb1 and their antenna diodes, which no round had mended. A wire's own
+# transition grows with the square of its length, so a net this long passes or fails on small changes to
+# its route, and a larger driver does not mend it. So in the first two rounds each net
+# that has a load over 0.55 ns and one more than 600 um from its driver gets a buf_16 halfway between the
+# driver and its far loads (those beyond half the longest reach), which then drives them; the next round
+# judges both halves on their extracted wires and sizes their drivers. (On trial D's final database the
+# flow's extraction and the sign-off command's gave the same transition, to 0.1 ps, on all 629 pins over
+# 0.6 ns: the two differ in when they read the wires, not in how.)
 set repeated {}
 if {$eco_round == 1 || $eco_round == 2} {
   set long_trigger 0.55
