@@ -119,8 +119,8 @@ belong to the same pins. Below met5 the grid has met4 straps
 are joined to the met5 straps above them.
 
 The static drop inside the block is limited to 2% of the supply on each rail, with each SRAM
-taken at 3 mW or more. The sign-off run on the final database of run back-8 found 0.24% (4.3 mV)
-on VPWR and 0.12% (2.2 mV) on VGND, with the block at 62.0 mW (estimates, since the SRAMs' power
+taken at 3 mW or more. The sign-off run on the final database of trial E found 0.19% (3.44 mV)
+on VPWR and 0.10% (1.75 mV) on VGND, with the block at 61.9 mW (estimates, since the SRAMs' power
 rests on their typical-only view). That check feeds
 each rail over its met5 pins, which are the whole straps, so the drop along the straps from
 the edges where the chip feeds them is not in the block's figure and is the chip's to add.
@@ -182,7 +182,7 @@ gate is open, and must be 0 in operation.
 There are eight chains, ``scan_in[k]`` to ``scan_out[k]``, each within one clock domain.
 
 =======  ==============  ==========================
-chains   clock           flip-flops (run back-8)
+chains   clock           flip-flops (trial E)
 =======  ==============  ==========================
 0 to 5   ``clk_core``    about 1,070 each
 6        ``clk_reg``     213
@@ -195,8 +195,10 @@ still during shift.
 Basis of the figures
 --------------------
 
-The layout, timing and hand-off views are those of run back-8, made from an empty build
-folder on a clean checkout of commit ``6aedfd1``, on the RTL of commit ``cef86a0``. The block is not signed off yet, and its open items stand with their figures in
-the project's open list. The SRAMs have a typical-only view (25 °C), so every figure that
+The layout, timing and hand-off views are those of trial E: the flow of commit ``130042d``
+(the band twins and the long-net repeaters of the ECO stage) on the routed database of commit
+``fb89904``, on the RTL of commit ``cef86a0``; runs back-11 and back-12 repeat it from an empty
+build folder (the project's run records). Its open items stand with their figures in the
+project's open list. The SRAMs have a typical-only view (25 °C), so every figure that
 involves an SRAM is an estimate: its read capture and its arcs at the slow and fast corners,
 and its share of power and static drop.

@@ -242,9 +242,9 @@ one net:
             and antenna diodes, ANTENNA_378 to ANTENNA_380 among them
 
 The driver is at its largest size, so no sizing mends the net, and a buf_16 beside it (the ECO
-step for a driver with no size left) leaves the wire as it is. The flow's extraction read the
-net under its 0.675 ns target, 10% under the limit, so no round touched it: on a wire this long
-the flow's figure falls more than 10% short of the sign-off command's. The ECO rounds therefore
-put a repeater halfway into each net with a load over 0.55 ns and one more than 600 um from its
-driver (flow/eco_repair.tcl, "repeaters in long nets"), and the next round judges both halves
-on their extracted wires.
+step for a driver with no size left) leaves the wire as it is. That the flow's extraction read
+the net under its 0.675 ns target, as this record first said, was disproved on trial D: the
+flow's extraction and the sign-off command's agree to 0.1 ps (``2026-12-23-back11.rst``). The
+ECO rounds now put a repeater halfway into each net with a load over 0.55 ns and one more than
+600 um from its driver (flow/eco_repair.tcl, "repeaters in long nets"), and the next round
+judges both halves on their extracted wires.

@@ -77,6 +77,16 @@ back-9   cef86a0              final, band     +0.256    0         +0.015     -  
 back-10  cef86a0              final, band     -         -         -          -         0    -       -
                               twins, SRAM
                               pin nets locked
+trial D  cef86a0              final,          +0.274    0         +0.111     -         0    -       478,486
+                              repeaters, no
+                              band twins
+trial E  cef86a0              final, band     +0.256    0         +0.025     -         0    -       479,052
+                              twins and
+                              repeaters
+trial F  cef86a0              ECO round 0,    -         -         -          -         0    -       -
+                              twin copies
+                              beside their
+                              cells
 =======  ===================  ==============  ========  ========  =========  ========  ===  ======  ==========
 
 Back-2's, back-3's and back-4's detailed-route and final rows are read on wires extracted with
@@ -93,6 +103,10 @@ the band-twin trial's and back-9's are the sign-off command's figures (setup at 
 with the derate, hold at the worst corner); the hold of the trial and of back-9 is at the slow
 corner, on an SRAM data input. Back-10's slack was not read before its machine was replaced
 (``2026-12-22-back8.rst``).
+Trials D and E ran from the routed database of commit fb89904 (the same stages as back-8 up to
+routing); their final rows are the sign-off command's figures, and trial E's hold is at the
+slow corner, on an SRAM data input (an estimate). Trial F stopped after ECO round 0
+(``2026-12-23-back11.rst``).
 
 Records
 -------
@@ -113,3 +127,5 @@ Records
   the clock pins behind the macros.
 * ``2026-12-22-back8.rst``: back-8, the third ECO round that closed the transition limit, and
   the band twins, a fourth attempt at the clock pins behind the macros.
+* ``2026-12-23-back11.rst``: repeaters in long nets, the flow's extraction against the sign-off
+  command's, trials D to F, and the band twins turned on by default.
