@@ -116,6 +116,29 @@ The last copies of the 22 chains (``clkbuf_4``, ``clkdlybuf4s15_2`` and the like
 copy's. Stopped after round 0; the
 branch is not merged.
 
+Trial G: the copies out of the SRAM pin rows
+--------------------------------------------
+
+Commit 5c82d1d (branch ``twinclear``): trial E's twins, with every copy at least 20 um from a
+macro's edge, out of the rows of SRAM pin cells. Round 0 at 4 threads, then the own clock
+report on round 1's extraction:
+
+.. code-block:: text
+
+   FAIL core:skew        0.755 ns (limit 0.6), earliest u_dec.u_pb2.din0_q[18]_reg/CLK 3.061,
+                         latest u_dec.u_pb0.u_macro/clk1 3.816
+
+Every short net between a twin's copies now takes 0.6 to 11.5 um, and ``band_twin_24``'s
+registers are no longer the latest; the skew stays. The first copy of each twin hangs from a
+trunk net of the tree's second or third level and draws it into the band:
+``clknet_2_3_0_clk_core_tap_2_2_net`` (13 pins) carries three twins and 2,264 um of wire in
+trial E. In trial G, with those twins 20 um further out, its ``clkbuf_16`` driver switches
+0.065 ns later than in trial E, and the first of two ``clkbuf_1`` delay cells that it drives
+ahead of pb0's ``clk1`` 0.158 ns later, so that ``clk1`` comes 0.16 ns later (3.816 against
+3.655 ns). The skew of the band twins is thus that of every sink on the trunk nets that
+they draw out, not of one detour; a twin fed from a trunk net of its own, balanced against the
+rest of the tree, is the next step and was not tried. Not merged.
+
 Decision
 --------
 

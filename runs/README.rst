@@ -87,6 +87,10 @@ trial F  cef86a0              ECO round 0,    -         -         -          -  
                               twin copies
                               beside their
                               cells
+trial G  cef86a0              ECO round 0,    -         -         -          -         0    -       -
+                              twin copies out
+                              of the SRAM pin
+                              rows
 =======  ===================  ==============  ========  ========  =========  ========  ===  ======  ==========
 
 Back-2's, back-3's and back-4's detailed-route and final rows are read on wires extracted with
@@ -105,7 +109,7 @@ corner, on an SRAM data input. Back-10's slack was not read before its machine w
 (``2026-12-22-back8.rst``).
 Trials D and E ran from the routed database of commit fb89904 (the same stages as back-8 up to
 routing); their final rows are the sign-off command's figures, and trial E's hold is at the
-slow corner, on an SRAM data input (an estimate). Trial F stopped after ECO round 0
+slow corner, on an SRAM data input (an estimate). Trials F and G stopped after ECO round 0
 (``2026-12-23-back11.rst``).
 
 Records
@@ -128,4 +132,4 @@ Records
 * ``2026-12-22-back8.rst``: back-8, the third ECO round that closed the transition limit, and
   the band twins, a fourth attempt at the clock pins behind the macros.
 * ``2026-12-23-back11.rst``: repeaters in long nets, the flow's extraction against the sign-off
-  command's, trials D to F, and the band twins turned on by default.
+  command's, trials D to G, and the band twins turned on by default.
