@@ -119,7 +119,7 @@ belong to the same pins. Below met5 the grid has met4 straps
 are joined to the met5 straps above them.
 
 The static drop inside the block is limited to 2% of the supply on each rail, with each SRAM
-taken at 3 mW or more. The sign-off run on the final database of trial E found 0.19% (3.44 mV)
+taken at 3 mW or more. The sign-off run on the final database of run back-11 found 0.19% (3.44 mV)
 on VPWR and 0.10% (1.75 mV) on VGND, with the block at 61.9 mW (estimates, since the SRAMs' power
 rests on their typical-only view). That check feeds
 each rail over its met5 pins, which are the whole straps, so the drop along the straps from
@@ -182,7 +182,7 @@ gate is open, and must be 0 in operation.
 There are eight chains, ``scan_in[k]`` to ``scan_out[k]``, each within one clock domain.
 
 =======  ==============  ==========================
-chains   clock           flip-flops (trial E)
+chains   clock           flip-flops (back-11)
 =======  ==============  ==========================
 0 to 5   ``clk_core``    about 1,070 each
 6        ``clk_reg``     213
@@ -195,10 +195,10 @@ still during shift.
 Basis of the figures
 --------------------
 
-The layout, timing and hand-off views are those of trial E: the flow of commit ``130042d``
-(the band twins and the long-net repeaters of the ECO stage) on the routed database of commit
-``fb89904``, on the RTL of commit ``cef86a0``; runs back-11 and back-12 repeat it from an empty
-build folder (the project's run records). Its open items stand with their figures in the
-project's open list. The SRAMs have a typical-only view (25 °C), so every figure that
+The layout, timing and hand-off views are those of run back-11, made from an empty build
+folder on a clean checkout of commit ``130042d`` (the band twins and the long-net repeaters of
+the ECO stage), on the RTL of commit ``cef86a0``; run back-12, on the release commit, gave the
+same figures. The sign-off command signs the block off; the targets that the project's own
+checks miss stand with their figures in the project's open list. The SRAMs have a typical-only view (25 °C), so every figure that
 involves an SRAM is an estimate: its read capture and its arcs at the slow and fast corners,
 and its share of power and static drop.

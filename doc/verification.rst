@@ -662,7 +662,7 @@ register, SRAM read capture, SRAM write and address, clock-gate enables, crossin
 maximum delay, each port budget, the resets and scan, and fails if a path falls in no group.
 The SRAM groups are estimates, since the SRAM timing view is typical only.
 
-On the final layout of trial E (the flow of commit 130042d) the derate, views, floorplan, scan
+On the final layout of run back-11 (commit 130042d) the derate, views, floorplan, scan
 and four-state checks pass. The clock report fails on the core skew (0.749 ns) and the core
 insertion delay (3.860 ns), and the trunk report on 1,653 long stubs and 170 segments off any
 pin below met3. Those figures stand in signoff/pending.

@@ -23,8 +23,8 @@ halves on their extracted wires.
 
 Back-10's record gave the flow's extraction as the cause of the miss. It is not: on trial D's
 final database, the flow's SPEF (``6_eco.spef``) and the sign-off command's
-(``parasitics/ss_100C_1v60.spef``), each read in the same OpenROAD session with the functional
-SDC at the slow corner, give the same transition, to 0.1 ps, on all 629 pins over 0.6 ns. The
+(``parasitics/ss_100C_1v60.spef``), each read in an OpenROAD session of its own by the same
+script, with the functional SDC at the slow corner, give the same transition, to 0.1 ps, on all 629 pins over 0.6 ns. The
 sign-off command extracts with the same rules and the kit's via resistances, which the flow's
 technology LEF also carries. What changed ``net7692`` after the last round judged it could not
 be read, since back-10's database is lost; the flow's comments now say so
@@ -169,5 +169,40 @@ at the fast corner.
      u_dec.u_pb2.din0_q[11]_reg -> u_dec.u_pb2.u_macro/din0[11]                         +0.0486
 
 Pictures: doc/images/routed.png and doc/images/routed_small.png are trial E's, written by
-flow/finish.tcl (``save_image``) on its final database; doc/images/placed.png and
+flow/finish.tcl (``save_image``) on its final database, and equal byte for byte to those of
+runs back-11 and back-12; doc/images/placed.png and
 doc/images/global_route.png are unchanged, since the stages up to routing are back-8's.
+
+Runs back-11 and back-12
+------------------------
+
+``make signoff`` at 8 threads from an empty build folder on clean checkouts: back-11 of commit
+130042d (02:30 to 04:17) and back-12 of the release commit 96c53ef, whose flow files are the
+same (02:32 to 04:19), side by side. Both ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS tcr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   figures: ... cell_area_um2=4.7905e+05 wire_length_um=2.5458e+06 power_mw=61.898
+            period_ns=12.5 setup_slack_ns=0.25583 hold_slack_ns=0.024908 ...
+
+The sign-off figures of both runs equal trial E's to the last digit, and so do the own checks:
+core skew 0.749 ns and insertion 3.860 ns (FAIL), the trunk report's 920 nets, 7,609 segments
+and 1,823 wrong items (FAIL), and the derate (register to register +0.256 ns aged, +1.223 ns
+fresh, hold +0.105 ns), the read-back of every hand-off view, the floorplan, scan and four-state
+checks (PASS). ``make signoff`` exits 2, since its own checks fail. The README's figures, taken
+from trial E in the release commit, are therefore back-11's and back-12's.
+
+Release 1.0
+-----------
+
+``signoff run signoff/tcr.toml --release -j 7`` on back-12's build (the release commit 96c53ef),
+04:21 to about 04:40:
+
+.. code-block:: text
+
+   SIGNOFF PASS tcr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``signoff run signoff/tcr.toml --record -j 7`` on back-11's build, side by side with it, wrote
+runs/signoff.csv (``SIGNOFF PASS tcr: 29 passed; not applicable: frozen, rebuilt, levels,
+faults, record``). Release 1.0 is commit 96c53ef.

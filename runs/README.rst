@@ -91,6 +91,12 @@ trial G  cef86a0              ECO round 0,    -         -         -          -  
                               twin copies out
                               of the SRAM pin
                               rows
+back-11  cef86a0              final, band     +0.256    0         +0.025     -         0    -       479,052
+                              twins and
+                              repeaters
+back-12  cef86a0              final, band     +0.256    0         +0.025     -         0    -       479,052
+                              twins and
+                              repeaters
 =======  ===================  ==============  ========  ========  =========  ========  ===  ======  ==========
 
 Back-2's, back-3's and back-4's detailed-route and final rows are read on wires extracted with
@@ -98,10 +104,12 @@ the kit's slow rules, the fast corner's hold included, and so are back-3's ECO r
 the final stage did not take. The trials ran from back-3's floorplan with the stages of
 ``2026-12-22-back4.rst``; their hold column is the fast corner's after global-route repair. Back-3's first global route, with the trunk rule given to the router, was
 stopped after 20 minutes (``2026-12-21-back3.rst``). The sign-off command's own figures for the final database of run
-back-8 are in ``signoff.csv``, written by ``signoff run signoff/tcr.toml --record`` on back-8's
-build (verdict ``SIGNOFF OPEN tcr (not signed off): 28 passed; open: clocks``).
+back-11 are in ``signoff.csv``, written by ``signoff run signoff/tcr.toml --record`` on back-11's
+build (verdict ``SIGNOFF PASS tcr: 29 passed; not applicable: frozen, rebuilt, levels, faults,
+record``); back-8's stood there before.
 
-Back-8 (commit 6aedfd1) is the run of record; trial C is the full ``make signoff`` of branch
+Back-11 (commit 130042d) is the run of record, and back-12 the same ``make signoff`` on the
+release commit 96c53ef; back-8 (commit 6aedfd1) was the run of record before them. Trial C is the full ``make signoff`` of branch
 ``candC`` (commit ccca5be), whose slack is in ``2026-12-22-back7.rst``. Back-8's final row and
 the band-twin trial's and back-9's are the sign-off command's figures (setup at the slow corner
 with the derate, hold at the worst corner); the hold of the trial and of back-9 is at the slow
@@ -110,7 +118,8 @@ corner, on an SRAM data input. Back-10's slack was not read before its machine w
 Trials D and E ran from the routed database of commit fb89904 (the same stages as back-8 up to
 routing); their final rows are the sign-off command's figures, and trial E's hold is at the
 slow corner, on an SRAM data input (an estimate). Trials F and G stopped after ECO round 0
-(``2026-12-23-back11.rst``).
+(``2026-12-23-back11.rst``). Back-11's and back-12's rows are the sign-off command's figures,
+with hold at the slow corner on an SRAM data input (an estimate).
 
 Records
 -------
@@ -132,4 +141,5 @@ Records
 * ``2026-12-22-back8.rst``: back-8, the third ECO round that closed the transition limit, and
   the band twins, a fourth attempt at the clock pins behind the macros.
 * ``2026-12-23-back11.rst``: repeaters in long nets, the flow's extraction against the sign-off
-  command's, trials D to G, and the band twins turned on by default.
+  command's, trials D to G, the band twins turned on by default, runs back-11 and back-12
+  (SIGNOFF PASS) and release 1.0.

@@ -10,34 +10,33 @@ block. Eight SRAM macros hold the symbol buffers, the posteriors and the check m
 
 ![Routed block](doc/images/routed_small.png)
 
-The routed block of trial E (the flow of commit `130042d`): the eight SRAMs in two rows, the
+The routed block of run back-11 (commit `130042d`): the eight SRAMs in two rows, the
 logic in the central band and in the bands behind the macros, and the keep-out at the
 north-east corner. A larger picture is doc/images/routed.png.
 
 ## State
 
-The flow runs from RTL to GDS and the hand-off views in one `make signoff` from an empty build
-folder. Since commit `130042d` it gives the register clock pins behind the macros a twin of
-their leaf buffer (ECO round 0, `BAND_TWINS=1` by default). Trial E, this flow from the ECO
-stage on, on the routed database of commit `fb89904` (whose stages up to routing are the
-same), passed every item of the sign-off command: its only failed item was the pending row of
-the clock pins, with nothing left under it (`SIGNOFF FAIL tcr (not signed off): 29 passed;
-failed: clocks`), and commit `130042d` removes that row. Runs back-11 (commit `130042d`) and
-back-12 (the commit that holds this text) repeat it with `make signoff` from an empty build
-folder on a clean checkout, and their results are recorded in runs/2026-12-23-back11.rst.
+The sign-off command signs the block off: run back-11, `make signoff` from an empty build
+folder on a clean checkout of commit `130042d` at 8 threads, ended `SIGNOFF PASS tcr: 30
+passed; not applicable: frozen, rebuilt, levels, faults`, and run back-12, the same on the
+release commit `96c53ef`, ended alike with the same figures. Since commit `130042d` the flow
+gives the register clock pins behind the macros a twin of their leaf buffer (ECO round 0,
+`BAND_TWINS=1` by default), which brought the last open item of the sign-off command, the
+clock-pin slew at the typical corner, under its 150 ps.
 
-Of the project's own checks, the core skew (0.749 ns against 0.6 ns), the core insertion delay
-(3.860 ns against 3.5 ns) and the trunk stubs below met3 fail; the derated slack, the hand-off
-views' read-back, the floorplan, scan and four-state checks pass. Without the band twins (run
-back-8; `BAND_TWINS=0` builds that flow with the repeaters, trial D) the core skew passes at
-0.587 ns and 182 register clock pins fail the sign-off command's 150 ps.
+Three targets of the specification that the project's own checks measure are not met: the core
+skew (0.749 ns against 0.6 ns), the core insertion delay (3.860 ns against 3.5 ns) and the
+trunk stubs below met3; the derated slack, the hand-off views' read-back, the floorplan, scan
+and four-state checks pass. Without the band twins (run back-8; `BAND_TWINS=0` builds that flow
+with the repeaters, trial D) the core skew passes at 0.587 ns and 182 register clock pins fail
+the sign-off command's 150 ps.
 
 The RTL is frozen at commit `cef86a0`: 44,938 logic cells at `LANES` = 8 in the fixed outline
 of 2,622.46 x 1,748.96 um (core 2,592.10 x 1,727.20 um, 45.9% at the floorplan).
 
 ## Targets and results
 
-| target (specification) | result (trial E unless marked) | source |
+| target (specification) | result (run back-11 unless marked) | source |
 |---|---|---|
 | core clock 80 MHz, slow corner, 5% OCV, 8% aging derate, 0.4 ns uncertainty | setup WNS +0.256 ns, both modes | signoff slack |
 | hold, at every corner | met in both modes, worst +0.025 ns (slow corner, an SRAM data input: estimate), +0.047 ns at the fast corner | signoff slack |
@@ -67,24 +66,24 @@ of 2,622.46 x 1,748.96 um (core 2,592.10 x 1,727.20 um, 45.9% at the floorplan).
 | scan shift through 8 chains | 7,037 flops, 4,408 shift cycles, no miss on the final netlist | tests/scan |
 | no control output unknown after reset | passes on the RTL and the final netlist | tests/xcheck |
 
-The figures come from trial E: commit `783241e` with `BAND_TWINS=1`, whose flow equals that of
-commit `130042d`, `make handoff` at 8 threads from the routed database of commit `fb89904`,
-then `signoff run signoff/tcr.toml -j 7` and the own checks (runs/2026-12-23-back11.rst).
-runs/signoff.csv still holds back-8's figures, which trial E's record check passed. The SRAM
-figures are estimates, since the SRAMs have a typical-only timing view.
+The figures come from run back-11, `make signoff` from an empty build folder on a clean checkout
+of commit `130042d` at 8 threads (runs/2026-12-23-back11.rst), and from
+`signoff run signoff/tcr.toml --record` on the same build (runs/signoff.csv). Trial E (the same
+flow from the ECO stage on) and run back-12 (the release commit) gave the same figures. The
+SRAM figures are estimates, since the SRAMs have a typical-only timing view.
 
 ## Open items
 
 Every open item stands in signoff/pending with its figure.
 
-- Core skew 0.749 ns against 0.6 ns (trial E): the registers behind `band_twin_24`, whose
+- Core skew 0.749 ns against 0.6 ns (back-11): the registers behind `band_twin_24`, whose
   3 um trunk net between two copies amid the SRAM pin rows behind sb0 took 167 um of wire;
   with the copies out of those rows (trial G) the skew stays at 0.755 ns.
   Four placements of the twins' copies were tried (amid the sinks at size 2 and at size 4,
   beside the cells they copy, and out of the SRAM pin rows); each twin draws a trunk net of
   the tree's upper levels into the band and delays every other sink on it. Without the twins
   the skew passes and the clock pins fail the sign-off command.
-- Core insertion delay 3.860 ns against 3.5 ns (trial E; 3.705 ns without the twins), after
+- Core insertion delay 3.860 ns against 3.5 ns (back-11; 3.705 ns without the twins), after
   three changes to the tree that each made it later.
 - Trunk wires: stubs on met1 and met2 past what the pin access needs, after three ways of
   routing the trunks.
@@ -93,9 +92,20 @@ Every open item stands in signoff/pending with its figure.
 
 ## Release notes
 
-Release 1.0 is not yet recorded: it waits for run back-12, `make signoff` from a clean checkout
-of the release commit, to be compared with the figures above, and for
-`signoff run signoff/tcr.toml --release` on that build.
+**Release 1.0**, commit `96c53ef`. `make signoff` from an empty build folder on a clean
+checkout of that commit (run back-12) ended `SIGNOFF PASS tcr: 30 passed`, and its figures
+equal those of the table above, which the commit holds (trial E's, the same flow). `signoff run
+signoff/tcr.toml --release` on that build ended `SIGNOFF PASS tcr: 30 passed; not applicable:
+frozen, rebuilt, levels, faults`.
+
+It holds the RTL of commit `cef86a0` (8 lanes), the testbench and reference model, the
+constraints of the functional and scan-shift modes, the flow with the band twins and the
+long-net repeaters of the ECO stage, the sign-off configuration, the own checks, and the
+documents; the hand-off views (GDS, LEF, Liberty models, SPEF, netlist, SDCs) are built from it
+by `make handoff` and are not committed. Open at the release: the core skew (0.749 ns against
+0.6 ns), the core insertion delay (3.860 ns against 3.5 ns) and the trunk stubs below met3,
+which the project's own checks measure, and the loop and register weaknesses listed in
+signoff/pending. Commits after it add records only.
 
 ## Use
 
