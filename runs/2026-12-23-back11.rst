@@ -139,6 +139,25 @@ ahead of pb0's ``clk1`` 0.158 ns later, so that ``clk1`` comes 0.16 ns later (3.
 they draw out, not of one detour; a twin fed from a trunk net of its own, balanced against the
 rest of the tree, is the next step and was not tried. Not merged.
 
+Trial H: a clkbuf_16 drives each twin's wire into the band
+----------------------------------------------------------
+
+Commit 54d13c1 (branch ``twinfeed``), run after release 1.0 from the same routed database: the
+first copy of each twin's chain is a ``clkbuf_16`` beside the cell it copies, so that the trunk
+net above takes one pin and no wire, and the ``clkbuf_16`` alone drives the wire into the band
+to the copies amid the sinks. Round 0 at 6 threads, then the own clock report on round 1's
+extraction:
+
+.. code-block:: text
+
+   FAIL core:skew        0.748 ns (limit 0.6), earliest u_dec.u_cb1.addr1_q[0]_reg/CLK 2.993,
+                         latest u_dec.u_cb0.rdata1[4]_reg/CLK 3.741
+
+The twins' sinks now arrive at 3.43 to 3.74 ns (``band_twin_24``'s at 3.433 ns), but other
+registers move earlier, to 2.993 ns, once the trunk nets above lose the twins' wire and the
+23 removed leaf buffers. The skew stays at 0.75 ns: the tree would need balancing again after
+the twins, which the flow does only at the tree stage. Not merged.
+
 Decision
 --------
 

@@ -91,6 +91,9 @@ trial G  cef86a0              ECO round 0,    -         -         -          -  
                               twin copies out
                               of the SRAM pin
                               rows
+trial H  cef86a0              ECO round 0,    -         -         -          -         0    -       -
+                              clkbuf_16 feed
+                              for each twin
 back-11  cef86a0              final, band     +0.256    0         +0.025     -         0    -       479,052
                               twins and
                               repeaters
@@ -117,7 +120,7 @@ corner, on an SRAM data input. Back-10's slack was not read before its machine w
 (``2026-12-22-back8.rst``).
 Trials D and E ran from the routed database of commit fb89904 (the same stages as back-8 up to
 routing); their final rows are the sign-off command's figures, and trial E's hold is at the
-slow corner, on an SRAM data input (an estimate). Trials F and G stopped after ECO round 0
+slow corner, on an SRAM data input (an estimate). Trials F, G and H stopped after ECO round 0
 (``2026-12-23-back11.rst``). Back-11's and back-12's rows are the sign-off command's figures,
 with hold at the slow corner on an SRAM data input (an estimate).
 
@@ -141,5 +144,5 @@ Records
 * ``2026-12-22-back8.rst``: back-8, the third ECO round that closed the transition limit, and
   the band twins, a fourth attempt at the clock pins behind the macros.
 * ``2026-12-23-back11.rst``: repeaters in long nets, the flow's extraction against the sign-off
-  command's, trials D to G, the band twins turned on by default, runs back-11 and back-12
+  command's, trials D to H, the band twins turned on by default, runs back-11 and back-12
   (SIGNOFF PASS) and release 1.0.

@@ -79,9 +79,10 @@ Every open item stands in signoff/pending with its figure.
 - Core skew 0.749 ns against 0.6 ns (back-11): the registers behind `band_twin_24`, whose
   3 um trunk net between two copies amid the SRAM pin rows behind sb0 took 167 um of wire;
   with the copies out of those rows (trial G) the skew stays at 0.755 ns.
-  Four placements of the twins' copies were tried (amid the sinks at size 2 and at size 4,
-  beside the cells they copy, and out of the SRAM pin rows); each twin draws a trunk net of
-  the tree's upper levels into the band and delays every other sink on it. Without the twins
+  Five placements of the twins' copies were tried (amid the sinks at size 2 and at size 4,
+  beside the cells they copy, out of the SRAM pin rows, and behind a `clkbuf_16` of their
+  own); each moves other registers of the tree as well, and the skew stays at 0.75 ns or
+  more: the tree would need balancing again after the twins. Without the twins
   the skew passes and the clock pins fail the sign-off command.
 - Core insertion delay 3.860 ns against 3.5 ns (back-11; 3.705 ns without the twins), after
   three changes to the tree that each made it later.
