@@ -3,6 +3,7 @@ source [file dirname [info script]]/lib/kit.tcl
 source [file dirname [info script]]/lib/timing.tcl
 source [file dirname [info script]]/lib/checks.tcl
 source [file dirname [info script]]/lib/opens.tcl
+source [file dirname [info script]]/lib/clock.tcl
 set_thread_count $::env(THREADS)
 
 set ::clock_tree_built 1
@@ -49,4 +50,5 @@ if {$markers || $antennas || $opens} { write_db $build_dir/5_route_failed.odb }
 fail_if {$markers} "$markers router markers, see $build_dir/5_route.drc"
 fail_if {$antennas} "$antennas antenna violations after $rounds rounds"
 fail_if {$opens} "$opens open nets, see $build_dir/5_route.opens"
+check_trunk_rule
 write_db $build_dir/5_route.odb

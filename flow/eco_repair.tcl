@@ -384,4 +384,5 @@ if {$markers || $antennas || $opens} { write_db $build_dir/${eco_out}_failed.odb
 fail_if {$markers} "$markers router markers, see $build_dir/$eco_out.drc"
 fail_if {$antennas} "$antennas antenna violations after $rounds rounds"
 fail_if {$opens} "$opens open nets, see $build_dir/$eco_out.opens"
+check_trunk_rule
 write_db $build_dir/$eco_out.odb

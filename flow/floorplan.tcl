@@ -35,8 +35,9 @@ odb::dbDoubleProperty_create [ord::get_db_block] synth_cell_area $cell_area
 
 # MACROS
 # Port 0 (write data, read data 0, address 0) is on each SRAM's south edge, so the north row stays R0 and
-# the south row is mirrored (MX), and both face the central band. Top edges lie 0.8 um above a multiple of
-# 6.9 um, an offset that has routed clean at these SRAMs where others overflowed.
+# the south row is mirrored (MX), and both face the central band. Top edges lie 0.5 um above a multiple of
+# 6.9 um (the router's gcell), so the SRAM obstructions, 0.62 um inside the outline, end below a gcell edge.
+# At 0.8 um they reached into the gcells of the first pin-cell rows, which the router then closed vertically.
 proc snap_top {top} {
   global macro_top_grid macro_top_offset
   return [expr {floor(($top - $macro_top_offset) / $macro_top_grid) * $macro_top_grid + $macro_top_offset}]
@@ -144,6 +145,20 @@ set_io_pin_constraint -pin_names [port_names {s_axil_* irq_*}] \
   -region [format "bottom:%.2f-%.2f" $bus_left [expr {$die_width - $core_margin_x - 10}]]
 
 place_pins -hor_layers $pin_layer_side -ver_layers $pin_layer_bottom -corner_avoidance 10 -min_distance 2 -min_distance_in_tracks
+
+# CLOCK PINS
+# The clock pins move to met4, the trunk's vertical layer, so each trunk starts on its own rule without a
+# met2 stub. Each keeps the place that place_pins gave it, unless that lies within 5 um of a met4 strap line.
+set strap_origin [expr {[[$block getCoreArea] xMin] + $strap4_pitch / 4 * $dbu}]
+foreach name {clk_core clk_reg clk_sample} {
+  set box [lindex [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes] 0]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set offset [expr {fmod($x - $strap_origin, $strap4_pitch * $dbu)}]
+  if {$offset < 5 * $dbu} { set x [expr {$x + 5 * $dbu}] }
+  if {$offset > ($strap4_pitch - 5) * $dbu} { set x [expr {$x - 5 * $dbu}] }
+  place_pin -pin_name $name -layer $clock_pin_layer -location [list [expr {$x / double($dbu)}] 0] \
+    -pin_size [list [expr {2 * [[[ord::get_db_tech] findLayer $clock_pin_layer] getWidth] / double($dbu)}] 2.0] -force_to_die_boundary
+}
 
 # SCAN FLOPS
 # Flops become their scan equivalents before placement, so placed timing carries the scan mux. Their scan

@@ -12,62 +12,11 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 
-# GLOBAL ROUTE
-# Only met1 and met2 keep some capacity back for pin access. After three rounds the gcells along the SRAM
-# pin edges overflowed by 699 with adjustments of 0.6, 0.45, 0.2 and 0.15, by 237 at about half of those and
-# by 97 with none.
-set_global_routing_layer_adjustment met1 0.2
-set_global_routing_layer_adjustment met2 0.1
-set_global_routing_layer_adjustment met3 0.0
-set_global_routing_layer_adjustment met4 0.0
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-file delete -force $build_dir/5_1_grt.congestion.rpt
-global_route -congestion_report_file $build_dir/5_1_grt.congestion.rpt -verbose -allow_congestion
-
-# REPAIR
-# Routes detour round the SRAMs, and some nets then break the transition limit (4.4 ns on a clock gate's
-# enable). The resizer runs again on global-route parasitics, and the nets it touched are routed again. The
-# SRAM pin nets are held: each joins its pin to a cell beside it, and the buffers that repair put on the
-# detours of their global routes stood up to 90 um from the pin.
-estimate_parasitics -global_routing
-set pin_nets [sta_nets [sram_pin_nets]]
-set_dont_touch $pin_nets
-unset_case_analysis [get_ports test_mode]
-repair_design
-set_case_analysis 0 [get_ports test_mode]
-unset_dont_touch $pin_nets
-global_route -start_incremental
-legalize
-global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_1_grt.congestion.rpt
-global_connect
-check_placement_but_srams
-
-# Overflow left after the router's rounds sits on gcells cut by the SRAM pin edges, which the detailed
-# router judges. Its count is reported.
-set overflow 0
-if {[file exists $build_dir/5_1_grt.congestion.rpt]} {
-  set file [open $build_dir/5_1_grt.congestion.rpt]
-  foreach line [split [read $file] "\n"] {
-    if {[regexp {overflow:(\d+)} $line -> value]} { incr overflow $value }
-  }
-  close $file
-}
-
-# ANTENNAS
-# Diodes go in on the global route, so that one detailed route takes them. Without -allow_congestion the
-# repair's incremental reroute stopped on the overflow at the SRAM pin edges (GRT-0232). The router's
-# check after detailed routing catches what this estimate misses.
-estimate_parasitics -global_routing
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 30 -allow_congestion
-global_connect
-check_placement_but_srams
-
 # TRUNK RULE
 # Clock nets from the pin to the last buffer level carry twice the minimum width and spacing on met3 and
-# met4, and are routed on those two layers. The rule is assigned after global routing. Given before it, the
-# global router dropped the rule on one trunk net after each 50 rounds and had not finished after 20 minutes
-# and four nets (run back-3), where the same placement without the rule routes with no overflow. The
-# detailed router draws the wide wires from the single-width guides without opens (run back-2).
+# met4, and are routed on those two layers, from global routing on, so the guides reserve both. The router
+# drops the rule on a net that it cannot route with it (GRT-0273), which it did along the SRAM pin edges
+# while their gcells overflowed (run back-3), so the stage fails on any trunk net left without it.
 set widths {}
 set spacings {}
 foreach name $clock_layers {
@@ -86,6 +35,59 @@ foreach clock {clk_core clk_reg clk_sample} {
 }
 puts "trunk nets with the rule: $trunks"
 
+# GLOBAL ROUTE
+# Only met1 and met2 keep some capacity back for pin access. After three rounds the gcells along the SRAM
+# pin edges overflowed by 699 with adjustments of 0.6, 0.45, 0.2 and 0.15, by 237 at about half of those and
+# by 97 with none.
+set_global_routing_layer_adjustment met1 0.2
+set_global_routing_layer_adjustment met2 0.1
+set_global_routing_layer_adjustment met3 0.0
+set_global_routing_layer_adjustment met4 0.0
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+file delete -force $build_dir/5_1_grt.congestion.rpt
+global_route -congestion_report_file $build_dir/5_1_grt.congestion.rpt -verbose -allow_congestion
+check_trunk_rule
+
+# REPAIR
+# Routes detour round the SRAMs, and some nets then break the transition limit (4.4 ns on a clock gate's
+# enable). The resizer runs again on global-route parasitics, and the nets it touched are routed again. The
+# SRAM pin nets are held: each joins its pin to a cell beside it, and the buffers that repair put on the
+# detours of their global routes stood up to 90 um from the pin.
+estimate_parasitics -global_routing
+set pin_nets [sta_nets [sram_pin_nets]]
+set_dont_touch $pin_nets
+unset_case_analysis [get_ports test_mode]
+repair_design
+set_case_analysis 0 [get_ports test_mode]
+unset_dont_touch $pin_nets
+global_route -start_incremental
+legalize
+puts "trunk nets given the rule after repair: [restore_trunk_rule [$block findNonDefaultRule clock_trunk]]"
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_1_grt.congestion.rpt
+global_connect
+check_placement_but_srams
+
+# Detailed routing starts only from a global route without overflow, so the stage stops after its reports
+# if any is left.
+set overflow 0
+if {[file exists $build_dir/5_1_grt.congestion.rpt]} {
+  set file [open $build_dir/5_1_grt.congestion.rpt]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {overflow:(\d+)} $line -> value]} { incr overflow $value }
+  }
+  close $file
+}
+
+# ANTENNAS
+# Diodes go in on the global route, so that one detailed route takes them. Without -allow_congestion the
+# repair's incremental reroute stopped on the overflow at the SRAM pin edges (GRT-0232). The router's
+# check after detailed routing catches what this estimate misses.
+estimate_parasitics -global_routing
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 30 -allow_congestion
+global_connect
+check_placement_but_srams
+check_trunk_rule
+
 estimate_parasitics -global_routing
 set report [open $build_dir/5_1_grt.rpt w]
 puts $report "global route overflow $overflow"
@@ -95,6 +97,7 @@ close $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build_dir/5_1_grt.rpt
 report_checks -path_delay max -scenes slow -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 3 > $build_dir/5_1_grt.paths
 report_checks -path_delay min -scenes fast -group_path_count 5 -sort_by_slack -digits 3 >> $build_dir/5_1_grt.paths
+fail_if {$overflow} "global route overflow $overflow, see $build_dir/5_1_grt.congestion.rpt"
 write_db $build_dir/5_1_grt.odb
 
 # PICTURE

@@ -3,6 +3,7 @@ source [file dirname [info script]]/lib/kit.tcl
 source [file dirname [info script]]/lib/timing.tcl
 source [file dirname [info script]]/lib/checks.tcl
 source [file dirname [info script]]/lib/opens.tcl
+source [file dirname [info script]]/lib/clock.tcl
 set_thread_count $::env(THREADS)
 
 set ::clock_tree_built 1
@@ -25,4 +26,5 @@ puts $report "open nets $opens"
 close $report
 if {$opens} { write_db $build_dir/5_2_route_failed.odb }
 fail_if {$opens} "$opens open nets after detailed routing, see $build_dir/5_2_route.opens"
+check_trunk_rule
 write_db $build_dir/5_2_route.odb

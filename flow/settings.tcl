@@ -15,13 +15,14 @@ set core_margin_x 15.18             ;# die to core, 33 sites
 set core_margin_y 10.88             ;# die to core, 4 rows
 set macro_channel 60.0
 set macro_top_grid 6.9              ;# SRAM top edges on this grid, plus the offset
-set macro_top_offset 0.8
+set macro_top_offset 0.5            ;# less than the 0.62 um by which the SRAM obstructions stay inside the outline
 set keepout_size 200.0
 set keepout_layers {met1 met2 met3}
 
 # PINS
 set pin_layer_side met3
 set pin_layer_bottom met2
+set clock_pin_layer met4
 
 # POWER GRID
 set rail_width 0.48

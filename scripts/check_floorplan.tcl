@@ -147,8 +147,10 @@ proc gap {left right} { list [[[sram $left] getBBox] xMax] [[[sram $right] getBB
 set pin_rules [list \
   {smp_*} left met3 [list $band_low $band_high] \
   {m_axis_*} right met3 [list $band_low $band_high] \
-  {clk_core clk_reg core_rst_n reg_rst_n} bottom met2 [gap u_pb2 u_pb3] \
-  {clk_sample sample_rst_n} bottom met2 [list [$die xMin] [[[sram u_sb1] getBBox] xMin]] \
+  {clk_core clk_reg} bottom met4 [gap u_pb2 u_pb3] \
+  {core_rst_n reg_rst_n} bottom met2 [gap u_pb2 u_pb3] \
+  {clk_sample} bottom met4 [list [$die xMin] [[[sram u_sb1] getBBox] xMin]] \
+  {sample_rst_n} bottom met2 [list [$die xMin] [[[sram u_sb1] getBBox] xMin]] \
   {test_mode scan_en scan_in* scan_out*} bottom met2 [gap u_pb3 u_cb1] \
   {s_axil_* irq_*} bottom met2 [list [[[sram u_cb1] getBBox] xMax] [$die xMax]]]
 set unplaced [lmap bterm [$block getBTerms] { expr {[$bterm getSigType] in {POWER GROUND} ? [continue] : [$bterm getName]} }]

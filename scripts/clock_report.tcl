@@ -3,6 +3,7 @@ source $root/flow/settings.tcl
 if {![info exists ::env(BUILD_DIR)]} { set ::env(BUILD_DIR) build/tcr }
 source $root/flow/lib/kit.tcl
 source $root/flow/lib/timing.tcl
+source $root/flow/lib/clock.tcl
 set db_file [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_dir/6_final.odb"}]
 
 set failures 0
@@ -69,6 +70,36 @@ set late [lindex [lsort -stride 2 -index 1 -real -decreasing $core] 0]
 item core:skew [expr {$high - $low <= $skew_limit}] [format "%.3f ns (limit %.1f), earliest %s %.3f, latest %s %.3f" \
   [expr {$high - $low}] $skew_limit $early $low $late $high]
 item core:insertion [expr {$high <= $insertion_limit}] [format "%.3f ns (limit %.1f), mean %.3f ns" $high $insertion_limit $mean]
+
+# STAGES
+# The stages from the pin to the earliest and the latest sink, with each cell's input arrival, and the clock
+# cells of the tree by kind.
+proc clock_path {pin_name} {
+  set stages {}
+  set pin [get_pins $pin_name]
+  while {1} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {![llength $driver]} break
+    set cell [get_cells -of_objects $driver]
+    set input [get_pins -quiet [get_full_name $cell]/CLK]
+    if {![llength $input]} { set input [get_pins [get_full_name $cell]/A] }
+    set stages [linsert $stages 0 [format "%s (%s) %.3f" [get_full_name $cell] \
+      [regsub {^sky130_fd_sc_hd__} [get_property $cell ref_name] {}] [get_property $input arrival_max_rise]]]
+    set pin $input
+  }
+  return $stages
+}
+foreach {label pin} [list earliest [lindex $early 0] latest [lindex $late 0]] {
+  puts "INFO $label $pin: [join [clock_path $pin] { > }]"
+}
+set kinds {}
+dict for {name kind} [clock_tree_nets clk_core] {
+  foreach iterm [[[ord::get_db_block] findNet $name] getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    dict incr kinds [regsub {^sky130_fd_sc_hd__} [[[$iterm getInst] getMaster] getName] {}]
+  }
+}
+puts "INFO clk_core cells: [join [lmap {master count} [lsort -stride 2 $kinds] { list $master $count }] {, }]"
 
 # REGISTER TREE
 # clk_reg arrives in phase with clk_core at the pins, so its registers must fall inside the core tree's

@@ -360,6 +360,18 @@ proc band_twins {max_slew} {
   return [list $twins $moved $removed [dict keys $touched]]
 }
 
+# Stops the flow if any trunk net has lost the trunk rule.
+proc check_trunk_rule {} {
+  set block [ord::get_db_block]
+  set missing {}
+  foreach clock {clk_core clk_reg clk_sample} {
+    dict for {name kind} [clock_tree_nets $clock] {
+      if {$kind eq "trunk" && [[$block findNet $name] getNonDefaultRule] eq "NULL"} { lappend missing $name }
+    }
+  }
+  fail_if {[llength $missing]} "[llength $missing] trunk nets without the trunk rule: [lrange $missing 0 5]"
+}
+
 proc iterm_centroid {iterms} {
   set sx 0
   set sy 0
