@@ -16,7 +16,7 @@ set dbu [$block getDbUnitsPerMicron]
 # Clock nets from the pin to the last buffer level carry twice the minimum width and spacing on met3 and
 # met4, and are routed on those two layers, from global routing on, so the guides reserve both. The router
 # drops the rule on a net that it cannot route with it (GRT-0273), which it did along the SRAM pin edges
-# while their gcells overflowed (run back-3), so the stage fails on any trunk net left without it.
+# while their gcells overflowed (run back-3), so the stage fails on any such net.
 set widths {}
 set spacings {}
 foreach name $clock_layers {
@@ -53,13 +53,19 @@ check_trunk_rule
 # enable). The resizer runs again on global-route parasitics, and the nets it touched are routed again. The
 # SRAM pin nets are held: each joins its pin to a cell beside it, and the buffers that repair put on the
 # detours of their global routes stood up to 90 um from the pin.
+# Clock nets are held too: with the trunk rule on them, the buffers that repair put on a trunk net in the
+# channel beside PB2 could not be routed again (overflow 396 on that net alone, run back-13's first try).
 estimate_parasitics -global_routing
-set pin_nets [sta_nets [sram_pin_nets]]
-set_dont_touch $pin_nets
+set held [sram_pin_nets]
+foreach clock {clk_core clk_reg clk_sample} {
+  dict for {name kind} [clock_tree_nets $clock] { lappend held [$block findNet $name] }
+}
+set held [sta_nets $held]
+set_dont_touch $held
 unset_case_analysis [get_ports test_mode]
 repair_design
 set_case_analysis 0 [get_ports test_mode]
-unset_dont_touch $pin_nets
+unset_dont_touch $held
 global_route -start_incremental
 legalize
 puts "trunk nets given the rule after repair: [restore_trunk_rule [$block findNonDefaultRule clock_trunk]]"
@@ -98,6 +104,15 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build_d
 report_checks -path_delay max -scenes slow -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 3 > $build_dir/5_1_grt.paths
 report_checks -path_delay min -scenes fast -group_path_count 5 -sort_by_slack -digits 3 >> $build_dir/5_1_grt.paths
 fail_if {$overflow} "global route overflow $overflow, see $build_dir/5_1_grt.congestion.rpt"
+
+# The router keeps a net's rule in the database when it routes the net without it, and says so only in
+# its log (GRT-0273), which the stage reads back.
+set log_file $build_dir/5_1_grt.log
+fail_if {![file readable $log_file]} "cannot read $log_file for dropped trunk rules"
+set file [open $log_file]
+set dropped [regexp -all -line {GRT-0273} [read $file]]
+close $file
+fail_if {$dropped} "the global router routed $dropped trunk nets without the trunk rule (GRT-0273), see $log_file"
 write_db $build_dir/5_1_grt.odb
 
 # PICTURE
