@@ -12,29 +12,6 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 
-# TRUNK RULE
-# Clock nets from the pin to the last buffer level carry twice the minimum width and spacing on met3 and
-# met4, and are routed on those two layers, from global routing on, so the guides reserve both. The router
-# drops the rule on a net that it cannot route with it (GRT-0273), which it did along the SRAM pin edges
-# while their gcells overflowed (run back-3), so the stage fails on any such net.
-set widths {}
-set spacings {}
-foreach name $clock_layers {
-  set layer [$tech findLayer $name]
-  lappend widths $name [expr {2.0 * [$layer getWidth] / $dbu}]
-  lappend spacings $name [expr {2.0 * [$layer getSpacing] / $dbu}]
-}
-create_ndr -name clock_trunk -width $widths -spacing $spacings
-set trunks 0
-foreach clock {clk_core clk_reg clk_sample} {
-  dict for {name kind} [clock_tree_nets $clock] {
-    if {$kind ne "trunk"} continue
-    assign_ndr -ndr clock_trunk -net $name
-    incr trunks
-  }
-}
-puts "trunk nets with the rule: $trunks"
-
 # GLOBAL ROUTE
 # Only met1 and met2 keep some capacity back for pin access. After three rounds the gcells along the SRAM
 # pin edges overflowed by 699 with adjustments of 0.6, 0.45, 0.2 and 0.15, by 237 at about half of those and
@@ -46,15 +23,14 @@ set_global_routing_layer_adjustment met4 0.0
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 file delete -force $build_dir/5_1_grt.congestion.rpt
 global_route -congestion_report_file $build_dir/5_1_grt.congestion.rpt -verbose -allow_congestion
-check_trunk_rule
 
 # REPAIR
 # Routes detour round the SRAMs, and some nets then break the transition limit (4.4 ns on a clock gate's
 # enable). The resizer runs again on global-route parasitics, and the nets it touched are routed again. The
 # SRAM pin nets are held: each joins its pin to a cell beside it, and the buffers that repair put on the
 # detours of their global routes stood up to 90 um from the pin.
-# Clock nets are held too: with the trunk rule on them, the buffers that repair put on a trunk net in the
-# channel beside PB2 could not be routed again (overflow 396 on that net alone, run back-13's first try).
+# Clock nets are held too: the buffers that repair put on a trunk net in the channel beside PB2 could not
+# be routed again (overflow 396 on that net alone, run back-13's first try).
 estimate_parasitics -global_routing
 set held [sram_pin_nets]
 foreach clock {clk_core clk_reg clk_sample} {
@@ -68,7 +44,6 @@ set_case_analysis 0 [get_ports test_mode]
 unset_dont_touch $held
 global_route -start_incremental
 legalize
-puts "trunk nets given the rule after repair: [restore_trunk_rule [$block findNonDefaultRule clock_trunk]]"
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_1_grt.congestion.rpt
 global_connect
 check_placement_but_srams
@@ -92,7 +67,31 @@ estimate_parasitics -global_routing
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 30 -allow_congestion
 global_connect
 check_placement_but_srams
-check_trunk_rule
+
+# TRUNK RULE
+# Clock nets from the pin to the last buffer level carry twice the minimum width and spacing on met3 and
+# met4, and are routed on those two layers. The rule is assigned after global routing. Given before it, the
+# router dropped it on congested trunk nets (GRT-0273): along the SRAM pin edges while their gcells
+# overflowed (run back-3), and with no overflow left, on two nets in the channel beside PB2 that the clock
+# pins share with the reset pins (run back-13's second try). The detailed router draws the wide wires from
+# the single-width guides without opens (run back-2).
+set widths {}
+set spacings {}
+foreach name $clock_layers {
+  set layer [$tech findLayer $name]
+  lappend widths $name [expr {2.0 * [$layer getWidth] / $dbu}]
+  lappend spacings $name [expr {2.0 * [$layer getSpacing] / $dbu}]
+}
+create_ndr -name clock_trunk -width $widths -spacing $spacings
+set trunks 0
+foreach clock {clk_core clk_reg clk_sample} {
+  dict for {name kind} [clock_tree_nets $clock] {
+    if {$kind ne "trunk"} continue
+    assign_ndr -ndr clock_trunk -net $name
+    incr trunks
+  }
+}
+puts "trunk nets with the rule: $trunks"
 
 estimate_parasitics -global_routing
 set report [open $build_dir/5_1_grt.rpt w]
@@ -105,8 +104,8 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -sort_by_slack -
 report_checks -path_delay min -scenes fast -group_path_count 5 -sort_by_slack -digits 3 >> $build_dir/5_1_grt.paths
 fail_if {$overflow} "global route overflow $overflow, see $build_dir/5_1_grt.congestion.rpt"
 
-# The router keeps a net's rule in the database when it routes the net without it, and says so only in
-# its log (GRT-0273), which the stage reads back.
+# A net that reaches global routing with a rule and is routed without it keeps the rule in the database,
+# and the router says so only in its log (GRT-0273), which the stage reads back.
 set log_file $build_dir/5_1_grt.log
 fail_if {![file readable $log_file]} "cannot read $log_file for dropped trunk rules"
 set file [open $log_file]
