@@ -161,3 +161,102 @@ Second review
      - Fallback removed. Half-cycle read closure is mandatory, and the spare edge is kept
        only as margin on the write path.
      - placed and routed timing of the capture paths, marked as estimates
+
+Clock tree review
+-----------------
+
+The clock section of the plan (the sink census, the structure in the flow and the structure
+under development with its level budget) was reviewed by a reviewer who had only the
+requirements and the plan, working the cases below from the kit's Liberty and a wire model
+fitted to the plan's own level table. No fix is in the flow yet, since the structure under
+development is not in the flow. Each fix is the next build's design rule, and the tree stage's
+clock report covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The slowest sixth (0.55 ns) and column (0.59 ns) load one clkinv_16 with 0.40 to 0.50
+       pF, which gives 0.41 to 0.53 ns of output transition at the slow corner, over the 0.4
+       ns clock-net limit. A clkinv_16 stays under it up to about 0.36 pF, or 720 to 780 um
+       of wire at fanout 6.
+     - high
+     - Cap each upper-level net's wire (about 700 um at fanout 6) and split the upper levels
+       by area, not by count. Report each level's worst transition.
+     - tree-stage clock report of the next build
+   * - C2
+     - The level table does not add up to its budgets. Its slowest path is 3.34 ns (3.39 ns
+       through a gate copy) and its fastest 2.29 ns, a spread of 1.05 ns against 0.45 ns.
+     - high
+     - Give each level a maximum delay and spread that sum to at most 3.2 ns and 0.45 ns,
+       with the mean near 2.95 ns.
+     - tree-stage clock report of the next build
+   * - C3
+     - Downsizing a leaf is stopped at 0.30 ns of slow-corner transition, but the ss to tt
+       transition ratio of clkbuf_1 to clkbuf_16 and sdlclkp_1 to sdlclkp_4 is 1.5 to 1.7,
+       so such a leaf reaches 0.18 to 0.20 ns at the typical corner, over 150 ps.
+     - high
+     - Stop at 0.23 ns at the slow corner, or check the typical-corner pin transition at the
+       tree stage.
+     - sign-off clocks check after routing
+   * - C4
+     - A leaf with one register is 0.30 to 0.37 ns whatever its size, against 0.46 ns for a
+       full clkbuf_8 leaf and 0.55 ns for a gate copy, so sizing cannot balance few-sink
+       leaves.
+     - medium
+     - Merge leaves under a minimum sink count within 120 um, or give few-sink leaves taps of
+       their own.
+     - tree-stage clock report
+   * - C5
+     - The earliest and latest sinks of release 1.0 both pass seven cells, but the longest
+       upper-level wires (1,233, 1,302 and 988 um against 731, 690 and under 300 um) put
+       them 0.6 to 0.8 ns apart, more than the strip behind SB0 adds (its channel tap drives
+       692 um, 0.36 ns against 0.22 to 0.24 ns in the band).
+     - high
+     - As C1: partition by wire load. Track these two sinks in every build.
+     - tree-stage clock report
+   * - C6
+     - The six 256-word macros' port-0 edges lie outside the band (462.80 and 1,286.60 um
+       against 476.60 to 1,267.56 um), so their port-0 registers and clock pins can fall on
+       a side tap while the rest of the port hangs on band taps.
+     - medium
+     - Define the regions by the macro edges, and keep each SRAM clock pin on the tap of its
+       port's registers.
+     - tree-stage clock report
+   * - C7
+     - The correlator history gate needs at least 64 copies, which put about 0.47 pF on its
+       enable net (two buffer levels, about 0.94 ns), and a copy is 0.10 ns slower than a
+       clkbuf_8 leaf. The gating check then sits 0.55 ns earlier than its registers.
+     - medium
+     - Budget the enable paths for about 7.9 ns of cell delay, or register the enable beside
+       each group of copies; feed copies and free leaves from separate taps.
+     - setup of the clock-gating checks at the tree stage and in sign-off
+   * - C8
+     - Matching clk_reg's mean arrival to the core's sets one number. With the core window
+       at its target there is 0.16 ns above the mean and 0.29 ns below it, and the register
+       tree has no spread target; a match made at the slow corner moves by about 0.05 ns at
+       the fast one.
+     - medium
+     - Require the register tree's earliest and latest arrivals inside the core window at
+       both corners, and give it a spread target of about 0.3 ns.
+     - ``scripts/clock_report.tcl`` (register:insertion) at the slow corner; the fast
+       corner is not yet checked
+   * - C9
+     - The channel between PB2 and PB3 holds both clock pins, so it carries at least four
+       trunks, not two. Four double-width trunks and two straps take 18 of 65 met4 tracks,
+       and the demand of 47 still fits a supply of about 164.
+     - low
+     - Count trunks per channel in the channel table.
+     - global-route overflow check of the grt stage
+   * - C10
+     - The plan's stage costs (0.2 to 0.3 ns a clkinv_16, 0.4 to 0.5 ns a clkbuf_16) are
+       below the Liberty's at the table's loads (0.36 to 0.53 ns and 0.60 to 0.83 ns).
+     - low
+     - Restate the stage costs from the level table.
+     - none needed

@@ -1,8 +1,8 @@
 Integration notes
 =================
 
-The block is one hard macro of 2,622.46 x 1,748.96 um. Its signal pins are on met2 and met3,
-its supply pins are the met5 straps of its own grid, and its north-east corner is left free
+The block is one hard macro of 2,622.46 x 1,748.96 um. Its clock pins are on met4 and its
+other signal pins on met2 and met3, its supply pins are the met5 straps of its own grid, and its north-east corner is left free
 for the chip's process and aging monitor. The hand-off views are the GDS, the LEF, three
 Liberty timing models, SPEF at the slow and fast corners, the netlist and an SDC for each mode
 (``func`` and ``shift``).
@@ -79,11 +79,12 @@ placer picks the exact positions inside it. The hand-off LEF gives those positio
 =====  =====  =============================================  ==========================
 edge   layer  pins                                           region (um)
 =====  =====  =============================================  ==========================
-west   met3   ``smp_data``, ``smp_valid``                    y from 674.64 to 1,070.12
-east   met3   ``m_axis_*``                                   y from 674.64 to 1,070.12
-south  met2   ``clk_sample``, ``sample_rst_n``               x from 25.18 to 50.00
-south  met2   ``clk_core``, ``clk_reg``, ``core_rst_n``,     x from 1,297.88 to 1,327.88
-              ``reg_rst_n``
+west   met3   ``smp_data``, ``smp_valid``                    y from 674.34 to 1,069.82
+east   met3   ``m_axis_*``                                   y from 674.34 to 1,069.82
+south  met4   ``clk_sample``                                 x from 20.18 to 55.00
+south  met2   ``sample_rst_n``                               x from 25.18 to 50.00
+south  met4   ``clk_core``, ``clk_reg``                      x from 1,292.88 to 1,332.88
+south  met2   ``core_rst_n``, ``reg_rst_n``                  x from 1,297.88 to 1,327.88
 south  met2   ``test_mode``, ``scan_en``, ``scan_in``,       x from 1,827.66 to 1,877.66
               ``scan_out``
 south  met2   ``s_axil_*``, ``irq_lock``, ``irq_frame``      x from 2,372.44 to 2,597.28
@@ -92,7 +93,8 @@ south  met2   ``s_axil_*``, ``irq_lock``, ``irq_frame``      x from 2,372.44 to 
 The west and east regions are the middle half of the central band between the two macro rows.
 The clock and reset pins of the core and register domains sit in the channel between PB2 and
 PB3, the test pins in the channel between PB3 and CB1, and the register bus east of CB1, beside
-the register file.
+the register file. A clock pin keeps the place that the pin placer gives it unless that lies
+within 5 um of a met4 strap, in which case it moves 5 um away.
 
 Keep-out
 --------

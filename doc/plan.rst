@@ -463,6 +463,32 @@ accepts a transfer while the logic behind it is in reset.
 Clock trees
 -----------
 
+Sinks
+~~~~~
+
+We count the sinks on the placed scan netlist. The central band is the region between the
+macro rows, and the north and south sides hold the strips behind the macros and the
+channels between them.
+
+==============  ==============  =====  =====  =====  =====================================
+clock           sinks           band   north  south  note
+==============  ==============  =====  =====  =====  =====================================
+``clk_core``    free registers  1,657  277    232
+``clk_core``    SRAM clock pins 0      8      8      both ports of every macro
+``clk_core``    gated registers 4,147  40     65     behind 72 clock gates
+``clk_reg``     registers       31     0      182    register file by the south-east pins
+``clk_sample``  registers       373    0      33     input FIFO at the west edge (352 of
+                                                     them behind 16 gates of 22) and the
+                                                     drop counter by the register file
+==============  ==============  =====  =====  =====  =====================================
+
+The core clock's gates are uneven. Two have over 450 registers each (the correlator history,
+504, spread over 850 um of the band, and the re-estimator, 452, over 1,000 um), seven have 112
+to 176, eight have 80, nine have 64, and the other 46 have 6 to 45.
+
+Structure in the flow
+~~~~~~~~~~~~~~~~~~~~~
+
 The core tree is built by the flow in two parts. A trunk of our own starts at a clkbuf_16 on
 the pin and continues with clkinv_16 inverters at the sinks' middle, at each half, at each of
 four columns of equal sink count and at three row taps in each column, so that every register
@@ -471,14 +497,68 @@ inverter in each column, and a gate with more than 140 registers behind it hangs
 net. The tree builder then makes the local trees below the taps and the gates, and the root
 buffer it puts behind each tap is removed. Leaves that arrive more than 0.35 ns before the
 latest get delay cells, and each SRAM clock pin gets a buffer of its own driven from the net
-above the nearest leaf buffer that no clock gate feeds.
+above the nearest leaf buffer that no clock gate feeds. After routing, the first ECO round
+gives each leaf buffer whose registers stand behind a macro a copy amid those registers (band
+twins), which keeps every register clock pin under 150 ps at the typical corner.
 
 A clkbuf_16 stage costs 0.4 to 0.5 ns at the slow corner with the derates, and a clkinv_16
-stage 0.2 to 0.3 ns, which is why the trunk is built of inverters. The register tree is
+stage 0.2 to 0.3 ns at light loads (0.36 to 0.53 ns and 0.60 to 0.83 ns at the loads of the
+level table below), which is why the trunk is built of inverters. The register tree is
 delayed at its root until its registers' mean arrival matches the core registers', and the
-sample clock gets a clkbuf_16 on its pin ahead of a stock tree. The trunk nets, from each pin
-to the last buffer level, carry a rule of twice the minimum width and spacing on met3 and met4,
-assigned after global routing.
+sample clock gets a clkbuf_16 on its pin ahead of a stock tree. The three clock pins are on
+met4, the trunk's vertical layer. The trunk nets, from each pin to the last buffer level,
+carry a rule of twice the minimum width and spacing on met3 and met4 from global routing on,
+and every routing stage fails on a trunk net that has lost it.
+
+This structure misses two targets on release 1.0 (core skew 0.749 ns, insertion delay 3.860
+ns). The twins draw trunk nets of the second and third level into the strips, nothing
+balances the tree after them, and the deepest gated branch has three buffer levels below its
+gate.
+
+Structure under development
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The replacement gives every core sink the same stages, built and balanced at the tree stage,
+with no clock cell added after routing:
+
+* a clkinv_16 at the pin and five inverter levels (centre, halves, sixths, columns, taps),
+  so every sink sees six inversions;
+* one leaf cell beside its sinks: a clkbuf_8 for up to 14 free registers or SRAM clock pins
+  within 120 um, or a copy of the clock gate (sdlclkp_4) for up to 8 of its registers within
+  100 um, so no gate has a tree below it;
+* leaves and taps never mix the band with a side, and a tap of leaves behind a macro row
+  stands at the mouth of the nearest channel, so its net runs out through the channel;
+* each level from the top is balanced by cell size alone, and delay cells are a last resort.
+
+The level budget below is the tree-stage estimate (placement parasitics, slow corner, OCV and
+the aging derate) of the first build of this structure (record ``2026-12-23-tree1``). Delays
+are from a cell's input to its output.
+
+=========  ============  =====  =======  ==============  ===============
+level      cell          cells  fanout   wire box (um)   delay (ns)
+=========  ============  =====  =======  ==============  ===============
+pin        clkinv_16     1      1        1,139           0.34
+centre     clkinv_16     1      2        957             0.38
+half       clkinv_16     2      3        731 to 1,233    0.39 to 0.46
+sixth      clkinv_16     6      4        690 to 1,302    0.38 to 0.55
+column     clkinv_16     24     5 to 6   27 to 988       0.30 to 0.59
+tap        clkinv_8/16   127    1 to 14  102 to 840      0.23 to 0.46
+leaf       clkbuf_1-16   414    1 to 14  up to 122       0.27 to 0.56
+gate copy  sdlclkp_1-4   1,169  1 to 8   up to 100       0.35 to 0.61
+=========  ============  =====  =======  ==============  ===============
+
+The budget is 3.2 ns of the 3.5 ns insertion target, leaving 0.3 ns for routed wires, and 0.45
+ns of the 0.6 ns skew target, leaving 0.15 ns for the change from placement to extracted
+parasitics. The first build reached a mean arrival of 3.04 ns, a latest of 3.49 ns and a skew
+of 0.96 ns, so it is not yet in the flow. Two causes limit it:
+
+* The upper levels are partitioned by count, so their wire loads differ by up to two to one
+  (sixths 0.38 to 0.55 ns, columns 0.30 to 0.59 ns), and one size step of a clock inverter
+  moves a stage by more than the gap it should close.
+* Leaves with few sinks come out early, and no size of a leaf cell makes a one-register
+  leaf as late as a full one. The build stopped downsizing at 0.30 ns of slow-corner
+  transition, which is too loose for 150 ps at the typical corner: the kit's ss to tt ratio
+  of 1.5 to 1.7 needs 0.23 ns (design review, C3 and C4).
 
 Timing budget
 -------------
@@ -517,29 +597,33 @@ check fails on any other die.
 =====  ==================  ==================  ===========  ==============================
 macro  lower left (um)     upper right (um)    orientation  row
 =====  ==================  ==================  ===========  ==============================
-SB0    60.00, 1,267.86     743.10, 1,684.40    R0           north, port 0 faces the band
-PB0    803.10, 1,286.90    1,282.88, 1,684.40  R0           north
-PB1    1,342.88, 1,286.90  1,822.66, 1,684.40  R0           north
-CB0    1,882.66, 1,286.90  2,362.44, 1,684.40  R0           north
-SB1    60.00, 60.36        743.10, 476.90      MX           south, port 0 faces the band
-PB2    803.10, 65.60       1,282.88, 463.10    MX           south
-PB3    1,342.88, 65.60     1,822.66, 463.10    MX           south
-CB1    1,882.66, 65.60     2,362.44, 463.10    MX           south
+SB0    60.00, 1,267.56     743.10, 1,684.10    R0           north, port 0 faces the band
+PB0    803.10, 1,286.60    1,282.88, 1,684.10  R0           north
+PB1    1,342.88, 1,286.60  1,822.66, 1,684.10  R0           north
+CB0    1,882.66, 1,286.60  2,362.44, 1,684.10  R0           north
+SB1    60.00, 60.06        743.10, 476.60      MX           south, port 0 faces the band
+PB2    803.10, 65.30       1,282.88, 462.80    MX           south
+PB3    1,342.88, 65.30     1,822.66, 462.80    MX           south
+CB1    1,882.66, 65.30     2,362.44, 462.80    MX           south
 =====  ==================  ==================  ===========  ==============================
 
 * Both macro types carry port 0 on their south edge, so R0 in the north row and MX in the
   south row face the central band. Every macro has 60 um of channel on each side, and each top
-  edge lies 0.8 um above a multiple of 6.9 um, which the global router's tiles need.
-* The central band (y from 476.90 to 1,267.86 um) holds the logic in data-flow order: FIFO and
+  edge lies 0.5 um above a multiple of 6.9 um, the global router's gcell. The SRAM
+  obstructions stay 0.62 um inside the outline, so they end below a gcell edge. At 0.8 um they
+  reached 0.18 um into the gcell row of the first pin-cell rows, which the router then closed
+  vertically, and all of the overflow of 133 that global routing had ended with sat there.
+* The central band (y from 476.60 to 1,267.56 um) holds the logic in data-flow order: FIFO and
   loop at the west edge, LLR scaling and the re-estimator beside the symbol buffers, the
   decoder's lanes and rotators among PB0 to PB3 with CB0 and CB1 to their east, the packer at
   the east edge and the register file at the south-east, beside its pins.
 * Keep-out: x ≥ 2,422.46 and y ≥ 1,548.96 um (the 200 x 200 um north-east corner of the die).
   No rows, cells or macros lie there, and routing blockages cover met1 to met3.
 * Pins: ``smp_*`` on the west edge and ``m_axis_*`` on the east edge, on met3 at the band's
-  height. On the south edge, on met2: ``clk_core``, ``clk_reg``, ``core_rst_n`` and
-  ``reg_rst_n`` at the centre, ``clk_sample`` and ``sample_rst_n`` near the west, the register
-  bus and interrupts at the south-east and the test ports between them.
+  height. On the south edge, on met2: ``core_rst_n`` and ``reg_rst_n`` at the centre,
+  ``sample_rst_n`` near the west, the register bus and interrupts at the south-east and the
+  test ports between them. The clock pins ``clk_core`` and ``clk_reg`` (centre) and
+  ``clk_sample`` (west) are on met4, 0.6 um wide, each clear of the met4 straps.
 * Power: met1 rails, met4 vertical straps 1.6 um wide on a 110.4 um pitch, met5 horizontal
   straps 3.2 um wide on a 108.8 um pitch, and a macro grid joining the SRAMs' met4 supply pins
   from met5. The met4 pitch leaves 120 tracks between straps, room for the double-width,
@@ -569,9 +653,9 @@ west (9 nets), half of the read-data nets of each neighbour (16 + 16) and both p
 pins, and a strip carries at most the 32 read-data nets and the clock of its own macro. Both
 stay under a third of their supply, so the macro rows, their orientation and the 60 um channels
 are kept. In each strip only a band of rows one row deeper than the farthest pin cell is kept
-for cells (8.5 to 12.9 um), and the rest of the strip is left to routing. Global routing then
-ends with an overflow of 135, one track at a time on gcells along the SRAM edges, which
-detailed routing clears (run back-4).
+for cells (8.5 to 12.9 um), and the rest of the strip is left to routing. With the macros'
+top edges 0.5 um above the gcell grid, global routing ends with no overflow, and the stage
+fails on any.
 
 Test
 ----

@@ -100,6 +100,14 @@ back-11  cef86a0              final, band     +0.256    0         +0.025     -  
 back-12  cef86a0              final, band     +0.256    0         +0.025     -         0    -       479,052
                               twins and
                               repeaters
+trial    cef86a0              global route,   -1.677    -39.25    +0.033     0         -    -       -
+                              macros 0.3 um
+                              lower
+trial    cef86a0              global route,   -1.728    -39.88    -          0         -    -       -
+                              lower, rule
+                              first
+tree-1   cef86a0              clock tree,     -         -         -          -         -    -       -
+                              design 1
 =======  ===================  ==============  ========  ========  =========  ========  ===  ======  ==========
 
 Back-2's, back-3's and back-4's detailed-route and final rows are read on wires extracted with
@@ -122,7 +130,9 @@ Trials D and E ran from the routed database of commit fb89904 (the same stages a
 routing); their final rows are the sign-off command's figures, and trial E's hold is at the
 slow corner, on an SRAM data input (an estimate). Trials F, G and H stopped after ECO round 0
 (``2026-12-23-back11.rst``). Back-11's and back-12's rows are the sign-off command's figures,
-with hold at the slow corner on an SRAM data input (an estimate).
+with hold at the slow corner on an SRAM data input (an estimate). The two global-route trials
+ran on back-11's tree database, and tree-1 is the tree stage of design 1 on back-11's scan
+database, judged only by its clock figures (``2026-12-23-tree1.rst``).
 
 Records
 -------
@@ -146,3 +156,6 @@ Records
 * ``2026-12-23-back11.rst``: repeaters in long nets, the flow's extraction against the sign-off
   command's, trials D to H, the band twins turned on by default, runs back-11 and back-12
   (SIGNOFF PASS) and release 1.0.
+* ``2026-12-23-tree1.rst``: the cause of the global-route overflow at the SRAM top edges and its
+  fix, the trunk rule before global routing, and the first design of a new core tree, judged
+  at the tree stage.
