@@ -6,7 +6,7 @@ register clock pins behind the macros pass the 150 ps limit only through the ban
 the first ECO round adds after routing. Two changes came out of this work. The floorplan and
 routing changes are on main (commit f33e63c) and go through run back-13. The first design of a
 new core tree was built and judged at the tree stage only. It misses its budget, so it stays
-out of the flow, on the branch ``own-tree`` (commit 010bbc8).
+out of the flow, on the branch ``own-tree`` (commit 010bbc8, variants 1b and 1c in the commit after it).
 
 Global-route overflow
 ---------------------
@@ -43,6 +43,25 @@ routing stage fails on a trunk net without it. A gcell origin of (0, 2) um on th
 router left the blockage map unchanged, since it shifts only the written guides. The clock
 pins moved from met2 to met4 in the same commit, so the trunk leaves each pin on its own layer.
 
+Run back-13
+-----------
+
+Back-13 is ``make`` of the hand-off views at 8 threads on a clean checkout, started on commit
+f33e63c, with the trunk rule given before global routing.
+
+* First try: the first global route ended with no overflow, but repair then put buffers on a
+  trunk net in the channel beside PB2, where the clock pins now enter, and the incremental
+  route of those nets overflowed by 396, all on that one net and its new pieces. The stage
+  failed. Commit 647bc21 holds every clock net during repair.
+* Second try, from the tree database: the first global route dropped the rule on two trunk
+  nets (GRT-0273), ``net13534`` and ``clknet_0_u_loop.held_clk``, with no overflow left. The
+  database keeps a dropped rule, so the stage now reads its own log for GRT-0273 and fails on
+  it. Commit 2bee7ae gives the rule after global routing again.
+* Third try (commit 2bee7ae): global route with no overflow and no dropped rule (setup WNS
+  -1.521 ns before the ECO rounds, fast hold +0.048 ns), then detailed routing with no marker
+  and no open net. Its later stages were still running when this record was written, and its
+  figures are added to ``README.rst`` of this folder once read.
+
 Tree design 1
 -------------
 
@@ -64,6 +83,8 @@ build                                  leaves      taps     mean      latest    
 design 1, taps of 12, 4 columns        1,064       134      3.651     4.111     1.074  -
 leaves of 14/8 sinks, 3 levels above   1,583       115      3.091     3.614     1.057  -
 taps by count, 5 levels, sized         1,583       127      3.040     3.493     0.956  1,743
+1b: upper levels cut by span too       1,563       129      3.196     3.608     0.792  1,743
+1c: 1b with a quarter level            1,563       129      3.287     3.624     0.761  1,744
 =====================================  ==========  =======  ========  ========  =====  =========
 
 Times are in ns at the slow corner with OCV and the aging derate, on placement parasitics for
@@ -92,7 +113,18 @@ estimate, which made the first balancing read arrivals up to 1.3 ns early; and t
 of delay cells in the balancing stopped on an inconsistent parasitics state (EST-0104), so the
 last row has none.
 
-Not done: design 1 was not routed, and no scan, equivalence or gate-level run saw its gate
+After the design review (``doc/design_review.rst``, C1 to C10), two variants were built on the
+scan database of the new floorplan (commit f33e63c). In 1b the columns take up to 6 taps within
+450 um and the sixths up to 4 columns within 900 um, and leaves stop downsizing at 0.23 ns of
+slow-corner transition. The middle of the distribution tightened (p5 2.975 ns, p95 3.469 ns),
+but the two halves then drove 5 and 6 sixths over 1,352 to 1,666 um (0.60 to 0.72 ns, 0.67 ns of
+transition). In 1c a level of 4 quarters stands under the halves and a clkbuf_16 at the pin
+keeps six inversions. Every level above the taps then stays under 0.4 ns of transition (the
+worst tap reaches 0.45 ns), and the sinks spread from p1 3.014 ns to p99 3.549 ns, but the
+extremes give a skew of 0.761 ns (earliest SB0's clk0 at 2.863 ns) and a latest of 3.624 ns.
+The mean moved up by 0.25 ns with the extra level.
+
+Not done: no clock-tree picture was made of the builds, design 1 was not routed, and no scan, equivalence or gate-level run saw its gate
 copies. The next step is to partition the upper levels by wire load rather than by count, to
 place each parent on the middle of its children's wire rather than their centroid, and to
 close the remaining gaps of the upper levels with a few delay cells, judged again at the tree

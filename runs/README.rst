@@ -108,6 +108,14 @@ trial    cef86a0              global route,   -1.728    -39.88    -          0  
                               first
 tree-1   cef86a0              clock tree,     -         -         -          -         -    -       -
                               design 1
+back-13  cef86a0              global route,   -1.454    -60.73    -0.343     396       -    -       -
+                              rule first,
+                              clocks repaired
+back-13  cef86a0              global route,   -         -         -          0         -    -       -
+                              rule first,
+                              clocks held
+back-13  cef86a0              global route    -1.521    -114.0    +0.048     0         -    -       -
+back-13  cef86a0              detailed route  -         -         -          -         0    -       -
 =======  ===================  ==============  ========  ========  =========  ========  ===  ======  ==========
 
 Back-2's, back-3's and back-4's detailed-route and final rows are read on wires extracted with
@@ -132,7 +140,10 @@ slow corner, on an SRAM data input (an estimate). Trials F, G and H stopped afte
 (``2026-12-23-back11.rst``). Back-11's and back-12's rows are the sign-off command's figures,
 with hold at the slow corner on an SRAM data input (an estimate). The two global-route trials
 ran on back-11's tree database, and tree-1 is the tree stage of design 1 on back-11's scan
-database, judged only by its clock figures (``2026-12-23-tree1.rst``).
+database, judged only by its clock figures (``2026-12-23-tree1.rst``). Back-13's rows are
+three tries on one checkout (commits f33e63c, 647bc21 and 2bee7ae, the same stages up to the
+clock tree); its second try stopped on two dropped trunk rules, and its later stages had not
+ended when these rows were written.
 
 Records
 -------

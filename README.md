@@ -31,6 +31,18 @@ and four-state checks pass. Without the band twins (run back-8; `BAND_TWINS=0` b
 with the repeaters, trial D) the core skew passes at 0.587 ns and 182 register clock pins fail
 the sign-off command's 150 ps.
 
+Since release 1.0 the flow has changed in three ways, and `make signoff` has not yet been run
+to its end on them (run back-13 was still in its ECO rounds when this was written, after a
+detailed route with no marker and no open net). The SRAMs' top edges moved from 0.8 to 0.5 um
+above the 6.9 um gcell grid, which took global routing from an overflow of 133 to none; the
+global-route stage now fails on any overflow. The three clock pins moved from met2 to met4.
+Clock nets are held while global-route repair runs, and the stage fails if the router drops the
+trunk rule (GRT-0273). Release 1.0 (tag `v1.0`) remains the signed-off build, and the figures
+below are its own. A new core tree that gives every sink the same stages and copies the clock
+gates as leaves has been built three times at the tree stage; the best reached 0.761 ns of skew
+and 3.624 ns of insertion on placement parasitics, so it is not in the flow yet
+(runs/2026-12-23-tree1.rst, with the review of its plan in doc/design_review.rst).
+
 The RTL is frozen at commit `cef86a0`: 44,938 logic cells at `LANES` = 8 in the fixed outline
 of 2,622.46 x 1,748.96 um (core 2,592.10 x 1,727.20 um, 45.9% at the floorplan).
 
@@ -84,10 +96,16 @@ Every open item stands in signoff/pending with its figure.
   own); each moves other registers of the tree as well, and the skew stays at 0.75 ns or
   more: the tree would need balancing again after the twins. Without the twins
   the skew passes and the clock pins fail the sign-off command.
+  A new tree, built and balanced at the tree stage with no clock cell added after routing,
+  reached 0.956, 0.792 and 0.761 ns on placement parasitics in its first three builds: its
+  upper levels still differ in wire load, and leaves with few sinks come out early.
 - Core insertion delay 3.860 ns against 3.5 ns (back-11; 3.705 ns without the twins), after
-  three changes to the tree that each made it later.
+  three changes to the tree that each made it later; the new tree's builds reached 3.493 to
+  3.624 ns at the tree stage.
 - Trunk wires: stubs on met1 and met2 past what the pin access needs, after three ways of
-  routing the trunks.
+  routing the trunks. Given to the global router again once the overflow was gone, the trunk
+  rule was still dropped on two nets in the channel that holds the clock pins, so it is
+  assigned after global routing.
 - The loop and register weaknesses (loop_acquisition, loop_dead_zone, settings_margin,
   drop_count_read), each with its figure.
 
@@ -106,7 +124,9 @@ documents; the hand-off views (GDS, LEF, Liberty models, SPEF, netlist, SDCs) ar
 by `make handoff` and are not committed. Open at the release: the core skew (0.749 ns against
 0.6 ns), the core insertion delay (3.860 ns against 3.5 ns) and the trunk stubs below met3,
 which the project's own checks measure, and the loop and register weaknesses listed in
-signoff/pending. Commits after it add records only.
+signoff/pending. Commits after it change the floorplan's SRAM offset, the clock pin layer and
+the global-route stage, which no complete `make signoff` has yet passed, and add the clock
+sink census, the tree review and the records of the new tree's builds.
 
 ## Use
 
