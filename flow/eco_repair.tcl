@@ -39,7 +39,10 @@ set trunk_rule [$block findNonDefaultRule clock_trunk]
 fail_if {$trunk_rule eq "NULL"} "no trunk rule in the database"
 
 # The global router works incrementally from here, so that it routes every net that the round makes or
-# changes. A net made before this point got no guide and no wire (8 clock nets of a trial).
+# changes. A net made before this point got no guide and no wire (8 clock nets of a trial). The trunk rule
+# is off while it routes, as in the antenna rounds: with it, round 0 of run back-13 stopped on a trunk net
+# (GRT-0183, heap underflow). It is given back to every trunk net after the global route.
+foreach net [$block getNets] { if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL } }
 global_route -start_incremental
 
 # CLOCK SINKS BEHIND THE MACROS
