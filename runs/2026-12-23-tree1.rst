@@ -59,8 +59,11 @@ f33e63c, with the trunk rule given before global routing.
   it. Commit 2bee7ae gives the rule after global routing again.
 * Third try (commit 2bee7ae): global route with no overflow and no dropped rule (setup WNS
   -1.521 ns before the ECO rounds, fast hold +0.048 ns), then detailed routing with no marker
-  and no open net. Its later stages were still running when this record was written, and its
-  figures are added to ``README.rst`` of this folder once read.
+  and no open net, and antenna rounds of 119, 4, 2 and 0 violations. ECO round 0 then stopped
+  on a trunk net in the incremental global route (GRT-0183, heap underflow), the trap that the
+  antenna rounds already avoid. Commit 9f89ba8 takes the trunk rule off during the ECO's
+  incremental global route and gives it back after. The ECO stage was running again from the
+  same routed database when this record was written.
 
 Tree design 1
 -------------

@@ -32,8 +32,10 @@ with the repeaters, trial D) the core skew passes at 0.587 ns and 182 register c
 the sign-off command's 150 ps.
 
 Since release 1.0 the flow has changed in three ways, and `make signoff` has not yet been run
-to its end on them (run back-13 was still in its ECO rounds when this was written, after a
-detailed route with no marker and no open net). The SRAMs' top edges moved from 0.8 to 0.5 um
+to its end on them. Run back-13 routed with no marker and no open net, then stopped in ECO
+round 0 on a trunk net (GRT-0183), which commit `9f89ba8` mends by taking the trunk rule off
+during the ECO's incremental global route; its ECO stage was running again when this was
+written. The SRAMs' top edges moved from 0.8 to 0.5 um
 above the 6.9 um gcell grid, which took global routing from an overflow of 133 to none; the
 global-route stage now fails on any overflow. The three clock pins moved from met2 to met4.
 Clock nets are held while global-route repair runs, and the stage fails if the router drops the
