@@ -62,8 +62,11 @@ f33e63c, with the trunk rule given before global routing.
   and no open net, and antenna rounds of 119, 4, 2 and 0 violations. ECO round 0 then stopped
   on a trunk net in the incremental global route (GRT-0183, heap underflow), the trap that the
   antenna rounds already avoid. Commit 9f89ba8 takes the trunk rule off during the ECO's
-  incremental global route and gives it back after. The ECO stage was running again from the
-  same routed database when this record was written.
+  incremental global route and gives it back after. From the same routed database, round 0
+  then routed and extracted cleanly: 29 band twins took 170 register clock pins, setup WNS
+  +0.155 ns at the slow corner, hold +0.039 ns at the fast corner and +0.234 ns at the slow
+  one, 73 transition misses left to rounds 1 to 3. Rounds 1 to 3, the final stage and the
+  sign-off command had not run when this record was written.
 
 Tree design 1
 -------------

@@ -116,6 +116,7 @@ back-13  cef86a0              global route,   -         -         -          0  
                               clocks held
 back-13  cef86a0              global route    -1.521    -114.0    +0.048     0         -    -       -
 back-13  cef86a0              detailed route  -         -         -          -         0    -       -
+back-13  cef86a0              ECO round 0     +0.155    0         +0.039     -         -    -       -
 =======  ===================  ==============  ========  ========  =========  ========  ===  ======  ==========
 
 Back-2's, back-3's and back-4's detailed-route and final rows are read on wires extracted with
