@@ -69,48 +69,164 @@ legalize -max_displacement {1200 100}
 check_placement_but_srams
 estimate_parasitics -placement
 
-# SRAM CLOCK PINS
-# The tree builder puts macros on a tree of their own and clocks them early. Their clock pins are taken off
-# before the tree is built and hung on the core tree afterwards.
-set sram_pins {}
-foreach inst [sram_instances] {
-  foreach pin {clk0 clk1} {
-    set iterm [$inst findITerm $pin]
-    lappend sram_pins $iterm [[$iterm getNet] getName]
-    $iterm disconnect
-  }
+# CORE TREE
+# Every clk_core sink is reached through the same stages: a clkbuf_16 at the pin, four inverter levels
+# (centre, half, column, tap) and one leaf cell beside its sinks. A leaf is a clkbuf_4 for free registers and
+# SRAM clock pins, or a copy of the clock gate for gated registers, so that no gate has a tree below it and
+# every branch is balanced by construction. Leaves and taps never take sinks from two regions (the central
+# band, the north side and the south side), so the strips behind the macros get leaves and taps of their own,
+# which their column's net reaches through the nearest channel.
+set free_leaf {sky130_fd_sc_hd__clkbuf_8 14 120}  ;# cell, sinks, span (um, half perimeter of the sinks)
+set gate_leaf {sky130_fd_sc_hd__sdlclkp_4 8 100}
+set trunk_levels {
+  tap     sky130_fd_sc_hd__clkinv_8  14 100000
+  column  sky130_fd_sc_hd__clkinv_16  6 450
+  sixth   sky130_fd_sc_hd__clkinv_16  4 900
+  quarter sky130_fd_sc_hd__clkinv_16  4 0
+  half    sky130_fd_sc_hd__clkinv_16  2 0
+  centre  sky130_fd_sc_hd__clkinv_16  1 0
 }
-
-# CORE TRUNK
-# The stock builder reached 5.07 ns of insertion here, 1.3 ns of it in delay buffers that matched the
-# registers on the root net to the gated branches. The core clock gets a trunk of its own instead: a buffer at
-# the pin, then inverters at the sinks' middle, at each half and at each of four columns of equal sink count,
-# and a tap for each of three rows in a column. An inverter stage is 0.2 to 0.3 ns against 0.4 to 0.5 ns for
-# clkbuf_16 here, and the four inverter levels keep the polarity. Registers go to the tap of their column and
-# row. Clock gates go to taps of their own, fed by a second inverter in each column, so that the builder
-# neither builds a tree in front of them nor delays the registers to match them. A gate with more than 140
-# registers needs a level more below it, so it hangs on its half's net, two inverters earlier. The builder
-# then makes only the local trees below the taps and the gates.
-set trunk_columns 4
-set trunk_rows 3
+set side_tap_span 700               ;# um, leaves of one tap behind a macro row
 set pin_cell sky130_fd_sc_hd__clkbuf_16
-set large_gate 140                  ;# registers behind a gate that hangs on the half net
-set trunk_cell sky130_fd_sc_hd__clkinv_16
+set dbu [$block getDbUnitsPerMicron]
+set port_net [[$block findBTerm clk_core] getNet]
 
-proc place_clock_buffer {name master x y input_net} {
-  set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $input_net
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  foreach iterm [$buffer getITerms] {
-    if {[$iterm isOutputSignal]} { $iterm connect $net }
+# sinks by owner (a clock gate or none) and region
+set groups {}
+foreach iterm [$port_net getITerms] {
+  fail_if {[$iterm isOutputSignal]} "clk_core is driven by [[$iterm getInst] getName]"
+  set inst [$iterm getInst]
+  set owner free
+  set sinks [list $iterm]
+  if {[regexp {__s?dlclkp_} [[$inst getMaster] getName]]} {
+    set owner [$inst getName]
+    set sinks {}
+    foreach sink [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$sink isOutputSignal]} continue
+      fail_if {[regexp {__(clk)?(buf|inv)|dlclkp} [[[$sink getInst] getMaster] getName]]} "$owner drives a clock cell"
+      lappend sinks $sink
+    }
   }
-  return $net
+  foreach sink $sinks {
+    lassign [$sink getAvgXY] found x y
+    set x [expr {$x / double($dbu)}]
+    set y [expr {$y / double($dbu)}]
+    dict lappend groups [list $owner [clock_region $x $y]] [list $x $y $sink]
+  }
 }
 
+# leaves
+set nodes {}
+set gate_used [dict create]
+dict for {key items} $groups { if {[lindex $key 0] ne "free"} { dict set gate_used [lindex $key 0] 0 } }
+set leaf_count 0
+set gate_copies 0
+dict for {key items} $groups {
+  lassign $key owner region
+  set index 0
+  lassign [expr {$owner eq "free" ? $free_leaf : $gate_leaf}] leaf_master leaf_size leaf_span
+  foreach cluster [cluster_items $items $leaf_size $leaf_span] {
+    lassign [clock_site {*}[item_centroid $cluster] $region] x y
+    if {$owner eq "free"} {
+      set cell_name clock_leaf_$leaf_count
+      set net [clock_cell $cell_name $leaf_master $x $y ""]
+      set cell [$block findInst $cell_name]
+      incr leaf_count
+    } elseif {$index == 0 && [dict get $gate_used $owner] == 0} {
+      set cell [$block findInst $owner]
+      fail_if {$cell eq "NULL"} "clock gate '$owner' not found"
+      dict set gate_used $owner 1
+      $cell swapMaster [[ord::get_db] findMaster $leaf_master]
+      $cell setLocation [expr {round($x * $dbu - [[$cell getMaster] getWidth] / 2)}] [expr {round($y * $dbu - [[$cell getMaster] getHeight] / 2)}]
+      set net [[$cell findITerm GCLK] getNet]
+    } else {
+      set cell [odb::dbInst_create $block [[ord::get_db] findMaster $leaf_master] ${owner}_copy$gate_copies]
+      $cell setLocation [expr {round($x * $dbu - [[$cell getMaster] getWidth] / 2)}] [expr {round($y * $dbu - [[$cell getMaster] getHeight] / 2)}]
+      $cell setPlacementStatus PLACED
+      set original [$block findInst $owner]
+      foreach pin {GATE SCE} { [$cell findITerm $pin] connect [[$original findITerm $pin] getNet] }
+      set net [odb::dbNet_create $block ${owner}_copy${gate_copies}_clock]
+      $net setSigType CLOCK
+      [$cell findITerm GCLK] connect $net
+      incr gate_copies
+    }
+    foreach item $cluster {
+      set iterm [lindex $item 2]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend nodes [list $x $y $cell $region]
+    incr index
+  }
+}
+set counts [list leaves [llength $nodes] gate_copies $gate_copies]
+set level_cells [dict create leaf [lmap node $nodes { lindex $node 2 }]]
+puts "clk_core: [llength $nodes] leaves, $gate_copies gate copies"
+
+# trunk levels
+# Taps take up to the given number of leaves within the span (um) in their region. Each level above has the
+# given number of cells, each over an equal share of the level below, cut across the longer side.
+foreach {level master size span} $trunk_levels {
+  if {$level eq "tap"} {
+    set partition {}
+    foreach region {C N S} {
+      set members [lmap node $nodes { expr {[lindex $node 3] eq $region ? $node : [continue]} }]
+      if {[llength $members]} { lappend partition {*}[cluster_items $members $size [expr {$region eq "C" ? $span : $side_tap_span}]] }
+    }
+  } else {
+    set partition [expr {$span ? [cluster_items $nodes $size $span] : [split_groups $nodes $size]}]
+  }
+  set next {}
+  foreach group $partition {
+    lassign [item_centroid $group] x y
+    set region [lindex $group 0 3]
+    if {$region ne "C"} {
+      # A tap of leaves behind a macro row stands at the nearest channel's mouth in the band, so its net
+      # runs out through the channel and the taps above it stay in the band.
+      lassign [channel_mouth $region $x] x y
+    }
+    lassign [clock_site $x $y C] x y
+    set name clk_core_${level}_[llength $next]
+    set net [clock_cell $name $master $x $y ""]
+    foreach node $group { [clock_input [lindex $node 2]] connect $net }
+    lappend next [list $x $y [$block findInst $name] C]
+  }
+  lappend counts $level [llength $next]
+  dict set level_cells $level [lmap node $next { lindex $node 2 }]
+  puts "clk_core: [llength $next] $level cells"
+  set nodes $next
+}
+fail_if {[llength $nodes] != 1} "clk_core trunk ends in [llength $nodes] cells"
+
+set port_box [lindex [[lindex [[$block findBTerm clk_core] getBPins] 0] getBoxes] 0]
+set pin_net [clock_cell clk_core_pin $pin_cell [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}] \
+  [expr {[$port_box yMax] / double($dbu) + 5}] $port_net]
+[clock_input [lindex $nodes 0 2]] connect $pin_net
+global_connect
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+legalize -max_displacement {400 40}
+
+# BALANCE
+# Each level, from the top, is balanced by cell size on placement estimates, so no delay cell is needed.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set delay_cells {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set balance {}
+set tree_delays {}
+foreach level {half quarter sixth column tap leaf} {
+  lassign [balance_level [dict get $level_cells $level] 0.03 0.23] resized latest delays
+  lappend balance $level $resized
+  lappend tree_delays {*}$delays
+  puts [format "clk_core balance: %d %s cells resized, %d delay cells, latest load arrival %.3f ns" $resized $level [llength $delays] $latest]
+}
+lappend counts delay_cells [llength $tree_delays]
+legalize
+
+# SAMPLE CLOCK
+proc place_clock_buffer {name master x y input_net} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  clock_cell $name $master [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $input_net
+}
 proc mean_location {iterms} {
   set xs 0.0
   set ys 0.0
@@ -121,82 +237,6 @@ proc mean_location {iterms} {
   }
   return [list [expr {$xs / [llength $iterms]}] [expr {$ys / [llength $iterms]}]]
 }
-
-set port_net [[$block findBTerm clk_core] getNet]
-set core_sinks {}
-foreach iterm [$port_net getITerms] {
-  fail_if {[$iterm isOutputSignal]} "clk_core is driven by [[$iterm getInst] getName]"
-  lappend core_sinks $iterm
-}
-set by_x [lsort -real -command {apply {{a b} {
-  expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}
-}}} $core_sinks]
-
-set dbu [$block getDbUnitsPerMicron]
-set port_box [lindex [[lindex [[$block findBTerm clk_core] getBPins] 0] getBoxes] 0]
-set pin_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
-set pin_y [expr {[$port_box yMax] + 5 * $dbu}]
-set pin_net [place_clock_buffer clk_core_pin $pin_cell $pin_x $pin_y $port_net]
-lassign [mean_location $core_sinks] middle_x middle_y
-set middle_net [place_clock_buffer clk_core_trunk $trunk_cell $middle_x $middle_y $pin_net]
-
-set taps {}
-set column_size [expr {double([llength $by_x]) / $trunk_columns}]
-for {set column 0} {$column < $trunk_columns} {incr column} {
-  set members [lrange $by_x [expr {round($column * $column_size)}] [expr {round(($column + 1) * $column_size) - 1}]]
-  lassign [mean_location $members] column_x column_y
-  set half [expr {$column * 2 / $trunk_columns}]
-  if {![info exists half_nets($half)]} {
-    set half_members [lrange $by_x [expr {round($half * [llength $by_x] / 2.0)}] [expr {round(($half + 1) * [llength $by_x] / 2.0) - 1}]]
-    lassign [mean_location $half_members] half_x half_y
-    set half_nets($half) [place_clock_buffer clk_core_half_$half $trunk_cell $half_x $middle_y $middle_net]
-  }
-  set column_net [place_clock_buffer clk_core_column_$column $trunk_cell $column_x $middle_y $half_nets($half)]
-  set by_y [lsort -real -command {apply {{a b} {
-    expr {[lindex [$a getAvgXY] 2] - [lindex [$b getAvgXY] 2]}
-  }}} $members]
-  set row_size [expr {double([llength $by_y]) / $trunk_rows}]
-  for {set row 0} {$row < $trunk_rows} {incr row} {
-    set group [lrange $by_y [expr {round($row * $row_size)}] [expr {round(($row + 1) * $row_size) - 1}]]
-    lassign [mean_location $group] tap_x tap_y
-    set gates {}
-    set registers {}
-    foreach iterm $group {
-      set inst [$iterm getInst]
-      if {![regexp {__s?dlclkp_} [[$inst getMaster] getName]]} {
-        lappend registers $iterm
-      } elseif {[llength [[[$inst findITerm GCLK] getNet] getITerms]] > $large_gate} {
-        $iterm disconnect
-        $iterm connect $half_nets($half)
-      } else {
-        lappend gates $iterm
-      }
-    }
-    if {[llength $registers]} {
-      set tap_net [place_clock_buffer clk_core_tap_${column}_$row $trunk_cell $column_x $tap_y $column_net]
-      foreach iterm $registers {
-        $iterm disconnect
-        $iterm connect $tap_net
-      }
-      lappend taps [$tap_net getName]
-    }
-    if {[llength $gates]} {
-      if {![info exists gate_column_nets($column)]} {
-        set gate_column_nets($column) [place_clock_buffer clk_core_column_gates_$column $trunk_cell $column_x $middle_y $half_nets($half)]
-      }
-      lassign [mean_location $gates] gate_x gate_y
-      set gate_net [place_clock_buffer clk_core_gates_${column}_$row $trunk_cell $gate_x $gate_y $gate_column_nets($column)]
-      foreach iterm $gates {
-        $iterm disconnect
-        $iterm connect $gate_net
-      }
-    }
-  }
-}
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-legalize -max_displacement {400 40}
-
-# SAMPLE CLOCK
 # The sample registers stand in two groups, the input FIFO by the west edge and the drop counter by the
 # register interface on the east edge. Given both on one net, the tree builder put leaf buffers 500 um from
 # their registers (550 ps of clock transition at the typical corner, run back-3). Each half of the die gets a
@@ -246,18 +286,12 @@ foreach side {west east} {
 puts "clk_sample: [llength [dict get $sample_groups west]] sinks west, [llength [dict get $sample_groups east]] east, $sample_repeaters repeaters"
 
 # LOCAL TREES
-# Given a list of nets, the builder makes trees for those only, so the gated nets of every clock and the
-# ports of the other two clocks are listed with the taps.
-set tree_nets $taps
-foreach clock {clk_core clk_reg clk_sample} {
-  set port_net [[$block findBTerm $clock] getNet]
-  if {$clock eq "clk_reg"} { lappend tree_nets [$port_net getName] }
-  if {$clock eq "clk_sample"} { lappend tree_nets {*}$sample_leaf_nets }
-  dict for {name kind} [clock_tree_nets $clock] {
-    set net [$block findNet $name]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [regexp {__s?dlclkp_} [[[$iterm getInst] getMaster] getName]]} { lappend tree_nets $name }
-    }
+# Given a list of nets, the builder makes trees for those only: the register clock's port, the sample clock's
+# two leaf nets and its gated nets. The core tree is complete already.
+set tree_nets [list [[[$block findBTerm clk_reg] getNet] getName] {*}$sample_leaf_nets]
+dict for {name kind} [clock_tree_nets clk_sample] {
+  foreach iterm [[$block findNet $name] getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {__s?dlclkp_} [[[$iterm getInst] getMaster] getName]]} { lappend tree_nets $name }
   }
 }
 set tree_nets [lsort -unique $tree_nets]
@@ -273,84 +307,6 @@ set port [$block findBTerm clk_sample]
 lassign [[lindex [$port getBPins] 0] getBoxes] box
 insert_buffer -net [[$port getNet] getName] -buffer_cell sky130_fd_sc_hd__clkbuf_16 -buffer_name clk_sample_pin \
   -location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {[$box yMax] / 1000.0 + 5}]]
-estimate_parasitics -placement
-
-# The builder puts a root buffer right behind each tap, where the tap's inverter can drive the first level
-# itself. Removing them takes about 0.3 ns off every register below a tap.
-set roots {}
-foreach name $taps {
-  set loads {}
-  foreach iterm [[$block findNet $name] getITerms] {
-    if {![$iterm isOutputSignal]} { lappend loads $iterm }
-  }
-  if {[llength $loads] != 1} continue
-  set inst [[lindex $loads 0] getInst]
-  if {[regexp {__clkbuf_} [[$inst getMaster] getName]]} { lappend roots [$inst getName] }
-}
-fail_if {[llength $roots] != [llength $taps]} "found [llength $roots] root buffers below [llength $taps] taps"
-remove_buffers {*}$roots
-estimate_parasitics -placement
-
-# Each SRAM clock pin gets a buffer of its own beside it, driven from the net above the core tree's leaf
-# buffer nearest to the pin, so the macro is clocked with the registers of that leaf. Only leaves that no
-# clock gate feeds are taken: run back-2 hung CB1 on the loop's gated clock, which equivalence found.
-set ungated {}
-set queue [list [[$block findBTerm clk_core] getNet]]
-while {[llength $queue]} {
-  set queue [lassign $queue net]
-  if {[dict exists $ungated [$net getName]]} continue
-  dict set ungated [$net getName] 1
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    if {![regexp {__(clk)?(buf|inv)} [[$inst getMaster] getName]]} continue
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
-    }
-  }
-}
-set leaf_buffers {}
-dict for {name kind} [clock_tree_nets clk_core] {
-  if {$kind ne "leaf"} continue
-  set net [$block findNet $name]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    if {![regexp {__clkbuf_} [[$inst getMaster] getName]]} continue
-    if {[dict exists $ungated [[[$inst findITerm A] getNet] getName]]} { lappend leaf_buffers $inst }
-  }
-}
-fail_if {![llength $leaf_buffers]} "clk_core has no leaf buffers"
-foreach {iterm original} $sram_pins {
-  fail_if {$original ne [[[$block findBTerm clk_core] getNet] getName]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] was on $original, not clk_core"
-  lassign [$iterm getAvgXY] found x y
-  set nearest ""
-  set best 1e30
-  foreach inst $leaf_buffers {
-    lassign [$inst getLocation] bx by
-    set distance [expr {abs($bx - $x) + abs($by - $y)}]
-    if {$distance < $best} { set best $distance; set nearest $inst }
-  }
-  regsub -all {[^A-Za-z0-9]+} "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]" _ name
-  set buffer [odb::dbInst_create $block [$nearest getMaster] clock_$name]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block clock_${name}_net]
-  $net setSigType CLOCK
-  $iterm connect $net
-  [$buffer findITerm X] connect $net
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
-}
-global_connect
-legalize
-estimate_parasitics -placement
-
-# LEAF BALANCE
-# The tree builder balances the gated branches against the free ones only coarsely (about 1.3 ns apart
-# here), so early leaves get delay cells ahead of their drivers.
-set delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkbuf_1}
-set balanced [balance_leaves clk_core $delay_cells {1.2 0.8 0.6 0.35} 0.35 5]
-legalize
 estimate_parasitics -placement
 
 # REGISTER TREE
@@ -391,7 +347,7 @@ estimate_parasitics -placement
 
 # REPORT
 set report [open $build_dir/4_1_tree.rpt w]
-puts $report "clk_core leaf delay cells $balanced"
+puts $report "clk_core cells: $counts"
 puts $report [format "clk_reg delay cells %d, mean arrival gap to clk_core %.3f ns before, %.3f ns after" $count $start_gap \
   [expr {[mean_clock_arrival clk_core slow] - [mean_clock_arrival clk_reg slow]}]]
 foreach clock {clk_core clk_reg clk_sample} {

@@ -151,6 +151,279 @@ proc balance_leaves {port cells guesses tolerance rounds} {
   return [expr {$inserted - [llength $removed]}]
 }
 
+# A clock cell centred at (x, y) um, its input on a net where one is given and its output on a new clock net,
+# which is returned.
+proc clock_cell {name master x y input_net} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $master]
+  set cell [odb::dbInst_create $block $master $name]
+  $cell setLocation [expr {round($x * $dbu - [$master getWidth] / 2)}] [expr {round($y * $dbu - [$master getHeight] / 2)}]
+  $cell setPlacementStatus PLACED
+  if {$input_net ne ""} { [clock_input $cell] connect $input_net }
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  foreach iterm [$cell getITerms] {
+    if {[$iterm isOutputSignal]} { $iterm connect $net }
+  }
+  return $net
+}
+
+proc clock_input {cell} {
+  set iterm [$cell findITerm CLK]
+  if {$iterm eq "NULL"} { set iterm [$cell findITerm A] }
+  return $iterm
+}
+
+# Items {x y payload} cut into count groups of near-equal size, each cut across the longer side of the
+# items' box and shared in proportion to the groups on each side.
+proc split_groups {items count} {
+  if {$count <= 1 || [llength $items] <= 1} { return [list $items] }
+  set xs [lmap item $items { lindex $item 0 }]
+  set ys [lmap item $items { lindex $item 1 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $items]
+  set first [expr {$count / 2}]
+  set cut [expr {round([llength $items] * double($first) / $count)}]
+  concat [split_groups [lrange $sorted 0 [expr {$cut - 1}]] $first] [split_groups [lrange $sorted $cut end] [expr {$count - $first}]]
+}
+
+# Groups of at most size items, each halved again while its box's half perimeter exceeds span um.
+proc cluster_items {items size span} {
+  set result {}
+  set queue [split_groups $items [expr {int(ceil([llength $items] / double($size)))}]]
+  while {[llength $queue]} {
+    set queue [lassign $queue group]
+    set xs [lmap item $group { lindex $item 0 }]
+    set ys [lmap item $group { lindex $item 1 }]
+    set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$extent > $span && [llength $group] > 1} {
+      lappend queue {*}[split_groups $group 2]
+    } else {
+      lappend result $group
+    }
+  }
+  return $result
+}
+
+proc item_centroid {items} {
+  set xs [lmap item $items { lindex $item 0 }]
+  set ys [lmap item $items { lindex $item 1 }]
+  list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
+
+# The part of the core that a point lies in: the central band (C) between the macro rows, or the north (N)
+# or south (S) side, which holds the strips behind the macros and the channels between them.
+proc clock_region {x y} {
+  global clock_band
+  if {![info exists clock_band]} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
+    set low 0
+    set high [[$block getDieArea] yMax]
+    foreach inst [sram_instances] {
+      set box [$inst getBBox]
+      if {[$box yMin] > $middle} { set high [expr {min($high, [$box yMin])}] } else { set low [expr {max($low, [$box yMax])}] }
+    }
+    set clock_band [list [expr {$low / double($dbu)}] [expr {$high / double($dbu)}]]
+  }
+  lassign $clock_band low high
+  expr {$y > $high ? "N" : $y < $low ? "S" : "C"}
+}
+
+# A point (um) moved out of any macro, its halo and the keep-out, to the nearest edge; in region C only
+# towards the band. Returns {x y}.
+proc clock_site {x y region} {
+  global keepout_size
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set margin 6.0
+  set boxes {}
+  foreach inst [sram_instances] {
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] / $dbu - $margin}] [expr {[$box yMin] / $dbu - $margin}] \
+      [expr {[$box xMax] / $dbu + $margin}] [expr {[$box yMax] / $dbu + $margin}]]
+  }
+  set die [$block getDieArea]
+  lappend boxes [list [expr {[$die xMax] / $dbu - $keepout_size - $margin}] [expr {[$die yMax] / $dbu - $keepout_size - $margin}] \
+    [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]]
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+    set choices [list [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+    if {$region ne "C"} { lappend choices [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] }
+    if {$region eq "C"} {
+      set middle [expr {([$die yMin] + [$die yMax]) / 2 / $dbu}]
+      set choices [lrange $choices [expr {$y0 > $middle ? 0 : 1}] [expr {$y0 > $middle ? 0 : 1}]]
+    }
+    lassign [lindex [lsort -real -index 0 $choices] 0] distance x y
+  }
+  set core [$block getCoreArea]
+  set x [expr {min(max($x, [$core xMin] / $dbu + 5), [$core xMax] / $dbu - 5)}]
+  set y [expr {min(max($y, [$core yMin] / $dbu + 3), [$core yMax] / $dbu - 3)}]
+  list $x $y
+}
+
+# The point (um) in the central band at the mouth of the channel of the macro row on a side (N or S) that
+# lies nearest to x. The channels are the gaps between the row's macros and those at its ends.
+proc channel_mouth {side x} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
+  set edges {}
+  foreach inst [sram_instances] {
+    set box [$inst getBBox]
+    if {([$box yMin] > $middle) == ($side eq "N")} { lappend edges [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]] }
+  }
+  set edges [lsort -integer -index 0 $edges]
+  set core [$block getCoreArea]
+  set gaps {}
+  set left [$core xMin]
+  foreach edge $edges {
+    if {[lindex $edge 0] - $left > 20 * $dbu} { lappend gaps [expr {($left + [lindex $edge 0]) / 2.0 / $dbu}] }
+    set left [lindex $edge 1]
+  }
+  if {[$core xMax] - $left > 20 * $dbu} { lappend gaps [expr {($left + [$core xMax]) / 2.0 / $dbu}] }
+  set best [lindex $gaps 0]
+  foreach gap $gaps { if {abs($gap - $x) < abs($best - $x)} { set best $gap } }
+  global clock_band
+  clock_region 0 0
+  lassign $clock_band low high
+  list $best [expr {$side eq "N" ? $high - 8 : $low + 8}]
+}
+
+# Earliest of the rising and falling late arrivals at a pin: the clock's own edge whatever the inversions
+# above it.
+proc clock_arrival {pin} {
+  expr {min([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}
+}
+
+# The mean late arrival at the loads of a clock cell's output, and the worst transition there.
+proc load_arrival {cell} {
+  set name [$cell getName]
+  set times {}
+  set slew 0.0
+  foreach iterm [[[clock_output $cell] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    lappend times [clock_arrival $pin]
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+  }
+  list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $slew
+}
+
+proc clock_output {cell} {
+  foreach iterm [$cell getITerms] { if {[$iterm isOutputSignal]} { return $iterm } }
+}
+
+proc family_sizes {master} {
+  if {![regexp {^(.*)_([0-9]+)$} $master -> family size]} { return [list $master] }
+  set sizes {}
+  foreach step {1 2 3 4 6 8 12 16} {
+    if {[[ord::get_db] findMaster ${family}_$step] ne "NULL"} { lappend sizes ${family}_$step }
+  }
+  return $sizes
+}
+
+# A clock cell given another master, with the placement parasitics of its nets estimated again, since the
+# swap drops them and STA would then see bare pins.
+proc swap_clock_cell {cell master} {
+  $cell swapMaster [[ord::get_db] findMaster $master]
+  estimate_parasitic_net_of $cell
+}
+
+# Cells of one level of a tree, balanced by size. Cells whose loads see the clock more than the tolerance
+# (ns) after the level's median first take the largest size that helps. The rest then take the size that
+# brings their loads nearest the level's latest arrival without passing it by more than the tolerance, with
+# the transition at their loads under max_slew (ns). Returns {resized latest delays}: the count of resized
+# cells, the latest arrival and the delay cells added.
+proc balance_level {cells tolerance max_slew {delay_cells {}}} {
+  set arrivals {}
+  foreach cell $cells { dict set arrivals $cell [lindex [load_arrival $cell] 0] }
+  set sorted [lsort -real [dict values $arrivals]]
+  set median [lindex $sorted [expr {[llength $sorted] / 2}]]
+  set resized 0
+  foreach cell $cells {
+    set arrival [dict get $arrivals $cell]
+    if {$arrival <= $median + $tolerance} continue
+    set master [[$cell getMaster] getName]
+    set sizes [family_sizes $master]
+    foreach larger [lrange $sizes [expr {[lsearch $sizes $master] + 1}] end] {
+      swap_clock_cell $cell $larger
+      set trial [lindex [load_arrival $cell] 0]
+      if {$trial >= $arrival - 0.005} {
+        swap_clock_cell $cell $master
+        break
+      }
+      set master $larger
+      set arrival $trial
+      incr resized
+    }
+    dict set arrivals $cell $arrival
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  foreach cell $cells {
+    set arrival [dict get $arrivals $cell]
+    if {$latest - $arrival <= $tolerance} continue
+    set master [[$cell getMaster] getName]
+    set best $master
+    set best_gap [expr {$latest - $arrival}]
+    foreach smaller [lreverse [lrange [family_sizes $master] 0 [expr {[lsearch [family_sizes $master] $master] - 1}]]] {
+      swap_clock_cell $cell $smaller
+      lassign [load_arrival $cell] trial slew
+      if {$slew > $max_slew || $trial > $latest + $tolerance} break
+      if {abs($latest - $trial) < abs($best_gap)} { set best $smaller; set best_gap [expr {$latest - $trial}] }
+    }
+    swap_clock_cell $cell $best
+    if {$best ne $master} { incr resized }
+    dict set arrivals $cell [expr {$latest - $best_gap}]
+  }
+
+  # A cell still early by more than twice the tolerance gets a delay cell at its input, of the size that
+  # brings its loads nearest the latest without passing it.
+  set delays {}
+  if {$delay_cells ne ""} {
+    foreach cell $cells {
+      if {$latest - [dict get $arrivals $cell] <= 2 * $tolerance} continue
+      set input [clock_input $cell]
+      set name "[$cell getName]_delay"
+      lassign [$cell getLocation] x y
+      estimate_parasitics -placement
+      insert_buffer -buffer_cell [lindex $delay_cells end] -load_pins [list "[$cell getName]/[[$input getMTerm] getName]"] \
+        -buffer_name $name -net_name ${name}_net -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+      estimate_parasitics -placement
+      foreach iterm [[[clock_input $cell] getNet] getITerms] { if {[$iterm isOutputSignal]} { set delay [$iterm getInst] } }
+      set best ""
+      set best_gap 1e9
+      foreach master $delay_cells {
+        $delay swapMaster [[ord::get_db] findMaster $master]
+        estimate_parasitics -placement
+        lassign [load_arrival $cell] trial slew
+        if {$trial > $latest + $tolerance || $slew > $max_slew} continue
+        if {abs($latest - $trial) < abs($best_gap)} { set best $master; set best_gap [expr {$latest - $trial}] }
+      }
+      if {$best eq ""} {
+        remove_buffers [$delay getName]
+        estimate_parasitics -placement
+        continue
+      }
+      $delay swapMaster [[ord::get_db] findMaster $best]
+      estimate_parasitics -placement
+      lappend delays [$delay getName]
+    }
+  }
+  list $resized $latest $delays
+}
+
+proc estimate_parasitic_net_of {cell} {
+  foreach iterm [$cell getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { est::estimate_parasitic_net [sta::find_net [$net getName]] }
+  }
+}
+
 # Give the trunk rule to every trunk net that lacks it: a net that became a trunk, or one on which the global
 # router dropped the rule where it met congestion (GRT-0273). The detailed router draws the wide wires from
 # single-width guides, as after the global-route stage. Returns how many nets took the rule.
@@ -381,4 +654,147 @@ proc iterm_centroid {iterms} {
     set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2}]
   }
   return [list [expr {$sx / [llength $iterms]}] [expr {$sy / [llength $iterms]}]]
+}
+
+# The mean and latest late arrival at the loads of a clock cell's output, and the worst transition there.
+proc load_window {cell} {
+  set times {}
+  set slew 0.0
+  foreach iterm [[[clock_output $cell] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    lappend times [clock_arrival $pin]
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+  }
+  list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::max {*}$times] $slew
+}
+
+# A twin of a clock cell on the same input net, beside it, taking the loads given (iterms) onto a new net.
+# A clock gate's twin takes the gate's enable and test enable as well. Returns the twin.
+proc clock_twin {cell loads name {beside 0}} {
+  set block [ord::get_db_block]
+  set master [$cell getMaster]
+  set twin [odb::dbInst_create $block $master $name]
+  set xs 0
+  set ys 0
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    set xs [expr {$xs + $x}]
+    set ys [expr {$ys + $y}]
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [clock_site [expr {$xs / double([llength $loads]) / $dbu}] [expr {$ys / double([llength $loads]) / $dbu}] \
+    [clock_region [expr {$xs / double([llength $loads]) / $dbu}] [expr {$ys / double([llength $loads]) / $dbu}]]] x y
+  if {$beside} {
+    set box [$cell getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu + 2.72}]
+  }
+  $twin setLocation [expr {round($x * $dbu - [$master getWidth] / 2)}] [expr {round($y * $dbu - [$master getHeight] / 2)}]
+  $twin setPlacementStatus PLACED
+  foreach pin {GATE SCE} {
+    set iterm [$cell findITerm $pin]
+    if {$iterm ne "NULL"} { [$twin findITerm $pin] connect [$iterm getNet] }
+  }
+  [clock_input $twin] connect [[clock_input $cell] getNet]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [clock_output $twin] connect $net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  estimate_parasitic_net_of $twin
+  estimate_parasitic_net_of $cell
+  return $twin
+}
+
+# Cells of one tree level brought towards a common arrival at their loads. The target is the given
+# percentile of the level's mean load arrivals. A cell whose latest load is later than target + late (ns)
+# takes the largest size that helps, and if still late has its loads split with a twin of itself, up to
+# max_splits twins in the level. A cell whose mean load arrival is earlier than target - early takes the
+# smallest size that keeps it there and its load transition under max_slew (ns). Returns
+# {target resized twins}: the target, the count of resized cells and the twins made.
+proc trim_level {cells percentile late early max_slew max_splits prefix {beside 0} {delay_cells {}}} {
+  set arrivals {}
+  foreach cell $cells { dict set arrivals $cell [lindex [load_window $cell] 0] }
+  set sorted [lsort -real [dict values $arrivals]]
+  set target [lindex $sorted [expr {min([llength $sorted] - 1, int($percentile * [llength $sorted]))}]]
+  set resized 0
+  set twins {}
+  set delays {}
+  set queue $cells
+  while {[llength $queue]} {
+    set queue [lassign $queue cell]
+    lassign [load_window $cell] mean latest slew
+    if {$latest > $target + $late} {
+      set master [[$cell getMaster] getName]
+      set sizes [family_sizes $master]
+      foreach larger [lrange $sizes [expr {[lsearch $sizes $master] + 1}] end] {
+        swap_clock_cell $cell $larger
+        set trial [lindex [load_window $cell] 1]
+        if {$trial >= $latest - 0.005} {
+          swap_clock_cell $cell $master
+          break
+        }
+        set master $larger
+        set latest $trial
+        incr resized
+      }
+      set loads [lmap iterm [[[clock_output $cell] getNet] getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]
+      if {$latest > $target + $late && [llength $loads] > 1 && [llength $twins] < $max_splits} {
+        set items [lmap iterm $loads { list {*}[lrange [$iterm getAvgXY] 1 2] $iterm }]
+        set halves [split_groups $items 2]
+        set twin [clock_twin $cell [lmap item [lindex $halves 1] { lindex $item 2 }] ${prefix}_[llength $twins] $beside]
+        lappend twins $twin
+        # both halves are judged again
+        lappend queue $cell $twin
+      }
+    } elseif {$mean < $target - $early} {
+      set master [[$cell getMaster] getName]
+      set best $master
+      set best_gap [expr {$target - $mean}]
+      foreach smaller [lreverse [lrange [family_sizes $master] 0 [expr {[lsearch [family_sizes $master] $master] - 1}]]] {
+        swap_clock_cell $cell $smaller
+        lassign [load_window $cell] trial trial_latest slew
+        if {$slew > $max_slew || $trial_latest > $target + $late} break
+        if {abs($target - $trial) < abs($best_gap)} { set best $smaller; set best_gap [expr {$target - $trial}] }
+      }
+      swap_clock_cell $cell $best
+      if {$best ne $master} { incr resized }
+      # still early: a delay cell at its input, of the size that brings it nearest the target
+      if {$target - $best_gap < $target - $early && [llength $delay_cells]} {
+        set input [clock_input $cell]
+        set box [$cell getBBox]
+        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+        set name "[$cell getName]_delay"
+        set net [clock_cell $name [lindex $delay_cells 0] [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+          [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu - 2.72}] [$input getNet]]
+        $input disconnect
+        $input connect $net
+        set delay [[ord::get_db_block] findInst $name]
+        estimate_parasitic_net_of $delay
+        set choice ""
+        set choice_gap $best_gap
+        foreach master $delay_cells {
+          swap_clock_cell $delay $master
+          lassign [load_window $cell] trial trial_latest slew
+          if {$trial_latest > $target + $late} continue
+          if {abs($target - $trial) < abs($choice_gap)} { set choice $master; set choice_gap [expr {$target - $trial}] }
+        }
+        if {$choice eq ""} {
+          $input disconnect
+          $input connect [[clock_input $delay] getNet]
+          set old [[clock_output $delay] getNet]
+          odb::dbInst_destroy $delay
+          odb::dbNet_destroy $old
+          estimate_parasitic_net_of $cell
+        } else {
+          swap_clock_cell $delay $choice
+          lappend delays $delay
+        }
+      }
+    }
+  }
+  list $target $resized $twins $delays
 }
