@@ -132,12 +132,11 @@ $(BUILD)/5_route.odb: $(BUILD)/stamps/antenna.sum $(VIEWS)
 
 # ECO rounds: slew, load and hold repaired on extracted parasitics, twice, so that the nets that the first
 # round makes are judged on their wires in the second; a third round sizes alone, on the wires of the
-# second round's hold buffers. Round 0 before them gives the clock sinks behind the macros a twin of their
-# leaf buffer (band_twins in flow/lib/clock.tcl), which takes every register clock pin under the sign-off
-# command's 150 ps and puts the own core skew over its target (runs/2026-12-23-back11.rst); BAND_TWINS=0
-# leaves it out (run back-8). Extraction runs in a session of its own, since it rewrites the wires in a
-# way the detailed router misreads.
-BAND_TWINS ?= 1
+# second round's hold buffers. The tree stage stands a leaf beside every group of clock sinks behind the
+# macros, so the ECO stage adds no clock cell. Round 0, which gave those sinks a twin of their leaf buffer
+# after routing (band_twins in flow/lib/clock.tcl, release 1.0), runs only with BAND_TWINS=1. Extraction
+# runs in a session of its own, since it rewrites the wires in a way the detailed router misreads.
+BAND_TWINS ?= 0
 export BAND_TWINS
 $(BUILD)/5_eco.odb: $(BUILD)/stamps/eco.sum $(VIEWS)
 	$(if $(filter 1,$(BAND_TWINS)),ECO_ROUND=0 $(OPENROAD) -no_init -exit -threads $(THREADS) -log $(BUILD)/5_3_eco0_extract.log flow/eco_extract.tcl)

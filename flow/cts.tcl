@@ -70,24 +70,26 @@ check_placement_but_srams
 estimate_parasitics -placement
 
 # CORE TREE
-# Every clk_core sink is reached through the same stages: a clkbuf_16 at the pin, four inverter levels
-# (centre, half, column, tap) and one leaf cell beside its sinks. A leaf is a clkbuf_4 for free registers and
-# SRAM clock pins, or a copy of the clock gate for gated registers, so that no gate has a tree below it and
-# every branch is balanced by construction. Leaves and taps never take sinks from two regions (the central
-# band, the north side and the south side), so the strips behind the macros get leaves and taps of their own,
-# which their column's net reaches through the nearest channel.
+# Every clk_core sink is reached through the same stages: a clkinv_16 at the pin, five inverter levels
+# (centre, branch, region, column, tap) and one leaf cell beside its sinks. A leaf is a clkbuf_8 for free
+# registers and SRAM clock pins, or a copy of the clock gate for gated registers, so that no gate has a tree
+# below it. The branch inverters stand together beside the centre inverter, at the middle of the sinks, and
+# each drives the long wire out to two region inverters: so the nets that cross the die each carry two loads,
+# and the centre's net, which carries six, is short. Leaves and taps never take sinks from two regions (the
+# central band, the north side and the south side), so the strips behind the macros get leaves and taps of
+# their own, which their column's net reaches through the nearest channel.
 set free_leaf {sky130_fd_sc_hd__clkbuf_8 14 120}  ;# cell, sinks, span (um, half perimeter of the sinks)
 set gate_leaf {sky130_fd_sc_hd__sdlclkp_4 8 100}
 set trunk_levels {
   tap     sky130_fd_sc_hd__clkinv_8  14 100000
-  column  sky130_fd_sc_hd__clkinv_16  6 450
-  sixth   sky130_fd_sc_hd__clkinv_16  4 900
-  quarter sky130_fd_sc_hd__clkinv_16  4 0
-  half    sky130_fd_sc_hd__clkinv_16  2 0
+  column  sky130_fd_sc_hd__clkinv_16  4 400
+  region  sky130_fd_sc_hd__clkinv_16 12 0
+  branch  sky130_fd_sc_hd__clkinv_16  6 0
   centre  sky130_fd_sc_hd__clkinv_16  1 0
 }
+set star_levels {branch}            ;# levels whose cells stand together at the middle of the level below
 set side_tap_span 700               ;# um, leaves of one tap behind a macro row
-set pin_cell sky130_fd_sc_hd__clkbuf_16
+set pin_cell sky130_fd_sc_hd__clkinv_16
 set dbu [$block getDbUnitsPerMicron]
 set port_net [[$block findBTerm clk_core] getNet]
 
@@ -178,7 +180,7 @@ foreach {level master size span} $trunk_levels {
   }
   set next {}
   foreach group $partition {
-    lassign [item_centroid $group] x y
+    lassign [item_centroid [expr {$level in $star_levels ? $nodes : $group}]] x y
     set region [lindex $group 0 3]
     if {$region ne "C"} {
       # A tap of leaves behind a macro row stands at the nearest channel's mouth in the band, so its net
@@ -207,17 +209,23 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 legalize -max_displacement {400 40}
 
 # BALANCE
-# Each level, from the top, is balanced by cell size on placement estimates, so no delay cell is needed.
+# Each level, from the top, is balanced on the sinks below each cell (the middle of its earliest and latest)
+# on placement estimates: by cell size first, with the transition at its loads under 0.36 ns on the trunk
+# and 0.23 ns at the leaves (at the slow corner, for 150 ps at the typical one), then by a delay cell at the
+# input of a cell still early by more than the smallest delay cell gives.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set delay_cells {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set delay_cells {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s18_1
+  sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1}
 set balance {}
 set tree_delays {}
-foreach level {half quarter sixth column tap leaf} {
-  lassign [balance_level [dict get $level_cells $level] 0.03 0.23] resized latest delays
+foreach level {branch region column tap leaf} {
+  # At the leaves, where the skew target leaves room, a delay cell goes in only for a gap of 0.25 ns.
+  lassign [expr {$level eq "leaf" ? {0.05 0.23 0.25} : {0.03 0.36 0.15}}] tolerance max_slew min_delay
+  lassign [balance_subtrees [dict get $level_cells $level] $tolerance $max_slew $delay_cells $min_delay] resized target delays
   lappend balance $level $resized
   lappend tree_delays {*}$delays
-  puts [format "clk_core balance: %d %s cells resized, %d delay cells, latest load arrival %.3f ns" $resized $level [llength $delays] $latest]
+  puts [format "clk_core balance: %d %s cells resized, %d delay cells, target %.3f ns" $resized $level [llength $delays] $target]
 }
 lappend counts delay_cells [llength $tree_delays]
 legalize

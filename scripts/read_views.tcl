@@ -138,6 +138,7 @@ switch -glob $check {
       dict set ports $name [string tolower [$mterm getIoType]]
       set expected [expr {[string match smp_* $name] ? "west" : [string match m_axis_* $name] ? "east" : "south"}]
       set layer [expr {$expected eq "south" ? $pin_layer_bottom : $pin_layer_side}]
+      if {$name in {clk_core clk_reg clk_sample}} { set layer $clock_pin_layer }
       set shapes 0
       foreach mpin [$mterm getMPins] {
         foreach box [$mpin getGeometry] {

@@ -798,3 +798,134 @@ proc trim_level {cells percentile late early max_slew max_splits prefix {beside 
   }
   list $target $resized $twins $delays
 }
+
+# The clock sinks (register and SRAM clock pins, as STA pins) below a clock cell, through every clock cell
+# between.
+proc subtree_sinks {cell} {
+  set sinks {}
+  set queue [list $cell]
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    foreach iterm [[[clock_output $current] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {__(clk)?(buf|inv|dlybuf)|__s?dlclkp_} [[$inst getMaster] getName]]} {
+        lappend queue $inst
+      } else {
+        lappend sinks [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  return $sinks
+}
+
+# The middle of the earliest and latest late arrivals at pins, and the worst transition at a cell's loads.
+proc sink_middle {pins} {
+  set times [lmap pin $pins { clock_arrival $pin }]
+  expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}
+}
+proc load_slew {cell} {
+  set slew 0.0
+  foreach iterm [[[clock_output $cell] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set slew [expr {max($slew, [get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max])}]
+  }
+  return $slew
+}
+
+# Cells of one tree level balanced on the sinks below them: the middle of each cell's earliest and latest
+# sink is brought to the latest such middle in the level. Cells later than the level's median by more than
+# the tolerance (ns) first take the largest size that helps. Early cells then take the size that brings them
+# nearest the target without passing it by more than the tolerance, with the transition at their loads
+# under max_slew (ns); a cell still early by more than min_delay (ns) gets the delay cell at its input that
+# brings it nearest. Returns {resized target delays}.
+proc balance_subtrees {cells tolerance max_slew delay_masters min_delay} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  # a cell whose loads see more than max_slew takes the smallest larger size that brings them under it
+  set resized 0
+  foreach cell $cells {
+    set master [[$cell getMaster] getName]
+    set sizes [family_sizes $master]
+    foreach larger [lrange $sizes [expr {[lsearch $sizes $master] + 1}] end] {
+      if {[load_slew $cell] <= $max_slew} break
+      swap_clock_cell $cell $larger
+      incr resized
+    }
+  }
+  set sinks [dict create]
+  set middles [dict create]
+  foreach cell $cells {
+    dict set sinks $cell [subtree_sinks $cell]
+    dict set middles $cell [sink_middle [dict get $sinks $cell]]
+  }
+  set sorted [lsort -real [dict values $middles]]
+  set median [lindex $sorted [expr {[llength $sorted] / 2}]]
+  foreach cell $cells {
+    set middle [dict get $middles $cell]
+    if {$middle <= $median + $tolerance} continue
+    set master [[$cell getMaster] getName]
+    set sizes [family_sizes $master]
+    foreach larger [lrange $sizes [expr {[lsearch $sizes $master] + 1}] end] {
+      swap_clock_cell $cell $larger
+      set trial [sink_middle [dict get $sinks $cell]]
+      if {$trial >= $middle - 0.005} {
+        swap_clock_cell $cell $master
+        break
+      }
+      set master $larger
+      set middle $trial
+      incr resized
+    }
+    dict set middles $cell $middle
+  }
+  set target [tcl::mathfunc::max {*}[dict values $middles]]
+  set delays {}
+  foreach cell $cells {
+    set middle [dict get $middles $cell]
+    if {$target - $middle <= $tolerance} continue
+    set master [[$cell getMaster] getName]
+    set best $master
+    set best_gap [expr {$target - $middle}]
+    foreach smaller [lreverse [lrange [family_sizes $master] 0 [expr {[lsearch [family_sizes $master] $master] - 1}]]] {
+      swap_clock_cell $cell $smaller
+      set trial [sink_middle [dict get $sinks $cell]]
+      if {[load_slew $cell] > $max_slew || $trial > $target + $tolerance} break
+      if {abs($target - $trial) < abs($best_gap)} { set best $smaller; set best_gap [expr {$target - $trial}] }
+    }
+    swap_clock_cell $cell $best
+    if {$best ne $master} { incr resized }
+    if {$best_gap <= $min_delay || ![llength $delay_masters]} continue
+
+    # a delay cell at the input, beside the cell
+    set input [clock_input $cell]
+    set box [$cell getBBox]
+    set name "[$cell getName]_delay"
+    set net [clock_cell $name [lindex $delay_masters 0] [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+      [expr {[$box yMin] / double($dbu) - 1.36}] [$input getNet]]
+    $input disconnect
+    $input connect $net
+    set delay [$block findInst $name]
+    estimate_parasitic_net_of $delay
+    set choice ""
+    set choice_gap $best_gap
+    foreach delay_master $delay_masters {
+      swap_clock_cell $delay $delay_master
+      set trial [sink_middle [dict get $sinks $cell]]
+      if {$trial > $target + $tolerance} continue
+      if {abs($target - $trial) < abs($choice_gap)} { set choice $delay_master; set choice_gap [expr {$target - $trial}] }
+    }
+    if {$choice eq ""} {
+      set old [[clock_output $delay] getNet]
+      $input disconnect
+      $input connect [[clock_input $delay] getNet]
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $old
+      estimate_parasitic_net_of $cell
+    } else {
+      swap_clock_cell $delay $choice
+      lappend delays $delay
+    }
+  }
+  list $resized $target $delays
+}
