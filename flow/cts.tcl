@@ -220,8 +220,8 @@ set delay_cells {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_s
 set balance {}
 set tree_delays {}
 foreach level {branch region column tap leaf} {
-  # At the leaves, where the skew target leaves room, a delay cell goes in only for a gap of 0.25 ns.
-  lassign [expr {$level eq "leaf" ? {0.05 0.23 0.25} : {0.03 0.36 0.15}}] tolerance max_slew min_delay
+  # At the leaves, where the skew target leaves room, a delay cell goes in only for a gap of 0.3 ns.
+  lassign [expr {$level eq "leaf" ? {0.05 0.23 0.30} : {0.03 0.36 0.15}}] tolerance max_slew min_delay
   lassign [balance_subtrees [dict get $level_cells $level] $tolerance $max_slew $delay_cells $min_delay] resized target delays
   lappend balance $level $resized
   lappend tree_delays {*}$delays

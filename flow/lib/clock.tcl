@@ -912,7 +912,7 @@ proc balance_subtrees {cells tolerance max_slew delay_masters min_delay} {
     foreach delay_master $delay_masters {
       swap_clock_cell $delay $delay_master
       set trial [sink_middle [dict get $sinks $cell]]
-      if {$trial > $target + $tolerance} continue
+      if {$trial > $target + $tolerance || [load_slew $delay] > $max_slew} continue
       if {abs($target - $trial) < abs($choice_gap)} { set choice $delay_master; set choice_gap [expr {$target - $trial}] }
     }
     if {$choice eq ""} {
