@@ -228,6 +228,13 @@ check-views: $(HANDOFF) $(foreach m,$(MODELS),$(BUILD)/handoff/tcr_$(m).lib)
 check-clock: $(BUILD)/6_final.odb $(BUILD)/handoff/tcr_slow.spef
 	CHECK_DB=$(BUILD)/6_final.odb CHECK_SPEF=$(BUILD)/handoff/tcr_slow.spef $(OPENROAD) -no_init -exit -log $(BUILD)/clock_report.log scripts/clock_report.tcl
 
+# The clock-tree picture (doc/images/clock_tree.png is this target's output for the run of record).
+TREE_DB ?= $(BUILD)/6_final.odb
+.PHONY: tree-picture
+tree-picture: $(TREE_DB)
+	CHECK_DB=$(TREE_DB) PICTURE_DATA=$(BUILD)/clock_tree.txt $(OPENROAD) -no_init -exit -log $(BUILD)/tree_picture.log scripts/tree_picture.tcl
+	python3 scripts/tree_picture.py $(BUILD)/clock_tree.txt $(BUILD)/clock_tree.png 1400
+
 check-derated: $(BUILD)/6_final.odb $(BUILD)/handoff/tcr_slow.spef $(BUILD)/handoff/tcr_fast.spef
 	CHECK_DB=$(BUILD)/6_final.odb CHECK_SPEF=$(BUILD)/handoff/tcr_slow.spef CHECK_SPEF_FAST=$(BUILD)/handoff/tcr_fast.spef \
 	  $(OPENROAD) -no_init -exit -threads $(THREADS) -log $(BUILD)/derated_slack.log scripts/derated_slack.tcl
