@@ -27,7 +27,7 @@ while {$antennas && $rounds < 4} {
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
-  detailed_route_retrying $build_dir/5_route.log -output_drc $build_dir/5_route.drc -verbose 1
+  detailed_route_retrying -output_drc $build_dir/5_route.drc -verbose 1
   set antennas [check_antennas]
   puts $report "round $rounds: antenna violations $antennas"
 }

@@ -318,25 +318,26 @@ proc check_opens {report_file {nets {}}} {
 }
 
 # Detailed routing that survives DRT-1231, a pin left without an access point after an incremental change,
-# on nets that the change did not touch. The router names the pins in the session's log only. The wires of
+# on nets that the change did not touch. The router names the pins in its messages only, which are read
+# back from a copy of the output. The wires of
 # every net on those cells are removed and the route run again; a cell named a second time also loses the
 # antenna diodes that abut it, which the next antenna round puts back elsewhere. Anything else, or a third
 # failure, stops the stage. Returns the count of retries.
-proc detailed_route_retrying {log args} {
+proc detailed_route_retrying {args} {
   set block [ord::get_db_block]
   set named [dict create]
   for {set try 0} {1} {incr try} {
-    if {![catch {detailed_route {*}$args} message]} { return $try }
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$args} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} { return $try }
     fail_if {![string match *DRT-1231* $message] || $try >= 2} "detailed_route: $message"
-    set file [open $log]
-    set text [read $file]
-    close $file
     set cells {}
     foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
       set cell [join [lrange [split $pin /] 0 end-1] /]
       if {$cell ni $cells} { lappend cells $cell }
     }
-    fail_if {![llength $cells]} "detailed_route: DRT-1231 without a pin in $log"
+    fail_if {![llength $cells]} "detailed_route: DRT-1231 without a pin named in its messages"
     foreach name $cells {
       set inst [$block findInst $name]
       fail_if {$inst eq "NULL"} "detailed_route: DRT-1231 on $name, which is not in the block"
