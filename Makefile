@@ -127,8 +127,15 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/stamps/grt.sum $(VIEWS)
 $(BUILD)/5_2_route.odb: $(BUILD)/stamps/route.sum $(VIEWS)
 	$(OPENROAD) -no_init -exit -threads $(THREADS) -log $(BUILD)/5_2_route.log flow/route.tcl
 
+# The antenna stage exits with 3 when the router met DRT-1231 (flow/lib/opens.tcl), and runs again, up to
+# three times, from the database it left.
 $(BUILD)/5_route.odb: $(BUILD)/stamps/antenna.sum $(VIEWS)
-	$(OPENROAD) -no_init -exit -threads $(THREADS) -log $(BUILD)/5_route.log flow/antenna.tcl
+	rm -f $(BUILD)/5_route_retry.odb $(BUILD)/5_route_retry.odb.next
+	for try in 1 2 3; do \
+	  $(OPENROAD) -no_init -exit -threads $(THREADS) -log $(BUILD)/5_route$$( [ $$try = 1 ] || echo _try$$try ).log flow/antenna.tcl; \
+	  status=$$?; [ $$status = 3 ] || exit $$status; \
+	  mv $(BUILD)/5_route_retry.odb.next $(BUILD)/5_route_retry.odb; \
+	done; echo "antenna stage: DRT-1231 in three sessions"; exit 1
 
 # ECO rounds: slew, load and hold repaired on extracted parasitics, twice, so that the nets that the first
 # round makes are judged on their wires in the second; a third round sizes alone, on the wires of the

@@ -7,7 +7,10 @@ source [file dirname [info script]]/lib/clock.tcl
 set_thread_count $::env(THREADS)
 
 set ::clock_tree_built 1
-load_stage $build_dir/5_2_route.odb func
+# A session that met DRT-1231 leaves its database as 5_route_retry.odb (lib/opens.tcl), and make starts
+# the stage again from it.
+set retry_db $build_dir/5_route_retry.odb
+load_stage [expr {[file exists $retry_db] ? $retry_db : "$build_dir/5_2_route.odb"}] func
 
 # ANTENNA ROUNDS
 # Each round repairs what the routed wires show and routes the changed nets again. A round reroutes the
@@ -16,9 +19,15 @@ load_stage $build_dir/5_2_route.odb func
 # marker (run back-2), so the trunk nets' wires are removed and routed again from their guides.
 # The repair's incremental global route drops the trunk rule where it meets overflow (GRT-0273), so the
 # clock report is read after this stage.
+set retried [file exists $retry_db]
 set rounds 0
+if {$retried} {
+  # the nets whose wires the last session removed are routed first
+  detailed_route_retrying $retry_db.next -output_drc $build_dir/5_route.drc -verbose 1
+}
 set antennas [check_antennas]
 set report [open $build_dir/5_route.rpt w]
+if {$retried} { puts $report "started again from $retry_db after DRT-1231" }
 puts $report "antenna violations after detailed routing $antennas"
 while {$antennas && $rounds < 4} {
   incr rounds
@@ -27,7 +36,7 @@ while {$antennas && $rounds < 4} {
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
-  detailed_route_retrying -output_drc $build_dir/5_route.drc -verbose 1
+  detailed_route_retrying $retry_db.next -output_drc $build_dir/5_route.drc -verbose 1
   set antennas [check_antennas]
   puts $report "round $rounds: antenna violations $antennas"
 }

@@ -354,7 +354,7 @@ foreach net [$block getNets] {
 puts $report "round: [llength $changed] cells new or resized, $shifted neighbours moved aside, [dict size $rerouted] nets routed again, hold margin $eco_hold_margin ns"
 
 # DETAILED ROUTE AND ANTENNA ROUNDS
-detailed_route_retrying -output_drc $build_dir/$eco_out.drc -verbose 1
+detailed_route_retrying "" -output_drc $build_dir/$eco_out.drc -verbose 1
 set rounds 0
 set antennas [check_antennas]
 puts $report "antenna violations after detailed routing $antennas"
@@ -369,7 +369,7 @@ while {$antennas && $rounds < 4} {
   foreach net [$block getNets] {
     if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
-  detailed_route_retrying -output_drc $build_dir/$eco_out.drc -verbose 1
+  detailed_route_retrying "" -output_drc $build_dir/$eco_out.drc -verbose 1
   set antennas [check_antennas]
   puts $report "round $rounds: antenna violations $antennas"
 }

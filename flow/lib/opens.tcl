@@ -319,44 +319,33 @@ proc check_opens {report_file {nets {}}} {
 
 # Detailed routing that survives DRT-1231, a pin left without an access point after an incremental change,
 # on nets that the change did not touch. The router names the pins in its messages only, which are read
-# back from a copy of the output. The wires of
-# every net on those cells are removed and the route run again; a cell named a second time also loses the
-# antenna diodes that abut it, which the next antenna round puts back elsewhere. Anything else, or a third
-# failure, stops the stage. Returns the count of retries.
-proc detailed_route_retrying {args} {
+# back from a copy of the output. A route run again in the same session after the error kept 1,061
+# violations that no iteration removed (run r1c), so the wires of every net on the named cells are removed,
+# the database is written to retry_db and the session exits with code 3, for make to run the stage again
+# from it in a new session. Without a retry_db, or on any other error, the stage stops.
+proc detailed_route_retrying {retry_db args} {
   set block [ord::get_db_block]
-  set named [dict create]
-  for {set try 0} {1} {incr try} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$args} message]
-    set text [utl::teeStringEnd]
-    if {!$failed} { return $try }
-    fail_if {![string match *DRT-1231* $message] || $try >= 2} "detailed_route: $message"
-    set cells {}
-    foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-      set cell [join [lrange [split $pin /] 0 end-1] /]
-      if {$cell ni $cells} { lappend cells $cell }
-    }
-    fail_if {![llength $cells]} "detailed_route: DRT-1231 without a pin named in its messages"
-    foreach name $cells {
-      set inst [$block findInst $name]
-      fail_if {$inst eq "NULL"} "detailed_route: DRT-1231 on $name, which is not in the block"
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-      }
-      dict incr named $name
-      if {[dict get $named $name] < 2} continue
-      set box [$inst getBBox]
-      foreach other [$block getInsts] {
-        if {![string match *diode* [[$other getMaster] getName]]} continue
-        set other_box [$other getBBox]
-        if {[$other_box xMax] < [$box xMin] - 460 || [$other_box xMin] > [$box xMax] + 460 || \
-            [$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax]} continue
-        puts "detailed_route: diode [$other getName] beside $name removed"
-        odb::dbInst_destroy $other
-      }
-    }
-    puts "detailed_route: DRT-1231 on [join $cells {, }], their nets' wires removed, routing again"
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$args} message]
+  set text [utl::teeStringEnd]
+  if {!$failed} return
+  fail_if {![string match *DRT-1231* $message]} "detailed_route: $message"
+  set cells {}
+  foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    set cell [join [lrange [split $pin /] 0 end-1] /]
+    if {$cell ni $cells} { lappend cells $cell }
   }
+  fail_if {![llength $cells]} "detailed_route: DRT-1231 without a pin named in its messages"
+  fail_if {$retry_db eq ""} "detailed_route: DRT-1231 on [join $cells {, }]"
+  foreach name $cells {
+    set inst [$block findInst $name]
+    fail_if {$inst eq "NULL"} "detailed_route: DRT-1231 on $name, which is not in the block"
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+  }
+  write_db $retry_db
+  puts "detailed_route: DRT-1231 on [join $cells {, }]; their nets' wires removed, $retry_db written for a new session"
+  exit 3
 }
