@@ -168,9 +168,9 @@ Clock tree review
 The clock section of the plan (the sink census, the structure in the flow and the structure
 under development with its level budget) was reviewed by a reviewer who had only the
 requirements and the plan, working the cases below from the kit's Liberty and a wire model
-fitted to the plan's own level table. No fix is in the flow yet, since the structure under
-development is not in the flow. Each fix is the next build's design rule, and the tree stage's
-clock report covers it.
+fitted to the plan's own level table. The findings were made on design 1 of the plan. The
+structure now in the flow (design 3, record ``2026-12-23-tree2``) answers them as listed after
+the table, from the tree stage of run back-14.
 
 .. list-table::
    :header-rows: 1
@@ -260,3 +260,23 @@ clock report covers it.
      - low
      - Restate the stage costs from the level table.
      - none needed
+
+Status at the tree stage of run back-14 (placement parasitics; the routed figures are in the
+record of the run):
+
+* C1, C5: the long wires now carry two loads each (branch nets, 0.389 ns of transition), and
+  no level is over 0.4 ns; the balance works on the sinks below each cell, which took the
+  skew to 0.437 ns. The branch nets keep the least margin. The two sinks of C5 are not
+  tracked by name, since the earliest and latest of each build are reported instead.
+* C2: the levels add up to a latest of 3.165 ns and a spread of 0.437 ns, inside 3.2 and 0.45
+  ns, with 532 delay cells.
+* C3: leaves stop downsizing at 0.23 ns at the slow corner.
+* C4: few-sink leaves are not merged; the early ones get a delay cell (475 at the leaves).
+* C6: the regions are still cut at the band's edges, not the macros' port edges. Open.
+* C7: the enable nets of the copied gates are left to the resizer after the tree; the gating
+  checks are timed by the sign-off command. The enable was not registered beside the copies.
+* C8: the register tree's window is checked at the slow corner only (2.842 to 3.019 ns inside
+  the core's 2.728 to 3.165 ns). Open at the fast corner.
+* C9: the trunks through the PB2 to PB3 channel were not counted; global routing ended with no
+  overflow.
+* C10: the plan's stage costs are now read from the tree stage's level table.

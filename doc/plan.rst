@@ -489,76 +489,86 @@ to 176, eight have 80, nine have 64, and the other 46 have 6 to 45.
 Structure in the flow
 ~~~~~~~~~~~~~~~~~~~~~
 
-The core tree is built by the flow in two parts. A trunk of our own starts at a clkbuf_16 on
-the pin and continues with clkinv_16 inverters at the sinks' middle, at each half, at each of
-four columns of equal sink count and at three row taps in each column, so that every register
-sees the same four inversions. The clock gates sit on taps of their own, fed by a second
-inverter in each column, and a gate with more than 140 registers behind it hangs on its half's
-net. The tree builder then makes the local trees below the taps and the gates, and the root
-buffer it puts behind each tap is removed. Leaves that arrive more than 0.35 ns before the
-latest get delay cells, and each SRAM clock pin gets a buffer of its own driven from the net
-above the nearest leaf buffer that no clock gate feeds. After routing, the first ECO round
-gives each leaf buffer whose registers stand behind a macro a copy amid those registers (band
-twins), which keeps every register clock pin under 150 ps at the typical corner.
+The flow builds the whole core tree itself at the tree stage (design 3 of the record
+``2026-12-23-tree2``), and the ECO stage adds no clock cell. Every core sink sees the same
+stages:
 
-A clkbuf_16 stage costs 0.4 to 0.5 ns at the slow corner with the derates, and a clkinv_16
-stage 0.2 to 0.3 ns at light loads (0.36 to 0.53 ns and 0.60 to 0.83 ns at the loads of the
-level table below), which is why the trunk is built of inverters. The register tree is
-delayed at its root until its registers' mean arrival matches the core registers', and the
-sample clock gets a clkbuf_16 on its pin ahead of a stock tree. The three clock pins are on
-met4, the trunk's vertical layer. The trunk nets, from each pin to the last buffer level,
-carry a rule of twice the minimum width and spacing on met3 and met4 from global routing on,
-and every routing stage fails on a trunk net that has lost it.
+* a clkinv_16 beside the pin, whose net runs through the channel between PB2 and PB3 to the
+  middle of the sinks;
+* a clkinv_16 there (the centre), and beside it six branch inverters, so that the centre's net
+  carries six loads over a few microns;
+* each branch drives the long wire out to two of twelve region inverters, so no net that
+  crosses the die carries more than two loads;
+* columns of up to 4 taps within 400 um, taps of up to 14 leaves, and one leaf cell beside its
+  sinks: a clkbuf_8 for up to 14 free registers or SRAM clock pins within 120 um, or a copy of
+  the clock gate (sdlclkp_4) for up to 8 of its registers within 100 um. So every sink sees six
+  inversions and one leaf, and no gate has a tree below it.
 
-This structure misses two targets on release 1.0 (core skew 0.749 ns, insertion delay 3.860
-ns). The twins draw trunk nets of the second and third level into the strips, nothing
-balances the tree after them, and the deepest gated branch has three buffer levels below its
-gate.
+Leaves and taps never mix the band with a side. A tap of leaves behind a macro row stands at
+the mouth of the nearest channel, so its net runs out through the channel and its leaves stand
+in the band behind the macro beside their registers.
 
-Structure under development
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+The gates are copied because the largest ones (the correlator history gate with 504 registers
+over 850 um, the re-estimator's with 452 over 1,000 um, seven more with 112 to 176) would
+otherwise need a tree of three levels below them, which does not fit in 3.5 ns once the trunk
+above is counted (release 1.0's deepest gated branch). Each copy shares its gate's enable and
+test enable. The copies are netlist changes of the flow, so equivalence, gate-level simulation
+and the scan shift are run on the final netlist.
 
-The replacement gives every core sink the same stages, built and balanced at the tree stage,
-with no clock cell added after routing:
+Each level, from the branches down, is then balanced on the sinks below each cell: the middle
+of a cell's earliest and latest sink is brought to the latest such middle of its level, by
+size first and then by a delay cell at the cell's input where the gap is larger than a size
+step gives (0.15 ns on the trunk, 0.3 ns at the leaves). A cell whose loads see more than 0.36
+ns of transition is sized up first; the leaves stop downsizing at 0.23 ns at the slow corner,
+which keeps the clock pins under 150 ps at the typical one.
 
-* a clkinv_16 at the pin and five inverter levels (centre, halves, sixths, columns, taps),
-  so every sink sees six inversions;
-* one leaf cell beside its sinks: a clkbuf_8 for up to 14 free registers or SRAM clock pins
-  within 120 um, or a copy of the clock gate (sdlclkp_4) for up to 8 of its registers within
-  100 um, so no gate has a tree below it;
-* leaves and taps never mix the band with a side, and a tap of leaves behind a macro row
-  stands at the mouth of the nearest channel, so its net runs out through the channel;
-* each level from the top is balanced by cell size alone, and delay cells are a last resort.
+Level by level at the tree stage of run back-14 (placement parasitics, slow corner, OCV and the
+aging derate); arrivals are at the loads of the level's cells.
 
-The level budget below is the tree-stage estimate (placement parasitics, slow corner, OCV and
-the aging derate) of the first build of this structure (record ``2026-12-23-tree1``). Delays
-are from a cell's input to its output.
+=========  ============  =====  ======================  ==========  ===========
+level      cell          cells  out-arrival (ns)        transition  delay cells
+=========  ============  =====  ======================  ==========  ===========
+pin        clkinv_16     1      0.531                   0.276       0
+centre     clkinv_16     1      0.874                   0.226       0
+branch     clkinv_16*    6      1.266 to 1.343          0.389       0
+region     clkinv_16*    12     1.548 to 1.802          0.302       0
+column     clkinv_16*    46     1.762 to 2.110          0.314       6
+tap        clkinv_8*     129    2.066 to 2.590          0.361       51
+leaf       clkbuf_8*,    1,563  sinks 2.728 to 3.165    0.230       475
+                         sdlclkp_4*
+=========  ============  =====  ======================  ==========  ===========
 
-=========  ============  =====  =======  ==============  ===============
-level      cell          cells  fanout   wire box (um)   delay (ns)
-=========  ============  =====  =======  ==============  ===============
-pin        clkinv_16     1      1        1,139           0.34
-centre     clkinv_16     1      2        957             0.38
-half       clkinv_16     2      3        731 to 1,233    0.39 to 0.46
-sixth      clkinv_16     6      4        690 to 1,302    0.38 to 0.55
-column     clkinv_16     24     5 to 6   27 to 988       0.30 to 0.59
-tap        clkinv_8/16   127    1 to 14  102 to 840      0.23 to 0.46
-leaf       clkbuf_1-16   414    1 to 14  up to 122       0.27 to 0.56
-gate copy  sdlclkp_1-4   1,169  1 to 8   up to 100       0.35 to 0.61
-=========  ============  =====  =======  ==============  ===============
+\* the size the level starts from, which balancing changes (the tree has 25 clkinv_16, 103
+clkinv_8, 56 clkinv_4 and 11 smaller inverters).
 
 The budget is 3.2 ns of the 3.5 ns insertion target, leaving 0.3 ns for routed wires, and 0.45
-ns of the 0.6 ns skew target, leaving 0.15 ns for the change from placement to extracted
-parasitics. The first build reached a mean arrival of 3.04 ns, a latest of 3.49 ns and a skew
-of 0.96 ns, so it is not yet in the flow. Two causes limit it:
+ns of the 0.6 ns skew target, leaving 0.15 ns for the change to extracted parasitics. At the
+tree stage back-14 reaches a latest of 3.165 ns, a mean of 2.946 ns and a skew of 0.437 ns.
+The branch nets, at 0.389 ns, leave the least room under the 0.4 ns clock transition limit.
 
-* The upper levels are partitioned by count, so their wire loads differ by up to two to one
-  (sixths 0.38 to 0.55 ns, columns 0.30 to 0.59 ns), and one size step of a clock inverter
-  moves a stage by more than the gap it should close.
-* Leaves with few sinks come out early, and no size of a leaf cell makes a one-register
-  leaf as late as a full one. The build stopped downsizing at 0.30 ns of slow-corner
-  transition, which is too loose for 150 ps at the typical corner: the kit's ss to tt ratio
-  of 1.5 to 1.7 needs 0.23 ns (design review, C3 and C4).
+The register tree is delayed at its root until its registers' mean arrival matches the core
+registers', and the sample clock gets a clkbuf_16 on its pin ahead of a stock tree, each half
+of the die with a leaf net of its own. The three clock pins are on met4, the trunk's vertical
+layer. The trunk nets, from each pin to the last buffer level, carry a rule of twice the
+minimum width and spacing on met3 and met4, assigned after global routing, and every routing
+stage fails on a trunk net that has lost it.
+
+Designs tried
+~~~~~~~~~~~~~
+
+=========================================  =====  ======  ==========================================
+design (tree stage unless marked)          skew   latest  what limits it
+=========================================  =====  ======  ==========================================
+release 1.0: own trunk of four inverter    0.749  3.860   routed; the builder's local trees, a gate
+levels, builder's local trees, band twins                 with three levels below it, twins after
+after routing                                             routing that nothing balances again
+1 (1c): inverter levels cut by count and   0.761  3.624   upper nets differ two to one in wire; one
+span, gates copied, balanced by size                      size step moves a stage more than the gap
+2: builder over the copied gates           1.335  4.889   the builder clocks the gates 1 ns after the
+                                                          free registers' leaves
+3 (back-14): star root, balanced on the    0.437  3.165   532 delay cells; branch nets at 0.389 ns
+sinks below each cell                                     of transition
+=========================================  =====  ======  ==========================================
 
 Timing budget
 -------------

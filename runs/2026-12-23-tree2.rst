@@ -1,0 +1,119 @@
+Tree designs 2 and 3, and run back-14
+=====================================
+
+Release 1.0's core tree misses the skew (0.749 ns) and insertion delay (3.860 ns) targets,
+and design 1 (record ``2026-12-23-tree1``) missed them at the tree stage as well. This record
+covers the end of run back-13, two further tree designs of different structure, the choice of
+design 3 for the flow, and run back-14, which builds it from an empty folder.
+
+All tree-stage figures are late arrivals at the slow corner with OCV and the aging derate, on
+placement parasitics, read with ``scripts/clock_report.tcl`` and a per-level script on the scan
+database of commit 9f89ba8 (the floorplan of f33e63c). The per-level script was a scratch
+script of the session and is not in the repository.
+
+Run back-13, end
+----------------
+
+Back-13's ECO rounds 1 to 3 and final stage ran to the end on commit 9f89ba8: setup +0.157 ns
+and hold +0.016 ns after the last round, no transition miss. The sign-off command on its build
+ended ``SIGNOFF FAIL tcr (not signed off): 28 passed; failed: clocks, record``:
+
+* clocks: 15 of 7,037 register clock pins over 150 ps at the typical corner in both modes, the
+  worst 158.75 ps at ``u_dec.u_cb0.din0_q[11]_reg/CLK``, behind CB0;
+* record: ``excepted_endpoints`` 17,081 against 16,979 recorded for release 1.0.
+
+The own checks: core skew 0.594 ns (pass), insertion 3.740 ns (fail, mean 3.426 ns), register
+tree inside the core window, derated slack, scan shift (8 chains, 7,037 flops) and four-state
+pass; the trunk report fails (1,961 nets or segments), and the abstract's read-back failed on
+the three clock pins, which it still expected on met2. Commit 14017f8 expects them on the
+clock-pin layer; the read-back of back-13's abstract then passes.
+
+Design 2: the stock builder over copied gates
+---------------------------------------------
+
+Every clock gate is copied beside each group of up to 8 of its registers within 100 um, as in
+design 1, and the stock tree builder then builds the whole core tree above the gates and the
+free registers (``clock_tree_synthesis`` on ``clk_core`` with sink clustering).
+
+=====================================  =====  ========  ========  ========================
+build                                  skew   latest    mean      cells
+=====================================  =====  ========  ========  ========================
+2a, builder's defaults                 1.335  4.889     4.153     653 clkbuf_16, 1,135 gates
+2b, clusters of 12 within 100 um,      1.256  5.351     4.657     637 clkbuf, 1,135 gates
+400 um between buffers
+=====================================  =====  ========  ========  ========================
+
+The builder puts the gates' clock pins and the SRAMs (1,151 sinks) on a tree of their own and
+the 2,166 free registers on another, and clocks the gates about 1 ns after the registers'
+leaves (latest 4.889 ns through ``u_reest.u_gate.u_cell_copy2``, earliest 3.554 ns on a
+free register). The structure was dropped.
+
+Design 3: a star at the root
+----------------------------
+
+In design 1 the levels above the taps carried both the distance and the fanout: the halves
+and sixths drove 700 to 1,300 um of wire each, and cutting a level out (pin inverter, centre, 2
+halves, 8 eighths, columns, taps) took the halves to 0.495 ns of transition, over the 0.4 ns
+clock limit, at a latest of 3.430 ns and a skew of 0.636 ns. Design 3 separates the two. The
+branch inverters stand together beside the centre inverter at the middle of the sinks, where
+the net that feeds them is short, and each drives one long wire out to two region inverters.
+Below the regions, columns, taps and leaves are as in design 1.
+
+Each level is then balanced on the sinks below each cell rather than on its loads: the middle
+of a cell's earliest and latest sink is brought to the latest such middle of its level, first
+by size (a cell whose loads see more than 0.36 ns of transition is sized up before that), then
+by one delay cell at the cell's input where the gap is larger than the smallest delay cell
+gives. The leaves stop downsizing at 0.23 ns of transition (review finding C3).
+
+============================================  =====  ======  ======  ======  =====  ==========
+build                                         skew   latest  p50     delay   worst  note
+                                                                     cells   trans.
+============================================  =====  ======  ======  ======  =====  ==========
+s1: clkbuf_16 at the pin, 4 branches,         0.794  3.185   2.861   0       0.559  pin net
+8 regions, balanced by size on loads
+s2: as s1 with 12 regions, 46 columns         0.751  3.237   2.843   0       0.588  pin net
+s3: clkinv_16 pin and centre, 6 branches,     0.297  3.139   3.016   1,137   0.445  a delay
+12 regions, balanced on the sinks below                                             cell
+s4: delay cell at a leaf only for 0.25 ns     0.378  3.162   2.966   705     0.445  a delay
+                                                                                    cell
+back-14 tree stage: 0.3 ns at leaves, delay   0.437  3.165   2.942   532     0.389  branch
+cells bounded by the level's transition                                             nets
+============================================  =====  ======  ======  ======  =====  ==========
+
+With the same partition, the balance on the sinks below each cell took the skew from 0.79 to
+0.30 ns; the delay cells are the price of it. Each step from s3 to back-14 trades skew for
+fewer delay cells within the 0.45 ns budget. Back-14's tree stage, level by level
+(out-arrival is the arrival at the loads of the level's cells):
+
+.. code-block:: text
+
+   level              cells  out-arrival min..max (ns)  worst transition (ns)
+   pin (clkinv_16)    1      0.531                      0.276
+   centre             1      0.874                      0.226
+   branch             6      1.266..1.343               0.389
+   region             12     1.548..1.802               0.302
+   column             46     1.762..2.110               0.314   (6 delay cells)
+   tap                129    2.066..2.590               0.361   (51 delay cells)
+   leaf               1,563  sinks 2.728..3.165         0.230   (475 delay cells)
+
+   sinks 6,434: p1 2.776, p5 2.811, p50 2.942, p95 3.105, p99 3.139
+   earliest u_dec.g_lane[5].u_lane.magnitude_q[1]_reg/CLK 2.728 (gate copy under tap 69)
+   latest   u_dec.u_cb1.read1_issued_reg/CLK 3.165 (delay cells at tap 126 and leaf 319)
+   clk_reg 2.842 to 3.019 ns inside the core's 2.728 to 3.165 ns
+
+The core tree has 1,563 leaves (428 clkbuf leaves and 1,135 gate leaves: the 72 gates and 1,063
+copies), a pin inverter, 194 trunk inverters and 532 delay cells: 163 clkdlybuf4s18_1, 162
+clkdlybuf4s15_1, 41 clkdlybuf4s25_1 and the rest clkbuf_1 and clkbuf_2 (``scripts/clock_report.tcl``
+counts them by master). Their total delay was not summed.
+
+Design 1c through routing (r1c)
+-------------------------------
+
+Design 1c (commit 7179415) ran through ``make signoff`` at 6 threads as a first pass of copied
+gates through routing. Global routing ended with no overflow (setup -1.462 ns, the scan-enable
+input paths that the flow leaves free; fast hold +0.086 ns). The antenna stage then stopped on
+DRT-1231 (``_55409_/B`` without an access point) in the detailed route of its first round,
+which the routed database had passed. Run again in the same session with the wires of that
+cell's nets removed, the route kept 1,061 violations through all its iterations, against 2,544
+falling to 0 in back-13's first round. The antenna stage now leaves the database and exits,
+and make runs it again in a new session (commit 553e986).
