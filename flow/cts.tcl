@@ -118,6 +118,34 @@ foreach iterm [$port_net getITerms] {
 }
 
 # leaves
+set scan_enable_port_net [[$block findBTerm scan_en] getNet]
+set scan_enable_leaves {}
+foreach inst [$block getInsts] {
+  if {[regexp {^scan_enable_leaf_[0-9]+$} [$inst getName]]} { lappend scan_enable_leaves [list {*}[$inst getLocation] [[$inst findITerm X] getNet]] }
+}
+fail_if {![llength $scan_enable_leaves]} "no scan-enable leaf buffers"
+# Whether a net is the scan_en port's, directly or through buffers.
+proc from_scan_enable_port {net} {
+  for {set step 0} {$step < 20} {incr step} {
+    foreach bterm [$net getBTerms] { if {[$bterm getName] eq "scan_en"} { return 1 } }
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    if {$driver eq "" || ![regexp {__(clk)?buf_[0-9]+$} [[$driver getMaster] getName]]} { return 0 }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+proc nearest_scan_enable_leaf {x y} {
+  global scan_enable_leaves dbu
+  set best ""
+  set best_distance 1e30
+  foreach leaf $scan_enable_leaves {
+    lassign $leaf lx ly net
+    set distance [expr {abs($lx / double($dbu) - $x) + abs($ly / double($dbu) - $y)}]
+    if {$distance < $best_distance} { set best $net; set best_distance $distance }
+  }
+  return $best
+}
 set nodes {}
 set gate_used [dict create]
 dict for {key items} $groups { if {[lindex $key 0] ne "free"} { dict set gate_used [lindex $key 0] 0 } }
@@ -146,7 +174,13 @@ dict for {key items} $groups {
       $cell setLocation [expr {round($x * $dbu - [[$cell getMaster] getWidth] / 2)}] [expr {round($y * $dbu - [[$cell getMaster] getHeight] / 2)}]
       $cell setPlacementStatus PLACED
       set original [$block findInst $owner]
-      foreach pin {GATE SCE} { [$cell findITerm $pin] connect [[$original findITerm $pin] getNet] }
+      [$cell findITerm GATE] connect [[$original findITerm GATE] getNet]
+      # A copy's test enable comes from the nearest leaf of the scan-enable tree when its gate's is the
+      # scan_en port itself: hung on the port's net, 1,063 copies made the enable 0.87 ns later at every
+      # scan flop (run back-14, scan_en to u_seq.count[5]_reg -0.632 ns).
+      set enable_net [[$original findITerm SCE] getNet]
+      if {[from_scan_enable_port $enable_net]} { set enable_net [nearest_scan_enable_leaf $x $y] }
+      [$cell findITerm SCE] connect $enable_net
       set net [odb::dbNet_create $block ${owner}_copy${gate_copies}_clock]
       $net setSigType CLOCK
       [$cell findITerm GCLK] connect $net
@@ -220,8 +254,10 @@ set delay_cells {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_s
 set balance {}
 set tree_delays {}
 foreach level {branch region column tap leaf} {
-  # At the leaves, where the skew target leaves room, a delay cell goes in only for a gap of 0.3 ns.
-  lassign [expr {$level eq "leaf" ? {0.05 0.23 0.30} : {0.03 0.36 0.15}}] tolerance max_slew min_delay
+  # At the leaves, where the skew target leaves room, a delay cell goes in only for a gap of 0.3 ns. Their
+  # transition bound of 0.22 ns left 3 register clock pins at 150.97 ps at the typical corner at 0.23 ns
+  # (run back-14).
+  lassign [expr {$level eq "leaf" ? {0.05 0.22 0.30} : {0.03 0.36 0.15}}] tolerance max_slew min_delay
   lassign [balance_subtrees [dict get $level_cells $level] $tolerance $max_slew $delay_cells $min_delay] resized target delays
   lappend balance $level $resized
   lappend tree_delays {*}$delays
