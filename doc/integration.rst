@@ -200,7 +200,10 @@ Basis of the figures
 The layout, timing and hand-off views are those of run back-11, made from an empty build
 folder on a clean checkout of commit ``130042d`` (the band twins and the long-net repeaters of
 the ECO stage), on the RTL of commit ``cef86a0``; run back-12, on the release commit, gave the
-same figures. The sign-off command signs the block off; the targets that the project's own
-checks miss stand with their figures in the project's open list. The SRAMs have a typical-only view (25 °C), so every figure that
+same figures. The sign-off command signs that build off (release 1.0); the targets that the
+project's own checks miss stand with their figures in the project's open list. The flow on
+main builds a new core tree (run back-14), whose clock latencies are about 0.7 ns shorter
+(core registers' mean arrival 2.740 ns against 3.417 ns at the slow corner); it is not signed
+off, and its views are not a hand-off. The SRAMs have a typical-only view (25 °C), so every figure that
 involves an SRAM is an estimate: its read capture and its arcs at the slow and fast corners,
 and its share of power and static drop.

@@ -665,7 +665,10 @@ The SRAM groups are estimates, since the SRAM timing view is typical only.
 On the final layout of run back-11 (commit 130042d) the derate, views, floorplan, scan
 and four-state checks pass. The clock report fails on the core skew (0.749 ns) and the core
 insertion delay (3.860 ns), and the trunk report on 1,653 long stubs and 170 segments off any
-pin below met3. Those figures stand in signoff/pending.
+pin below met3. On run back-14 (design 3 of the core tree) the clock report passes (skew 0.548
+ns, insertion 3.037 ns), the views, floorplan, scan (with the clock gate copies) and four-state
+checks pass, the derate check fails on the scan group (-0.632 ns) and the trunk report on 2,485
+wrong nets or segments. Those figures stand in signoff/pending.
 
 Running
 -------

@@ -117,3 +117,94 @@ which the routed database had passed. Run again in the same session with the wir
 cell's nets removed, the route kept 1,061 violations through all its iterations, against 2,544
 falling to 0 in back-13's first round. The antenna stage now leaves the database and exits,
 and make runs it again in a new session (commit 553e986).
+
+Run back-14
+-----------
+
+Back-14 is ``make signoff`` at 8 threads from an empty build folder on a clean checkout of
+commit 830b686, with design 3 in the flow and ECO round 0 off. The checkout was moved to
+cb22c14 during the tree stage and to 553e986 during detailed routing; each move changed only
+the routing stages' retry on DRT-1231, before the stage that reads it, and the antenna stage,
+which ran with the new script under the recipe that make had already read, never met it.
+After the sign-off command, make's own checks began to route again, since the route stage's
+input had changed; they were stopped, and the same checks were run by make on the finished
+build with its final database and views held (``make -o``).
+
+* Global route: no overflow, 785 trunk nets, setup -1.566 ns in the flow's view (the scan-enable
+  input, which the flow leaves free), fast hold +0.086 ns.
+* Detailed route: no marker, no open net; antenna rounds 109, 4, 0.
+* ECO rounds 1 to 3: 42 drivers sized up for transition in round 1, 2 repeaters in round 2, no
+  transition miss left, no clock cell added; fast hold +0.074 ns after round 3.
+* Sign-off command: ``SIGNOFF FAIL tcr (not signed off): 27 passed; failed: slack, clocks,
+  record``.
+
+  - slack: setup at the slow corner in the functional mode -0.632 ns, ``scan_en`` to
+    ``u_seq.count[5]_reg/SCE``, 563 of 23,812 endpoints, 110.7 ns in all. The same path had
+    +0.449 ns on back-13. The scan enable reaches the flops' SCE 0.87 ns later than there, and
+    the worst endpoint is now a flop with a reset (sdfrbp), whose setup is 0.2 ns longer. The 1,063 gate copies took their test enable from the
+    original gates' net, which is the ``scan_en`` port's, buffered by the resizer, and so
+    loaded the port's net that every scan flop's enable became later. Commit 0ced845 gives
+    each copy its test enable from the nearest leaf of the scan-enable tree instead.
+  - clocks: 3 of 7,037 register clock pins over 150 ps at the typical corner, the worst
+    150.97 ps at ``u_dec.u_pb3.din0_q[16]_reg/CLK``. Commit 0ced845 bounds the leaves at 0.22
+    ns at the slow corner instead of 0.23 ns.
+  - record: the figures recorded for release 1.0 (excepted and timed endpoints, power, setup
+    slack) differ, as a new tree and a failed slack item make them.
+  - everything else passes, among it equivalence, gate-level simulation (24 of 24), LVS, DRC,
+    electrical (no clock net over 0.4 ns), the clk_core port skew and hold at both corners.
+
+* Own checks on the final layout (extracted slow corner, OCV and aging derate):
+
+  - ``scripts/clock_report.tcl``: core skew 0.548 ns (pass), insertion delay 3.037 ns (pass),
+    mean 2.740 ns; earliest ``u_dec.u_cb0.addr1_q[0]_reg/CLK`` 2.489 ns, latest
+    ``u_dec.u_pb3.read1_due_reg/CLK`` 3.037 ns; the register tree 2.610 to 2.780 ns inside.
+  - ``scripts/derated_slack.tcl``: fails on the scan group (-0.632 ns aged, -0.033 ns fresh),
+    the same scan-enable path; register to register +0.050 ns aged and +1.010 ns fresh, hold
+    +0.113 ns, and every other group passes.
+  - ``scripts/trunk_report.tcl``: fails, 2,485 wrong nets or segments on 785 trunk nets, among
+    them 54 segments below met3 that touch no pin; the first long stub is the pin inverter's
+    input, 5.4 um on met2.
+  - read-back of every hand-off view, floorplan at the final stage, scan shift (8 chains,
+    7,037 flops, 4,408 shift cycles, no miss, the gate copies included) and the four-state
+    check: pass.
+
+Before and after
+----------------
+
+================================  ==============  ==============  ==============
+figure                            release 1.0     back-13         back-14
+                                  (back-11)       (1.0 tree,      (design 3)
+                                                  new floorplan)
+================================  ==============  ==============  ==============
+core skew (ns, routed)            0.749           0.594           0.548
+core insertion, latest (ns)       3.860           3.740           3.037
+core insertion, mean (ns)         3.417           3.426           2.740
+earliest sink                     u_dec.u_pb2.    u_dec.u_pb1.    u_dec.u_cb0.
+                                  din0_q[20]      csb0_q          addr1_q[0]
+latest sink                       u_symbuf.u_sb0  u_loop.u_inter  u_dec.u_pb3.
+                                  .rdata1[31]     polator.y_q[15] read1_due
+clock cells, all clocks           1,734           -               2,553
+delay cells in the core tree      -               -               532 (228 ns
+                                                                  at the tree
+                                                                  stage)
+clock cells added after routing   band twins      29 band twins   none
+clock-tree cells' power (mW)      13.00           -               16.55
+total power (mW)                  61.898          -               65.407
+sign-off command                  PASS            FAIL (clocks,   FAIL (slack,
+                                                  record)         clocks, record)
+================================  ==============  ==============  ==============
+
+The clock cells and their power are summed over the cells of clkbuf, clkinv, clkdlybuf and
+sdlclkp masters in the sign-off command's per-instance power at its power corner; the power
+figures rest on the SRAMs' typical-only views and are estimates. Back-13's were not summed.
+The level-by-level delays of the tree stage are in the design 3 section above; the routed
+tree was not broken down by level.
+
+.. image:: ../doc/images/clock_tree.png
+   :width: 100%
+
+The clock tree of back-14's final database (``make tree-picture``): each net of the core tree
+drawn as straight lines from its driver to its loads, coloured by its driver's depth below the port (white the
+port's net, red the pin inverter's net to the centre, orange the centre's, yellow the branches',
+green the regions', cyan and blue the columns' and taps', purple and pink the leaves'; a delay
+cell adds a depth), over the SRAMs in grey.

@@ -117,6 +117,23 @@ back-13  cef86a0              global route,   -         -         -          0  
 back-13  cef86a0              global route    -1.521    -114.0    +0.048     0         -    -       -
 back-13  cef86a0              detailed route  -         -         -          -         0    -       -
 back-13  cef86a0              ECO round 0     +0.155    0         +0.039     -         -    -       -
+back-13  cef86a0              final, sign-off +0.157    0         +0.016     -         0    -       -
+                              FAIL (clocks,
+                              record)
+tree-2   cef86a0              clock tree,     -         -         -          -         -    -       -
+                              design 2
+tree-3   cef86a0              clock tree,     -         -         -          -         -    -       -
+                              design 3 (s1
+                              to s4)
+r1c      cef86a0              global route,   -1.462    -1111.5   +0.086     0         -    -       -
+                              design 1c
+back-14  cef86a0              global route,   -1.566    -1193.5   +0.086     0         -    -       -
+                              design 3
+back-14  cef86a0              detailed route  -         -         -          -         0    -       -
+back-14  cef86a0              ECO round 3     -0.641    -116.0    +0.074     -         0    -       -
+back-14  cef86a0              final, sign-off -0.632    -110.7    +0.113     -         0    -       -
+                              FAIL (slack,
+                              clocks, record)
 =======  ===================  ==============  ========  ========  =========  ========  ===  ======  ==========
 
 Back-2's, back-3's and back-4's detailed-route and final rows are read on wires extracted with
@@ -144,7 +161,15 @@ ran on back-11's tree database, and tree-1 is the tree stage of design 1 on back
 database, judged only by its clock figures (``2026-12-23-tree1.rst``). Back-13's rows are
 three tries on one checkout (commits f33e63c, 647bc21 and 2bee7ae, the same stages up to the
 clock tree); its second try stopped on two dropped trunk rules, and its later stages had not
-ended when these rows were written.
+ended when these rows were written; its final row is the sign-off command's slack and the flow's
+fast-corner hold (``2026-12-23-tree2.rst``). The tree-2 and tree-3 rows are tree-stage builds
+judged by their clock figures only. R1c is ``make signoff`` of design 1c (commit 7179415), which
+stopped in its antenna stage (DRT-1231). Back-14 is ``make signoff`` at 8 threads from an empty
+build folder on a clean checkout of commit 830b686, moved to cb22c14 during the tree stage and
+to 553e986 during detailed routing (changes to the routing stages' retry only, each in place
+before the stage that reads it, the antenna stage's recipe excepted, which make had read at the
+start and which never met its retry); its global-route, ECO and final setup rows are the flow's, led
+by the scan-enable input, and the final row's setup is the sign-off command's, on the same path.
 
 Records
 -------
@@ -171,3 +196,5 @@ Records
 * ``2026-12-23-tree1.rst``: the cause of the global-route overflow at the SRAM top edges and its
   fix, the trunk rule before global routing, and the first design of a new core tree, judged
   at the tree stage.
+* ``2026-12-23-tree2.rst``: the end of run back-13, tree designs 2 and 3 at the tree stage,
+  design 1c through routing (r1c), and run back-14 with design 3.
