@@ -7,9 +7,9 @@ covers the end of run back-13, two further tree designs of different structure, 
 design 3 for the flow, and run back-14, which builds it from an empty folder.
 
 All tree-stage figures are late arrivals at the slow corner with OCV and the aging derate, on
-placement parasitics, read with ``scripts/clock_report.tcl`` and a per-level script on the scan
-database of commit 9f89ba8 (the floorplan of f33e63c). The per-level script was a scratch
-script of the session and is not in the repository.
+placement parasitics, read with ``scripts/clock_report.tcl`` and a per-level script, on the scan
+database of run back-13 (the floorplan of f33e63c), except back-14's own tree stage. The
+per-level script is not in the repository.
 
 Run back-13, end
 ----------------
