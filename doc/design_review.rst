@@ -280,3 +280,98 @@ record of the run):
 * C9: the trunks through the PB2 to PB3 channel were not counted; global routing ended with no
   overflow.
 * C10: the plan's stage costs are now read from the tree stage's level table.
+
+Clock tree review, design 3
+---------------------------
+
+The clock section of the plan for design 3, with the record of runs back-14 and back-15, was
+reviewed by a reviewer who had not written it, from the plan, the record, the tree stage's code
+and the kit's Liberty. No flow or timing run was made for the review; wire figures come from a
+driver-plus-wire model that reproduces the branch level's 0.389 ns to about 10%. None of the
+fixes is in the flow yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - Routed skew leaves 0.056 ns to 0.6 ns on back-15 (0.544 ns). Extraction added about 0.11
+       ns to the tree stage's skew, three quarters of the 0.15 ns allowed. The latest sink at
+       the tree stage is reached through two delay cells.
+     - high
+     - Aim the tree stage at about 0.35 ns, balance again on global-route parasitics with the
+       trunk rule in place, and keep a delay cell from making its subtree the level's latest.
+     - ``scripts/clock_report.tcl`` on the routed database
+   * - D2
+     - A tap at a channel mouth drives about 440 um up the channel and up to 700 um of leaves
+       behind the macro (the code's side-tap span, not in the plan). The worst tap reaches 0.361
+       ns against the 0.36 ns bound with no size left.
+     - medium
+     - Limit a side tap's leaves to about 300 um, state the span in the plan, and report the
+       north and south sinks apart from the band's.
+     - the clock report split by region
+   * - D3
+     - The correlator history gate becomes at least 63 copies. Its enable then carries about 0.6
+       to 1.1 pF and needs about 1 ns of buffering, and the gating check, a leaf stage early
+       with 0.46 ns of setup, leaves about 8.7 ns of cell delay for the enable path against the
+       9.2 ns the RTL is staged for. The copies' test enables gather on the few scan-enable
+       leaves nearest the correlator.
+     - medium
+     - Report copies, enable load and gating-check slack per gate; give the two largest gates'
+       copies an enable tree built with the clock tree; limit copies per scan-enable leaf.
+     - sign-off slack (clock-gate group of ``scripts/derated_slack.tcl``: +0.709 ns aged on
+       back-14)
+   * - D4
+     - The branch nets reach 0.389 ns of transition at the tree stage, 0.011 ns under the 0.4 ns
+       limit; 15% more capacitance gives about 0.44 ns, and clkinv_16 has no larger size.
+     - high
+     - One branch inverter per region (twelve), with the centre split into two clkinv_16 of six
+       loads each; the stage count stays.
+     - sign-off electrical (passes on back-15); the level table on the routed database
+   * - D5
+     - The trunk report fails, yet the routing stages pass, since they check only that each
+       trunk net carries the rule, not its layers or widths. Most trunk nets of the core tree
+       are the short output nets of delay cells.
+     - high
+     - Make the routing stages fail on the trunk report's criteria, and give trunk nets a met3
+       to met4 layer range in global routing; fewer delay cells remove most short trunk nets.
+     - ``scripts/trunk_report.tcl`` after each routing stage
+   * - D6
+     - The 533 delay cells are justified only by the skew they bought. They add about 2.3 to 2.8
+       mW, close to the whole rise in clock power since 1.0, about 0.085 ns of OCV pessimism
+       each between their sinks and the rest, and arrive 0.02 to 0.03 ns early at the fast
+       corner relative to inverter delay. 476 of them sit at leaves and make up the taps' spread.
+     - medium
+     - Taps of matched load and span, one delay at the highest cell whose whole subtree is early,
+       delay cells strong enough for a trunk input; give count, delay, power and hold effect as
+       budget figures.
+     - the level table with delay cells per level; hold at the fast corner
+   * - D7
+     - The plan gave 0.23 ns for the leaves while the code had moved to 0.22 ns; a gate leaf
+       over the bound cannot be sized up (sdlclkp_4 is the largest).
+     - medium
+     - Bound gate leaves by estimated load (about 0.04 pF) as well as count, and split one that
+       stays over.
+     - sign-off clocks at the typical corner (139.31 ps on back-15)
+   * - D8
+     - The timing budget takes 0.3 ns of setup, but the scan flops' tables give up to 0.71 ns
+       (sdfrbp_1, falling data), which lowers the cell-delay limit to about 9.0 ns; the budget
+       has no term for the gating checks or the 0.5 ns port skew.
+     - low
+     - Take setup by flop type from the Liberty, state whether common-path pessimism is removed,
+       and add the two terms.
+     - ``scripts/derated_slack.tcl`` by group
+   * - D9
+     - The plan left out the side-tap span, the band taps' missing span limit and the copies'
+       test-enable source. The trunk gap of 0.15 ns has no effect, since the smallest delay
+       cell adds 0.32 to 0.47 ns there. The tap at the east end of the north row stands about
+       92 um off its channel. The level table's script is not in the repository.
+     - low
+     - Bring the plan to the code, raise the trunk gap to the smallest delay available, take the
+       channel mouth from the open channel, and commit the level script.
+     - review of the plan at each tree change

@@ -201,9 +201,10 @@ The layout, timing and hand-off views are those of run back-11, made from an emp
 folder on a clean checkout of commit ``130042d`` (the band twins and the long-net repeaters of
 the ECO stage), on the RTL of commit ``cef86a0``; run back-12, on the release commit, gave the
 same figures. The sign-off command signs that build off (release 1.0); the targets that the
-project's own checks miss stand with their figures in the project's open list. The flow on
-main builds a new core tree (run back-14), whose clock latencies are about 0.7 ns shorter
-(core registers' mean arrival 2.740 ns against 3.417 ns at the slow corner); it is not signed
-off, and its views are not a hand-off. The SRAMs have a typical-only view (25 °C), so every figure that
+project's own checks miss stand with their figures in the project's open list. Release 1.1
+builds a new core tree (run back-15, commit ``59b694d``), whose clock latencies are about 0.7
+ns shorter (core registers' mean arrival 2.737 ns against 3.417 ns at the slow corner), and its
+views are built the same way; the sign-off command passes on it, and its trunk report still
+fails. The SRAMs have a typical-only view (25 °C), so every figure that
 involves an SRAM is an estimate: its read capture and its arcs at the slow and fast corners,
 and its share of power and static drop.

@@ -502,7 +502,8 @@ stages:
 * columns of up to 4 taps within 400 um, taps of up to 14 leaves, and one leaf cell beside its
   sinks: a clkbuf_8 for up to 14 free registers or SRAM clock pins within 120 um, or a copy of
   the clock gate (sdlclkp_4) for up to 8 of its registers within 100 um. So every sink sees six
-  inversions and one leaf, and no gate has a tree below it.
+  inversions and one leaf, and no gate has a tree below it. Taps behind a macro row take leaves
+  over up to 700 um; taps in the band have no span limit.
 
 Leaves and taps never mix the band with a side. A tap of leaves behind a macro row stands at
 the mouth of the nearest channel, so its net runs out through the channel and its leaves stand
@@ -511,16 +512,18 @@ in the band behind the macro beside their registers.
 The gates are copied because the largest ones (the correlator history gate with 504 registers
 over 850 um, the re-estimator's with 452 over 1,000 um, seven more with 112 to 176) would
 otherwise need a tree of three levels below them, which does not fit in 3.5 ns once the trunk
-above is counted (release 1.0's deepest gated branch). Each copy shares its gate's enable and
-test enable. The copies are netlist changes of the flow, so equivalence, gate-level simulation
+above is counted (release 1.0's deepest gated branch). Each copy shares its gate's enable, and
+takes its test enable from the nearest leaf of the scan-enable tree: on the scan_en port's own
+net, the copies made the enable 0.87 ns later at every scan flop (run back-14). The copies are netlist changes of the flow, so equivalence, gate-level simulation
 and the scan shift are run on the final netlist.
 
 Each level, from the branches down, is then balanced on the sinks below each cell: the middle
 of a cell's earliest and latest sink is brought to the latest such middle of its level, by
 size first and then by a delay cell at the cell's input where the gap is larger than a size
 step gives (0.15 ns on the trunk, 0.3 ns at the leaves). A cell whose loads see more than 0.36
-ns of transition is sized up first; the leaves stop downsizing at 0.23 ns at the slow corner,
-which keeps the clock pins under 150 ps at the typical one.
+ns of transition is sized up first; the leaves stop downsizing at 0.22 ns at the slow corner,
+which keeps the clock pins under 150 ps at the typical one (0.23 ns left three pins at 150.97
+ps on run back-14).
 
 Level by level at the tree stage of run back-14 (placement parasitics, slow corner, OCV and the
 aging derate); arrivals are at the loads of the level's cells.
@@ -566,8 +569,8 @@ after routing                                             routing that nothing b
 span, gates copied, balanced by size                      size step moves a stage more than the gap
 2: builder over the copied gates           1.335  4.889   the builder clocks the gates 1 ns after the
                                                           free registers' leaves
-3 (back-14): star root, balanced on the    0.437  3.165   532 delay cells; branch nets at 0.389 ns
-sinks below each cell                                     of transition
+3 (back-15, routed): star root, balanced  0.544  3.021   533 delay cells; branch nets at 0.389 ns
+on the sinks below each cell                              of transition at the tree stage
 =========================================  =====  ======  ==========================================
 
 Timing budget

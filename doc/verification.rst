@@ -668,7 +668,9 @@ insertion delay (3.860 ns), and the trunk report on 1,653 long stubs and 170 seg
 pin below met3. On run back-14 (design 3 of the core tree) the clock report passes (skew 0.548
 ns, insertion 3.037 ns), the views, floorplan, scan (with the clock gate copies) and four-state
 checks pass, the derate check fails on the scan group (-0.632 ns) and the trunk report on 2,485
-wrong nets or segments. Those figures stand in signoff/pending.
+wrong nets or segments. On run back-15 (release 1.1) every own check passes but the trunk
+report (skew 0.544 ns, insertion 3.021 ns, 2,466 wrong nets or segments). Those figures stand
+in signoff/pending.
 
 Running
 -------

@@ -104,7 +104,8 @@ fewer delay cells within the 0.45 ns budget. Back-14's tree stage, level by leve
 The core tree has 1,563 leaves (428 clkbuf leaves and 1,135 gate leaves: the 72 gates and 1,063
 copies), a pin inverter, 194 trunk inverters and 532 delay cells: 163 clkdlybuf4s18_1, 162
 clkdlybuf4s15_1, 41 clkdlybuf4s25_1 and the rest clkbuf_1 and clkbuf_2 (``scripts/clock_report.tcl``
-counts them by master). Their total delay was not summed.
+counts them by master). Their delays add up to 228 ns at the tree stage (0.429 ns on average,
+0.662 ns the largest), read from the same placement estimates.
 
 Design 1c through routing (r1c)
 -------------------------------
@@ -168,42 +169,73 @@ build with its final database and views held (``make -o``).
     7,037 flops, 4,408 shift cycles, no miss, the gate copies included) and the four-state
     check: pass.
 
+Run back-15
+-----------
+
+Back-15 is ``make signoff`` at 8 threads from an empty build folder on a clean checkout of
+commit 59b694d, which adds the two fixes of back-14 to its flow: each gate copy takes its test
+enable from the nearest leaf of the scan-enable tree, and the leaves are bounded at 0.22 ns of
+transition at the slow corner.
+
+* Tree stage: 533 delay cells (6 at the columns, 51 at the taps, 476 at the leaves).
+* Global route: no overflow, 786 trunk nets, fast hold +0.058 ns; the flow's setup of -1.552
+  ns is again the scan-enable input, which the flow leaves free.
+* Detailed route: no marker, no open net; antenna rounds 117, 5, 1, 0.
+* ECO rounds 1 to 3: setup +0.197 ns, hold +0.055 ns, no transition miss, no clock cell added.
+* Sign-off command: ``SIGNOFF FAIL tcr (not signed off): 29 passed; failed: record``. Every
+  check passes but the record, whose figures were those of release 1.0 (excepted endpoints
+  19,213 against 16,979, timed endpoints 40,764 against 37,521, power 65.467 against 61.898
+  mW). Setup +0.197 ns at the slow corner (``u_dec.code_q[0]_reg`` to
+  ``u_dec.changed_final_reg``), hold +0.282 ns at the slow and +0.105 ns at the fast corner,
+  register clock pins at most 139.31 ps at the typical corner, clk_core port skew 0.262 ns at
+  the slow corner, static drop 0.054% (VPWR) and 0.049% (VGND), no DRC marker, LVS clean,
+  equivalence and 24 of 24 gate-level runs.
+* Own checks: core skew 0.544 ns and insertion delay 3.021 ns (mean 2.737 ns; earliest
+  ``u_dec.u_cb0.addr1_q[0]_reg/CLK`` 2.477 ns, latest ``u_dec.u_pb3.read1_due_reg/CLK`` 3.021
+  ns), the register tree 2.609 to 2.779 ns inside; derated slack passes in every group
+  (register to register +0.197 ns aged, +1.145 ns fresh, hold +0.105 ns); read-back of every
+  view, floorplan, scan shift (4,408 cycles, no miss) and four-state pass. The trunk report
+  fails: 2,466 wrong nets or segments on 786 trunk nets, 46 segments below met3 touching no
+  pin.
+
 Before and after
 ----------------
 
-================================  ==============  ==============  ==============
-figure                            release 1.0     back-13         back-14
-                                  (back-11)       (1.0 tree,      (design 3)
-                                                  new floorplan)
-================================  ==============  ==============  ==============
-core skew (ns, routed)            0.749           0.594           0.548
-core insertion, latest (ns)       3.860           3.740           3.037
-core insertion, mean (ns)         3.417           3.426           2.740
-earliest sink                     u_dec.u_pb2.    u_dec.u_pb1.    u_dec.u_cb0.
-                                  din0_q[20]      csb0_q          addr1_q[0]
-latest sink                       u_symbuf.u_sb0  u_loop.u_inter  u_dec.u_pb3.
-                                  .rdata1[31]     polator.y_q[15] read1_due
-clock cells, all clocks           1,734           -               2,553
-delay cells in the core tree      -               -               532 (228 ns
+================================  ==============  ==============  ==============  ==============
+figure                            release 1.0     back-13         back-14         back-15
+                                  (back-11)       (1.0 tree,      (design 3)      (design 3,
+                                                  new floorplan)                  fixed)
+================================  ==============  ==============  ==============  ==============
+core skew (ns, routed)            0.749           0.594           0.548           0.544
+core insertion, latest (ns)       3.860           3.740           3.037           3.021
+core insertion, mean (ns)         3.417           3.426           2.740           2.737
+earliest sink                     u_dec.u_pb2.    u_dec.u_pb1.    u_dec.u_cb0.    u_dec.u_cb0.
+                                  din0_q[20]      csb0_q          addr1_q[0]      addr1_q[0]
+latest sink                       u_symbuf.u_sb0  u_loop.u_inter  u_dec.u_pb3.    u_dec.u_pb3.
+                                  .rdata1[31]     polator.y_q[15] read1_due       read1_due
+clock cells, all clocks           1,734           -               2,553           2,547
+delay cells in the core tree      -               -               532 (228 ns     533
                                                                   at the tree
                                                                   stage)
-clock cells added after routing   band twins      29 band twins   none
-clock-tree cells' power (mW)      13.00           -               16.55
-total power (mW)                  61.898          -               65.407
-sign-off command                  PASS            FAIL (clocks,   FAIL (slack,
+clock cells added after routing   band twins      29 band twins   none            none
+clock power (mW)                  12.97           -               16.50           16.57
+total power (mW)                  61.898          -               65.407          65.467
+setup, slow corner (ns)           +0.256          +0.157          -0.632          +0.197
+sign-off command                  PASS            FAIL (clocks,   FAIL (slack,    FAIL (record)
                                                   record)         clocks, record)
-================================  ==============  ==============  ==============
+================================  ==============  ==============  ==============  ==============
 
-The clock cells and their power are summed over the cells of clkbuf, clkinv, clkdlybuf and
-sdlclkp masters in the sign-off command's per-instance power at its power corner; the power
-figures rest on the SRAMs' typical-only views and are estimates. Back-13's were not summed.
+The clock cells are counted over the clkbuf, clkinv, clkdlybuf and sdlclkp masters in the
+sign-off command's per-instance power, and the clock power is the command's own figure; the
+power figures rest on the SRAMs' typical-only views and are estimates. Back-13's were not
+read, and release 1.0's come from run back-12, which gave the same total.
 The level-by-level delays of the tree stage are in the design 3 section above; the routed
 tree was not broken down by level.
 
 .. image:: ../doc/images/clock_tree.png
    :width: 100%
 
-The clock tree of back-14's final database (``make tree-picture``): each net of the core tree
+The clock tree of back-15's final database (``make tree-picture``): each net of the core tree
 drawn as straight lines from its driver to its loads, coloured by its driver's depth below the port (white the
 port's net, red the pin inverter's net to the centre, orange the centre's, yellow the branches',
 green the regions', cyan and blue the columns' and taps', purple and pink the leaves'; a delay

@@ -134,6 +134,11 @@ back-14  cef86a0              ECO round 3     -0.641    -116.0    +0.074     -  
 back-14  cef86a0              final, sign-off -0.632    -110.7    +0.113     -         0    -       -
                               FAIL (slack,
                               clocks, record)
+back-15  cef86a0              global route    -1.552    -92.4     +0.058     0         -    -       -
+back-15  cef86a0              detailed route  -         -         -          -         0    -       -
+back-15  cef86a0              ECO round 3     +0.197    0         +0.055     -         0    -       -
+back-15  cef86a0              final, sign-off +0.197    0         +0.105     -         0    56,753  486,829
+                              all but record
 =======  ===================  ==============  ========  ========  =========  ========  ===  ======  ==========
 
 Back-2's, back-3's and back-4's detailed-route and final rows are read on wires extracted with
@@ -143,7 +148,10 @@ the final stage did not take. The trials ran from back-3's floorplan with the st
 stopped after 20 minutes (``2026-12-21-back3.rst``). The sign-off command's own figures for the final database of run
 back-11 are in ``signoff.csv``, written by ``signoff run signoff/tcr.toml --record`` on back-11's
 build (verdict ``SIGNOFF PASS tcr: 29 passed; not applicable: frozen, rebuilt, levels, faults,
-record``); back-8's stood there before.
+record``); back-8's stood there before. Since release 1.1 it holds back-15's, written by
+``signoff run signoff/tcr.toml --record --only slack,power`` and ``--only constrained,exceptions``
+on back-15's build; ``signoff run signoff/tcr.toml --release`` on that build then ended
+``SIGNOFF PASS tcr: 30 passed; not applicable: frozen, rebuilt, levels, faults``.
 
 Back-11 (commit 130042d) is the run of record, and back-12 the same ``make signoff`` on the
 release commit 96c53ef; back-8 (commit 6aedfd1) was the run of record before them. Trial C is the full ``make signoff`` of branch
@@ -169,7 +177,11 @@ build folder on a clean checkout of commit 830b686, moved to cb22c14 during the 
 to 553e986 during detailed routing (changes to the routing stages' retry only, each in place
 before the stage that reads it, the antenna stage's recipe excepted, which make had read at the
 start and which never met its retry); its global-route, ECO and final setup rows are the flow's, led
-by the scan-enable input, and the final row's setup is the sign-off command's, on the same path.
+by the scan-enable input, and the final row's setup is the sign-off command's, on the same path. Back-15 is
+``make signoff`` at 8 threads from an empty build folder on a clean checkout of commit 59b694d,
+the run of record of release 1.1; its final row is the sign-off command's figures (hold at the
+fast corner), and every check of the command passed but the record of release 1.0's figures,
+which ``signoff run --record`` on its build then wrote again.
 
 Records
 -------
@@ -197,4 +209,4 @@ Records
   fix, the trunk rule before global routing, and the first design of a new core tree, judged
   at the tree stage.
 * ``2026-12-23-tree2.rst``: the end of run back-13, tree designs 2 and 3 at the tree stage,
-  design 1c through routing (r1c), and run back-14 with design 3.
+  design 1c through routing (r1c), and runs back-14 and back-15 (release 1.1) with design 3.

@@ -5,13 +5,13 @@ tcr,bench_frame_cycles_256,480
 tcr,cell_area_um2,479052
 tcr,core_area_um2,4.47708e+06
 tcr,die_area_um2,4.58658e+06
-tcr,excepted_endpoints,16979
+tcr,excepted_endpoints,19213
 tcr,exceptions,17
-tcr,hold_slack_ns,0.024908
+tcr,hold_slack_ns,0.104887
 tcr,max_delays_ns,92.5
 tcr,period_ns,12.5
-tcr,power_mw,61.8977
-tcr,setup_slack_ns,0.255834
+tcr,power_mw,65.4672
+tcr,setup_slack_ns,0.197442
 tcr,synth_cells,46982
-tcr,timed_endpoints,37521
+tcr,timed_endpoints,40764
 tcr,wire_length_um,2.54576e+06
