@@ -428,7 +428,8 @@ Liberty tables.
      - low
      - Bound gate copies by load as well (about 0.040 pF). Not done at the tree stage. Run
        back-18 then failed on two clock pins at 151.67 ps behind a gate copy at sdlclkp_1;
-       commit 3824873 sizes such leaves up in the first ECO round, not yet run in full.
+       commit 3824873 sizes such leaves up in the first ECO round, and run back-20 (release
+       1.2, from an empty build folder) sized 13 of them, worst clock pin 137.75 ps.
      - sign-off clocks check at the typical corner
    * - E5
      - The plan left out the first pass's leaf gap (0.30 ns) and the register tree's step
@@ -444,17 +445,17 @@ Liberty tables.
      - Removed (commit 38df335).
      - none needed
 
-Status of the earlier clock findings after run back-18 (design 4; tree-stage figures from its
-tree stage, which is trial t6's, routed figures from ``scripts/clock_report.tcl`` on its final
-layout):
+Status of the earlier clock findings after runs back-18 and back-20 (design 4; tree-stage
+figures from their tree stage, which is trial t6's, the same in both runs; routed figures from
+``scripts/clock_report.tcl`` on back-20's final layout, release 1.2):
 
 * D1, skew margin: open. The tree stage reaches 0.417 ns, over the aimed 0.35 ns, and
-  back-18's routed skew is 0.559 ns, 0.041 ns under the target. The tree is not
+  back-20's routed skew is 0.560 ns, 0.040 ns under the target. The tree is not
   balanced again on global-route parasitics.
 * D2, side-tap span: closed. A side tap takes leaves over at most 300 um, stated in the plan;
   the taps reach 0.354 ns at the tree stage.
 * D3, the correlator history gate's enable: open. Its copies' enable is left to the resizer
-  and the gating checks to sign-off (the clock-gate group of ``scripts/derated_slack.tcl`` has +0.225 ns aged on back-18).
+  and the gating checks to sign-off (the clock-gate group of ``scripts/derated_slack.tcl`` has +0.225 ns aged on back-20).
 * D4, branch nets: closed. Two centre inverters and one branch per region take the branch nets
   from 0.389 to 0.333 ns at the tree stage.
 * D5, the routing stages: partly closed. Each routing stage prints the trunk report's counts
@@ -464,7 +465,8 @@ layout):
   run.
 * D6, delay cells: closed. 93 delay cells against 533, most of them at the taps and above,
   where one cell moves a whole subtree; clock power 15.67 mW against 16.57 mW.
-* D7, gate-leaf load: open, as E4; back-18 fails the typical-corner clock-pin slew on it.
+* D7, gate-leaf load: open at the tree stage, as E4; back-18 failed the typical-corner
+  clock-pin slew on it, and the first ECO round's sizing takes back-20 to 137.75 ps.
 * D8, setup terms of the timing budget: open. The budget keeps 0.3 ns of setup; the
   end-of-life report by path group stands for it.
 * D9, plan against code: closed but for the east channel mouth of the north row (E5). The
@@ -473,4 +475,4 @@ layout):
 * C6, regions by the macros' port-0 edges: closed for the registers (6,121 in the band against
   5,804), open for the SRAM clock pins (E1).
 * C8, register tree at both corners: closed. ``scripts/clock_report.tcl`` checks the window at
-  the fast corner as well: 0.907 to 0.970 ns inside the core's 0.881 to 1.085 ns on back-18.
+  the fast corner as well: 0.907 to 0.970 ns inside the core's 0.881 to 1.085 ns on back-20.

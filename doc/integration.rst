@@ -205,9 +205,10 @@ project's own checks miss stand with their figures in the project's open list. R
 builds a new core tree (run back-15, commit ``59b694d``), whose clock latencies are about 0.7
 ns shorter (core registers' mean arrival 2.737 ns against 3.417 ns at the slow corner), and its
 views are built the same way; the sign-off command passes on it, and its trunk report still
-fails. The main branch after release 1.1 carries design 4 of the core tree (run back-18), with
-the core registers' mean arrival at 2.708 ns at the slow corner and the register tree inside
-the core's window at the slow and fast corners; it is not a release, since the sign-off
-command fails on two clock pins at 151.67 ps at the typical corner. The SRAMs have a typical-only view (25 °C), so every figure that
+fails. Release 1.2 (commit ``b32f74f``, run back-20 from an empty build folder on commit
+``828ff75``) carries design 4 of the core tree, with the core registers' mean arrival at 2.708
+ns at the slow corner (0.03 ns earlier than 1.1's) and the register tree inside the core's
+window at the slow and fast corners; the sign-off command passes on it, and its trunk report
+still fails. The SRAMs have a typical-only view (25 °C), so every figure that
 involves an SRAM is an estimate: its read capture and its arcs at the slow and fast corners,
 and its share of power and static drop.

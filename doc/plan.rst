@@ -608,6 +608,8 @@ on the sinks below each cell                              of transition at the t
 siblings balanced from the leaves up                      their gap; 93 delay cells
 4 (back-18, routed)                        0.559  2.973   two clock pins at 151.67 ps behind a gate
                                                           copy at sdlclkp_1
+4 (back-20, routed, release 1.2)           0.560  2.974   13 leaves sized up in the first ECO
+                                                          round; worst clock pin 137.75 ps
 =========================================  =====  ======  ==========================================
 
 Trunk pin access

@@ -1,10 +1,10 @@
-Tree design 4, trunk pin access, and run back-17
-================================================
+Tree design 4, trunk pin access, runs back-16 to back-20, release 1.2
+=====================================================================
 
 Release 1.1 meets the core skew and insertion delay but fails the trunk report (2,466 wrong
 segments on run back-15), and its tree carries 533 delay cells. This record covers the causes
 of the wrong segments, the tree trials that led to design 4, three attempts at the trunk pins,
-and run back-17.
+and runs back-16 to back-20, the last of which is release 1.2's run of record.
 
 Tree-stage figures are late arrivals at the slow corner with OCV and the aging derate, on
 placement parasitics, from ``scripts/tree_levels.tcl`` (``make tree-levels``). The trials ran
@@ -244,24 +244,24 @@ The clock and trunk reports on back-18's final layout:
    trunk_report: FAIL, 2043 wrong nets or segments
    FAIL clk_core_pin_net  met2  1299.660 14.720 1299.800 20.130  0.140  5.410  5.155  long_stub clk_core_pin/Y
 
-Against the releases (routed figures; 1.0 from back-11, 1.1 from back-15):
+Against the releases (routed figures; 1.0 from back-11, 1.1 from back-15, 1.2 from back-20):
 
-==================================  ============  ============  ============
-figure                              release 1.0   release 1.1   back-18
-==================================  ============  ============  ============
-core skew (ns)                      0.749         0.544         0.559
-latest insertion delay (ns)         3.860         3.021         2.973
-mean insertion delay (ns)           -             2.737         2.708
-delay cells in the core tree        -             533           93
-trunk nets                          920           786           369
-long stubs below met3               1,653         2,420         1,999
-segments below met3 off any pin     170           46            44
-clock power (mW, estimate)          12.97         16.57         15.67
-total power (mW, estimate)          61.898        65.467        64.613
-setup, slow corner (ns)             +0.256        +0.197        +0.081
-hold, slow corner (ns)              +0.025        +0.282        +0.231
-hold, fast corner (ns)              +0.047        +0.105        +0.106
-==================================  ============  ============  ============
+==================================  ============  ============  ============  ============
+figure                              release 1.0   release 1.1   back-18       release 1.2
+==================================  ============  ============  ============  ============
+core skew (ns)                      0.749         0.544         0.559         0.560
+latest insertion delay (ns)         3.860         3.021         2.973         2.974
+mean insertion delay (ns)           -             2.737         2.708         2.708
+delay cells in the core tree        -             533           93            93
+trunk nets                          920           786           369           369
+long stubs below met3               1,653         2,420         1,999         2,002
+segments below met3 off any pin     170           46            44            42
+clock power (mW, estimate)          12.97         16.57         15.67         15.67
+total power (mW, estimate)          61.898        65.467        64.613        64.614
+setup, slow corner (ns)             +0.256        +0.197        +0.081        +0.081
+hold, slow corner (ns)              +0.025        +0.282        +0.231        +0.231
+hold, fast corner (ns)              +0.047        +0.105        +0.106        +0.106
+==================================  ============  ============  ============  ============
 
 Release 1.0's tree had no delay cells of this kind (its balance added band twins after
 routing), and its mean insertion delay was not recorded. Release 1.1's long stubs are its
@@ -284,3 +284,47 @@ insertion 2.974 ns (mean 2.708 ns), register tree inside at both corners, derate
 every group (register to register +0.136 ns aged), and the trunk report fails with 2,044 wrong
 segments (2,002 long stubs, 42 off any pin). No release is made from it, since the run of
 record must start from an empty build folder.
+
+Run back-20 and release 1.2
+---------------------------
+
+Back-20 is ``make signoff`` at 8 threads from an empty build folder on a clean checkout of
+commit 828ff75. Its stages repeat back-18's to the ECO stage: the same tree-stage balance (93
+delay cells, the same targets level by level), 369 trunk nets, and trunk counts of 2,077 wrong
+segments after detailed routing and 2,030 after the antenna rounds. The first ECO round sized
+up the same 13 clock leaves as back-19, and every figure below equals back-19's.
+
+The trunk report's counts by stage:
+
+=============================  =====  =========  ======  =====
+after                          nets   long stub  no pin  wrong
+=============================  =====  =========  ======  =====
+detailed routing               369    2,046      31      2,077
+antenna rounds                 369    1,984      46      2,030
+ECO round 1                    369    2,001      44      2,045
+ECO round 2                    369    2,004      43      2,047
+ECO round 3 (final)            369    2,002      42      2,044
+=============================  =====  =========  ======  =====
+
+The sign-off command ended ``SIGNOFF FAIL tcr (not signed off): 29 passed; failed: clocks``, and
+the only failing item was the pending row itself: ``nothing fails under the pending row
+tcr:clocks:slew/*: remove the row``. Every clock pin is under the limit (worst
+``u_dec.u_pb0.rdata1[10]_reg/CLK`` at 137.75 ps at the typical corner, 0 of 7,037 over), and
+every other check passes: setup +0.081 ns (``scan_en`` to a write-back register's SCE), hold
++0.231 ns slow and +0.106 ns fast, clk_core port skew 0.269 ns, static drop 0.054% (VPWR) and
+0.042% (VGND), power 64.614 mW with 15.67 mW of clock (estimates), DRC, LVS, equivalence and
+24 of 24 gate-level runs. Own checks: core skew 0.560 ns and insertion 2.974 ns (mean 2.708
+ns), the register tree inside the core's window at the slow corner (2.619 to 2.791 ns) and at
+the fast corner (0.907 to 0.970 ns), derated slack in every group (register to register
++0.136 ns aged, +1.117 ns fresh; aging costs 0.981 ns), the hand-off views read back, the
+final floorplan, scan shift through all 8 chains and the four-state run pass; the trunk report
+fails with 2,044 wrong segments.
+
+Commit b32f74f removes the pending row and nothing else. On back-20's build at that commit,
+``signoff run signoff/tcr.toml --record`` wrote runs/signoff.csv (verdict ``SIGNOFF PASS tcr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``), and
+``signoff run signoff/tcr.toml --release`` ended ``SIGNOFF PASS tcr: 30 passed; not applicable: frozen, rebuilt, levels, faults``. Release 1.2 is commit
+b32f74f.
+
+The pictures doc/images/clock_tree.png (``make tree-picture``) and doc/images/routed_small.png
+(flow/finish.tcl) are back-20's.
+

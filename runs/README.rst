@@ -156,6 +156,9 @@ back-18  cef86a0              detailed route   -         -         -          - 
 back-18  cef86a0              ECO round 3      +0.077    0         +0.052     -         0    -       -
 back-18  cef86a0              final, sign-off  +0.081    0         +0.106     -         0    56,388  484,656
                               FAIL (clocks)
+back-20  cef86a0              ECO round 3      +0.077    0         +0.062     -         0    -       -
+back-20  cef86a0              final, sign-off  +0.081    0         +0.106     -         0    56,388  484,679
+                              (release 1.2)
 =======  ===================  ===============  ========  ========  =========  ========  ===  ======  ==========
 
 Back-2's, back-3's and back-4's detailed-route and final rows are read on wires extracted with
@@ -165,10 +168,12 @@ the final stage did not take. The trials ran from back-3's floorplan with the st
 stopped after 20 minutes (``2026-12-21-back3.rst``). The sign-off command's own figures for the final database of run
 back-11 are in ``signoff.csv``, written by ``signoff run signoff/tcr.toml --record`` on back-11's
 build (verdict ``SIGNOFF PASS tcr: 29 passed; not applicable: frozen, rebuilt, levels, faults,
-record``); back-8's stood there before. Since release 1.1 it holds back-15's, written by
+record``); back-8's stood there before. At release 1.1 it held back-15's, written by
 ``signoff run signoff/tcr.toml --record --only slack,power`` and ``--only constrained,exceptions``
 on back-15's build; ``signoff run signoff/tcr.toml --release`` on that build then ended
-``SIGNOFF PASS tcr: 30 passed; not applicable: frozen, rebuilt, levels, faults``.
+``SIGNOFF PASS tcr: 30 passed; not applicable: frozen, rebuilt, levels, faults``. Since
+release 1.2 it holds back-20's, written by ``signoff run signoff/tcr.toml --record`` on
+back-20's build (verdict ``SIGNOFF PASS tcr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``); ``--release`` on that build then ended ``SIGNOFF PASS tcr: 30 passed; not applicable: frozen, rebuilt, levels, faults``.
 
 Back-11 (commit 130042d) is the run of record, and back-12 the same ``make signoff`` on the
 release commit 96c53ef; back-8 (commit 6aedfd1) was the run of record before them. Trial C is the full ``make signoff`` of branch
@@ -212,8 +217,13 @@ database (the first never routed). Back-17 is ``make signoff`` of commit 38df335
 detailed routing after its tree stage balanced to 0.563 ns of skew. Back-18 is ``make
 signoff`` at 8 threads from an empty build folder on a clean checkout of commit 0bf6e31, moved
 to ac11dab during detailed routing (the ECO rounds' scan-enable move, before they started); its
-final row is the sign-off command's figures (hold at the fast corner). All of them are in
-``2026-12-24-tree4.rst``.
+final row is the sign-off command's figures (hold at the fast corner). Back-19 continued
+back-18's build from its ECO stage on commit 3824873 and has no rows of its own. Back-20 is
+``make signoff`` at 8 threads from an empty build folder on a clean checkout of commit
+828ff75, the run of record of release 1.2 (commit b32f74f); its ECO row is the flow's own
+reading, and its final row the sign-off command's figures (hold at the fast corner), on which
+the command failed only the pending row for the clock-pin slew, which b32f74f removes. All of
+them are in ``2026-12-24-tree4.rst``.
 
 Records
 -------
@@ -243,4 +253,4 @@ Records
 * ``2026-12-23-tree2.rst``: the end of run back-13, tree designs 2 and 3 at the tree stage,
   design 1c through routing (r1c), and runs back-14 and back-15 (release 1.1) with design 3.
 * ``2026-12-24-tree4.rst``: the trunk report's wrong segments by cause, the tree trials that
-  led to design 4, three trunk pin-access attempts, and runs back-16 to back-18.
+  led to design 4, three trunk pin-access attempts, runs back-16 to back-20 and release 1.2.

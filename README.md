@@ -10,73 +10,69 @@ block. Eight SRAM macros hold the symbol buffers, the posteriors and the check m
 
 ![Routed block](doc/images/routed_small.png)
 
-The routed block of run back-18 (design 4): the eight SRAMs in two rows, the logic in the
+The routed block of run back-20 (release 1.2, design 4): the eight SRAMs in two rows, the logic in the
 central band and in the bands behind the macros, and the keep-out at the north-east corner. A
 larger picture of release 1.0's layout (run back-11) is doc/images/routed.png.
 
 ## State
 
-Release 1.1 (commit `59b694d` for its design files, records at `6a02056`) is the latest
-release: it passes the sign-off command, and the block is not signed off by the project's own
-definition, since the trunk report fails. Release 1.0 (commit `96c53ef`) and release 1.1 stay
-buildable from their own commits. Releases are named by commit, since a clone carries no tags.
+Release 1.2 (commit `b32f74f`) is the latest release: it passes the sign-off command, and the
+block is not signed off by the project's own definition, since the trunk report fails.
+Releases 1.0 (commit `96c53ef`) and 1.1 (commit `59b694d`) stay buildable from their own
+commits. Releases are named by commit, since a clone carries no tags.
 
-The main branch carries design 4 of the core clock tree (doc/plan.rst, "Clock trees"): the
-centre split in two with one branch per region, taps of gate copies apart from taps of free
-leaves, and each cell balanced against its siblings from the leaves up before each level is
-balanced against the whole level, so a delay cell stands at the highest cell whose subtree is
-early. It has 93 delay cells against release 1.1's 533. Run back-18, `make signoff` from an
-empty build folder on a clean checkout of commit `0bf6e31` at 8 threads, moved to `ac11dab`
-during detailed routing (a scan-enable move in the ECO rounds, before the stage that reads it;
-no file of an earlier stage changed), ended `SIGNOFF FAIL tcr (not signed off): 29 passed;
-failed: clocks`: two register clock pins reach 151.67 ps at the typical corner against 150 ps,
-behind a gate copy that the balance took down to sdlclkp_1. Every other check of the command
-passes, among them setup (+0.081 ns), hold at both corners and the clk_core port skew. On its
-routed layout the core skew is 0.559 ns and the insertion delay 2.973 ns
-(`scripts/clock_report.tcl`), and every own check passes but the trunk report (2,043 wrong
-segments on 369 trunk nets, against 2,466 on 786 for release 1.1). Commit `3824873` sizes up
-such leaves in the first ECO round. Back-18's build continued from its ECO stage on that commit
-(run back-19, not from an empty folder) ends `SIGNOFF PASS tcr: 30 passed; not applicable:
-frozen, rebuilt, levels, faults`, with 13 leaves sized up, the worst clock pin at 137.75 ps,
-setup +0.081 ns, fast hold +0.106 ns, core skew 0.560 ns and the trunk report at 2,044 wrong
-segments. Release 1.2 waits for `make signoff` of that commit from an empty build folder.
+Release 1.2 carries design 4 of the core clock tree (doc/plan.rst, "Clock trees"): the centre
+split in two with one branch per region, taps of gate copies apart from taps of free leaves,
+and each cell balanced against its siblings from the leaves up before each level is balanced
+against the whole level, so a delay cell stands at the highest cell whose subtree is early. It
+has 93 delay cells against release 1.1's 533, and the first ECO round sizes up every core
+clock leaf whose pins see more than 0.215 ns at the slow corner on extracted wires. Run
+back-20, `make signoff` from an empty build folder on a clean checkout of commit `828ff75` at
+8 threads, passes every check of the sign-off command; its verdict was `SIGNOFF FAIL` only on
+the pending row for the clock-pin slew, under which nothing failed any more. Commit `b32f74f`
+removes that row and changes nothing else, and `signoff run signoff/tcr.toml --release` on
+back-20's build at that commit ends as stated under "Release notes". On its routed layout the
+core skew is 0.560 ns and the insertion delay 2.974 ns (`scripts/clock_report.tcl`), the worst
+register clock pin 137.75 ps, setup +0.081 ns and fast hold +0.106 ns; every own check passes
+but the trunk report (2,044 wrong segments on 369 trunk nets, against 2,466 on 786 for release
+1.1).
 
 The RTL is frozen at commit `cef86a0`: 44,938 logic cells at `LANES` = 8 in the fixed outline
 of 2,622.46 x 1,748.96 um (core 2,592.10 x 1,727.20 um, 45.9% at the floorplan).
 
 ![Core clock tree](doc/images/clock_tree.png)
 
-The core clock tree of run back-18's final database (`make tree-picture`), drawn as straight
+The core clock tree of run back-20's final database (`make tree-picture`), drawn as straight
 lines from each driver to its loads: from the pin on the south edge (white, then red) to the
 centre, the twelve branch wires (yellow) out to the twelve regions (green), then columns, taps
 and leaves, over the SRAMs (grey).
 
 ## Targets and results
 
-| target (specification) | release 1.0 (run back-11) | release 1.1, design 3 (run back-15) | main, design 4 (run back-18) | source |
+| target (specification) | release 1.0 (run back-11) | release 1.1, design 3 (run back-15) | release 1.2, design 4 (run back-20) | source |
 |---|---|---|---|---|
 | core clock 80 MHz, slow corner, 5% OCV, 8% aging derate, 0.4 ns uncertainty | setup WNS +0.256 ns, both modes | setup WNS +0.197 ns, both modes | setup WNS +0.081 ns, both modes | signoff slack |
 | hold, at every corner | worst +0.025 ns (slow corner, an SRAM data input: estimate), +0.047 ns at the fast corner | +0.282 ns at the slow corner, +0.105 ns at the fast corner | +0.231 ns at the slow corner, +0.106 ns at the fast corner | signoff slack |
-| derated end-of-life slack, per path group | every group passes; register to register +0.256 ns aged, +1.223 ns fresh | every group passes; register to register +0.197 ns aged, +1.145 ns fresh | every group passes; register to register +0.139 ns aged, +1.119 ns fresh | scripts/derated_slack.tcl |
-| core skew 0.6 ns | 0.749 ns (open) | 0.544 ns | 0.559 ns | scripts/clock_report.tcl |
-| core insertion delay 3.5 ns | 3.860 ns (open) | 3.021 ns, mean 2.737 ns | 2.973 ns, mean 2.708 ns | scripts/clock_report.tcl |
-| register tree built to the core tree | clk_reg 3.291 to 3.361 ns inside 3.110 to 3.860 ns | clk_reg 2.609 to 2.779 ns inside 2.477 to 3.021 ns | clk_reg 2.619 to 2.791 ns inside 2.414 to 2.973 ns; fast corner 0.907 to 0.970 ns inside 0.881 to 1.085 ns | scripts/clock_report.tcl |
-| trunks on met3 and met4 at double width and spacing | 920 trunk nets; 1,653 long stubs and 170 segments off any pin below met3 (open) | 786 trunk nets; 2,466 wrong nets or segments, 46 of them off any pin (open) | 369 trunk nets; 2,043 wrong nets or segments, 44 of them off any pin (open) | scripts/trunk_report.tcl |
+| derated end-of-life slack, per path group | every group passes; register to register +0.256 ns aged, +1.223 ns fresh | every group passes; register to register +0.197 ns aged, +1.145 ns fresh | every group passes; register to register +0.136 ns aged, +1.117 ns fresh | scripts/derated_slack.tcl |
+| core skew 0.6 ns | 0.749 ns (open) | 0.544 ns | 0.560 ns | scripts/clock_report.tcl |
+| core insertion delay 3.5 ns | 3.860 ns (open) | 3.021 ns, mean 2.737 ns | 2.974 ns, mean 2.708 ns | scripts/clock_report.tcl |
+| register tree built to the core tree | clk_reg 3.291 to 3.361 ns inside 3.110 to 3.860 ns | clk_reg 2.609 to 2.779 ns inside 2.477 to 3.021 ns | clk_reg 2.619 to 2.791 ns inside 2.414 to 2.974 ns; fast corner 0.907 to 0.970 ns inside 0.881 to 1.085 ns | scripts/clock_report.tcl |
+| trunks on met3 and met4 at double width and spacing | 920 trunk nets; 1,653 long stubs and 170 segments off any pin below met3 (open) | 786 trunk nets; 2,466 wrong nets or segments, 46 of them off any pin (open) | 369 trunk nets; 2,044 wrong nets or segments, 42 of them off any pin (open) | scripts/trunk_report.tcl |
 | data and clock transition 0.75 ns and 0.4 ns | no pin over at any corner | no pin over at any corner | no pin over at any corner | signoff electrical |
-| clock-pin slew 150 ps at typical | worst 146.75 ps | no pin over, worst 139.31 ps | 2 of 7,037 pins at 151.67 ps (open) | signoff clocks |
+| clock-pin slew 150 ps at typical | worst 146.75 ps | no pin over, worst 139.31 ps | no pin over, worst 137.75 ps | signoff clocks |
 | port skew of clk_core 0.5 ns | 0.413 ns at the slow corner | 0.262 ns at the slow corner | 0.269 ns at the slow corner | signoff clocks |
 | clock cells added after routing | band twins (ECO round 0) | none | none | flow |
 | routing on met1 to met4, DRC, LVS | no open net, no DRC marker, LVS clean | the same | no open net, no DRC marker, LVS clean | signoff routing, drc, lvs |
 | equivalence and gate-level simulation of the final netlist | pass, 24 of 24 gate-level runs | pass, 24 of 24, the gate copies included | pass, 24 of 24 | signoff equiv, rtl, gatesim |
 | antennas, placement, power grid | pass | pass | pass | signoff antenna, placement, grid |
-| static IR drop 2% per rail | VPWR 0.19%, VGND 0.10% (estimates) | VPWR 0.054%, VGND 0.049% (estimates) | 0.054% (estimate) | signoff ir |
-| power (estimate: SRAMs' typical-only views) | 61.898 mW, 12.97 mW clock | 65.467 mW, 16.57 mW clock | 64.613 mW, 15.67 mW clock | signoff power |
+| static IR drop 2% per rail | VPWR 0.19%, VGND 0.10% (estimates) | VPWR 0.054%, VGND 0.049% (estimates) | VPWR 0.054%, VGND 0.042% (estimates) | signoff ir |
+| power (estimate: SRAMs' typical-only views) | 61.898 mW, 12.97 mW clock | 65.467 mW, 16.57 mW clock | 64.614 mW, 15.67 mW clock | signoff power |
 | clock-domain crossings, constraints, exceptions | pass | pass | pass | signoff crossings, constrained, exceptions, sdc |
 | decode budget, 5,120 cycles at n = 512 | 3,273 cycles, caps reached | the same (RTL unchanged) | the same (RTL unchanged) | signoff bench, workload |
 | decode budget, 1,280 cycles at n = 128 | 754 cycles, back to back at the caps | the same | the same | signoff bench, n128_caps |
 | about 35,000 cells (estimate) | 44,938 logic cells at 8 lanes; the planned size is corrected unit by unit in doc/plan.rst | the same | the same | synthesis |
 | starting utilization 46% in a 1.5:1 rectangle, outline fixed at RTL freeze | 45.9%, die aspect 1.499, die 4,586,578 um² | the same | the same | scripts/check_floorplan.tcl |
-| SRAM read captured in half a cycle | +2.855 ns with the derate (estimate) | +2.835 ns (estimate) | +2.810 ns (estimate) | scripts/derated_slack.tcl |
+| SRAM read captured in half a cycle | +2.855 ns with the derate (estimate) | +2.835 ns (estimate) | +2.808 ns (estimate) | scripts/derated_slack.tcl |
 | hand-off views | each read back in a fresh session, all pass | all pass | all pass | make check-views |
 | testbench | 17 of 17 runs pass | 17 of 17 | 17 of 17 | signoff bench |
 | coverage 90% of lines and branches | 99.3% and 98.5% | the same | the same | signoff coverage |
@@ -88,29 +84,23 @@ The release 1.0 column comes from run back-11 (commit `130042d`, runs/2026-12-23
 and `signoff run signoff/tcr.toml --record` on its build (runs/signoff.csv); run back-12 on the
 release commit gave the same figures. The release 1.1 column comes from run back-15, `make signoff`
 on a clean checkout of commit `59b694d`, its own checks and the sign-off command's figures on
-its build (runs/2026-12-23-tree2.rst, runs/signoff.csv). The main column comes from run
-back-18 (commit `ac11dab`, runs/2026-12-24-tree4.rst), its own checks and the sign-off
-command's figures on its build. Clock power is the sign-off command's
+its build (runs/2026-12-23-tree2.rst, runs/signoff.csv). The release 1.2 column comes from run
+back-20, `make signoff` on a clean checkout of commit `828ff75` (runs/2026-12-24-tree4.rst), its
+own checks and the sign-off command's figures on its build (runs/signoff.csv). Clock power is the sign-off command's
 figure (release 1.0's from run back-12, which gave the same total). The SRAM figures are estimates, since the SRAMs have a typical-only timing view.
 
 ## Open items
 
-Every open item stands in signoff/pending with its figure.
+Every open item stands in signoff/pending with its figure; the tree aims are the row clock_tree_aims.
 
-- Clock-pin slew: on back-18 two register clock pins reach 151.67 ps at the typical corner,
-  behind a gate copy that the balance took down to sdlclkp_1 on placement estimates. The first
-  ECO round now sizes up every core clock leaf whose pins see more than 0.215 ns at the slow
-  corner on extracted wires (commit `3824873`); back-19, back-18 continued from its ECO stage
-  on that commit, passes the clocks check (worst 137.75 ps), but no run from an empty build
-  folder has been made of it.
-- Trunk wires: the trunk report finds 2,043 wrong nets or segments on the 369 trunk nets of
-  back-18, stubs on met1 and met2 past what pin access needs (1,999) and 44 segments below met3
+- Trunk wires: the trunk report finds 2,044 wrong nets or segments on the 369 trunk nets of
+  back-20, stubs on met1 and met2 past what pin access needs (2,002) and 42 segments below met3
   that touch no pin. Most stubs are at the leaves' inputs, and over half have met3 free above
   the pin: the detailed router joins neighbouring pins on met1 and met2 within each pin's gcell.
   Three attempts at the pins (guides cut to the pins, the rule on met1 and met2, room on met3)
   and four earlier ways of giving the rule to the routers have not removed them.
 - The tree stage reaches 0.417 ns of skew, over the aimed 0.35 ns, and the routed skew leaves
-  0.041 ns to the target; clock power is 15.67 mW against the aimed 14.5 mW (16.57 mW at
+  0.040 ns to the target; clock power is 15.67 mW against the aimed 14.5 mW (16.57 mW at
   release 1.1).
 - Review findings still open (doc/design_review.rst): E1 (the SRAM port-0 clock pins on side
   taps), E3 and E4 (trunk delay steps, gate-leaf load), E5 (the north row's east channel mouth),
@@ -120,12 +110,23 @@ Every open item stands in signoff/pending with its figure.
 
 ## Release notes
 
-**Main after release 1.1** (not a release). Design 4 of the core tree with 93 delay cells; the
-routing stages print the trunk report's counts after global routing, detailed routing, the
-antenna rounds and each ECO round; the clock report checks the register tree's window at the
-fast corner as well; the first two ECO rounds move scan-enable endpoints with less than 0.05
-ns of setup to a new buffer fed ahead of their leaf. Run back-18 ends `SIGNOFF FAIL` on two
-clock pins at 151.67 ps, so no release is made from it.
+**Release 1.2**, commit `b32f74f`. Its RTL, constraints and flow are those of commit
+`828ff75`, on which run back-20 ran `make signoff` from an empty build folder at 8 threads;
+`b32f74f` removes only the pending row for the clock-pin slew, under which nothing failed. The
+commit after it adds the records and runs/signoff.csv, which `signoff run signoff/tcr.toml
+--record` wrote on back-20's build. `signoff run signoff/tcr.toml --release` on that build
+ended `SIGNOFF PASS tcr: 30 passed; not applicable: frozen, rebuilt, levels, faults`. The block is not signed off by the project's own definition, since the
+trunk report fails.
+
+Changes from 1.1: design 4 of the core tree, with 93 delay cells against 533 and 369 trunk nets
+against 786; clock power 15.67 mW against 16.57 mW and total power 64.614 mW against 65.467 mW
+(estimates); the routing stages print the trunk report's counts after global routing, detailed
+routing, the antenna rounds and each ECO round; the clock report checks the register tree's
+window at the fast corner as well; the first ECO round sizes up core clock leaves over 0.215 ns
+of transition, and the first two move scan-enable endpoints with less than 0.05 ns of setup to
+a new buffer fed ahead of their leaf. Setup is +0.081 ns (the scan-enable input; +0.136 ns
+register to register, aged), against +0.197 ns at 1.1. The core clock latencies are within
+0.05 ns of 1.1's (core registers' mean 2.708 ns at the slow corner).
 
 **Release 1.1**, commit `59b694d` (records at `6a02056`). Its RTL, constraints and flow are those of commit
 `59b694d`, on which run back-15 ran `make signoff` from an empty build folder; the commits
