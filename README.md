@@ -16,7 +16,7 @@ larger picture of release 1.0's layout (run back-11) is doc/images/routed.png.
 
 ## State
 
-Release 1.2 (commit `b32f74f`) is the latest release: it passes the sign-off command, and the
+Release 1.2 (commit `b32f74f`, records at `3ee3aa0`) is the latest release: it passes the sign-off command, and the
 block is not signed off by the project's own definition, since the trunk report fails.
 Releases 1.0 (commit `96c53ef`) and 1.1 (commit `59b694d`) stay buildable from their own
 commits. Releases are named by commit, since a clone carries no tags.
@@ -112,8 +112,8 @@ Every open item stands in signoff/pending with its figure; the tree aims are the
 
 **Release 1.2**, commit `b32f74f`. Its RTL, constraints and flow are those of commit
 `828ff75`, on which run back-20 ran `make signoff` from an empty build folder at 8 threads;
-`b32f74f` removes only the pending row for the clock-pin slew, under which nothing failed. The
-commit after it adds the records and runs/signoff.csv, which `signoff run signoff/tcr.toml
+`b32f74f` removes only the pending row for the clock-pin slew, under which nothing failed. Commit
+`3ee3aa0` adds the records and runs/signoff.csv, which `signoff run signoff/tcr.toml
 --record` wrote on back-20's build. `signoff run signoff/tcr.toml --release` on that build
 ended `SIGNOFF PASS tcr: 30 passed; not applicable: frozen, rebuilt, levels, faults`. The block is not signed off by the project's own definition, since the
 trunk report fails.
