@@ -75,16 +75,19 @@ $(BUILD)/stamps/place.sum: flow/place.tcl $(FLOW_LIB) $(SDC) $(BUILD)/3_gplace.o
 $(BUILD)/stamps/scan.sum: flow/scan.tcl $(BACK_LIB) $(SDC) $(BUILD)/3_place.odb FORCE
 	$(call stamp,$(THREADS))
 
-$(BUILD)/stamps/tree.sum: flow/cts.tcl $(BACK_LIB) $(SDC) $(BUILD)/4_scan.odb FORCE
+$(BUILD)/stamps/tree.sum: flow/cts.tcl $(BACK_LIB) flow/lib/trunk.tcl $(SDC) $(BUILD)/4_scan.odb FORCE
 	$(call stamp,$(THREADS))
 
-$(BUILD)/stamps/cts.sum: flow/cts_repair.tcl $(BACK_LIB) $(SDC) $(BUILD)/4_1_tree.odb FORCE
+$(BUILD)/stamps/cts.sum: flow/cts_repair.tcl $(BACK_LIB) flow/lib/trunk.tcl $(SDC) $(BUILD)/4_1_tree.odb FORCE
 	$(call stamp,$(THREADS))
 
 $(BUILD)/stamps/grt.sum: flow/grt.tcl $(ROUTE_LIB) $(SDC) $(BUILD)/4_cts.odb FORCE
 	$(call stamp,$(THREADS))
 
-$(BUILD)/stamps/route.sum: flow/route.tcl flow/lib/opens.tcl $(ROUTE_LIB) $(SDC) $(BUILD)/5_1_grt.odb FORCE
+$(BUILD)/stamps/trunks.sum: flow/route_trunks.tcl flow/lib/opens.tcl $(ROUTE_LIB) $(SDC) $(BUILD)/5_1_grt.odb FORCE
+	$(call stamp,$(THREADS))
+
+$(BUILD)/stamps/route.sum: flow/route.tcl flow/lib/opens.tcl $(ROUTE_LIB) $(SDC) $(BUILD)/5_2_trunks.odb FORCE
 	$(call stamp,$(THREADS))
 
 $(BUILD)/stamps/antenna.sum: flow/antenna.tcl flow/lib/opens.tcl $(ROUTE_LIB) $(SDC) $(BUILD)/5_2_route.odb FORCE
@@ -126,18 +129,23 @@ $(BUILD)/4_cts.odb: $(BUILD)/stamps/cts.sum $(VIEWS)
 $(BUILD)/5_1_grt.odb: $(BUILD)/stamps/grt.sum $(VIEWS)
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit -threads $(THREADS) -log $(BUILD)/5_1_grt.log flow/grt.tcl
 
+# The detailed router keeps the design of its first call in a session, so the trunk route, with every other
+# net held, and the route of the other nets, with the trunks held, run in sessions of their own.
+$(BUILD)/5_2_trunks.odb: $(BUILD)/stamps/trunks.sum $(VIEWS)
+	$(OPENROAD) -no_init -exit -threads $(THREADS) -log $(BUILD)/5_2_trunks.log flow/route_trunks.tcl
+
 $(BUILD)/5_2_route.odb: $(BUILD)/stamps/route.sum $(VIEWS)
 	$(OPENROAD) -no_init -exit -threads $(THREADS) -log $(BUILD)/5_2_route.log flow/route.tcl
 
-# The antenna stage exits with 3 when the router met DRT-1231 (flow/lib/opens.tcl), and runs again, up to
-# three times, from the database it left.
+# The antenna stage exits with 3 when the router met DRT-1231 (flow/lib/opens.tcl) or a trunk net must be
+# routed again alone, and runs again, up to six times, from the database it left.
 $(BUILD)/5_route.odb: $(BUILD)/stamps/antenna.sum $(VIEWS)
 	rm -f $(BUILD)/5_route_retry.odb $(BUILD)/5_route_retry.odb.next
-	for try in 1 2 3; do \
+	for try in 1 2 3 4 5 6; do \
 	  $(OPENROAD) -no_init -exit -threads $(THREADS) -log $(BUILD)/5_route$$( [ $$try = 1 ] || echo _try$$try ).log flow/antenna.tcl; \
 	  status=$$?; [ $$status = 3 ] || exit $$status; \
 	  mv $(BUILD)/5_route_retry.odb.next $(BUILD)/5_route_retry.odb; \
-	done; echo "antenna stage: DRT-1231 in three sessions"; exit 1
+	done; echo "antenna stage: not done in six sessions"; exit 1
 
 # ECO rounds: slew, load and hold repaired on extracted parasitics, twice, so that the nets that the first
 # round makes are judged on their wires in the second; a third round sizes alone, on the wires of the

@@ -14,42 +14,45 @@ set retry_db $build_dir/5_route_retry.odb
 load_stage [expr {[file exists $retry_db] ? $retry_db : "$build_dir/5_2_route.odb"}] func
 
 # ANTENNA ROUNDS
-# Each round repairs what the routed wires show and routes the changed nets again. A round reroutes the
-# router's first passes, about eight minutes here. The first round left 9 of 149 violations (run back-2).
-# Rerouted over their old wires, the wide trunk segments were cut and 62 trunk nets left open without a
-# marker (run back-2), so the trunk nets' wires are removed and routed again from their guides.
-# The repair's incremental global route drops the trunk rule where it meets overflow (GRT-0273), so the
-# clock report is read after this stage.
+# Each round repairs what the routed wires show and routes the changed nets again with the trunk wiring
+# held. A trunk net that the repair gives a diode, or whose wire DRT-1231 removed, is routed alone first,
+# in a session of its own (lib/trunk.tcl), and the session after it routes the rest. Rerouted over their
+# old wires, the wide trunk segments were cut and 62 trunk nets left open without a marker (run back-2), so
+# a trunk net that changed is routed again from its guides.
 set retried [file exists $retry_db]
-set rounds 0
 if {$retried} {
-  # the nets whose wires the last session removed are routed first
-  detailed_route_retrying $retry_db.next -output_drc $build_dir/5_route.drc -verbose 1
+  set unrouted [unrouted_trunk_nets]
+  if {[llength $unrouted]} {
+    set marked [route_trunks_alone $retry_db.next $build_dir/5_route_trunks.drc -verbose 1]
+    puts "antenna stage: [llength $unrouted] trunk nets routed alone, [llength $marked] left to route with the other nets"
+    write_db $retry_db.next
+    exit 3
+  }
+  route_with_trunks_held $retry_db.next $build_dir/5_route.drc -verbose 1
 }
 set antennas [check_antennas]
 set report [open $build_dir/5_route.rpt w]
-if {$retried} { puts $report "started again from $retry_db after DRT-1231" }
+if {$retried} { puts $report "started again from $retry_db" }
 puts $report "antenna violations after detailed routing $antennas"
+set rounds 0
 while {$antennas && $rounds < 4} {
   incr rounds
+  set before [trunk_net_pins]
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30 -allow_congestion
   global_connect
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  set changed [changed_trunk_nets $before]
+  if {[llength $changed]} {
+    puts "antenna stage: [llength $changed] trunk nets given diodes, to be routed alone in the next session"
+    close $report
+    write_db $retry_db.next
+    exit 3
   }
-  detailed_route_retrying $retry_db.next -output_drc $build_dir/5_route.drc -verbose 1
+  route_with_trunks_held $retry_db.next $build_dir/5_route.drc -verbose 1
   set antennas [check_antennas]
   puts $report "round $rounds: antenna violations $antennas"
 }
 
-set markers 0
-if {[file exists $build_dir/5_route.drc]} {
-  set file [open $build_dir/5_route.drc]
-  foreach line [split [read $file] "\n"] {
-    if {[string match "violation type*" $line]} { incr markers }
-  }
-  close $file
-}
+set markers [drc_marker_count $build_dir/5_route.drc]
 puts $report "router markers $markers"
 set opens [check_opens $build_dir/5_route.opens]
 puts $report "open nets $opens"

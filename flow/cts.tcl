@@ -4,6 +4,7 @@ source [file dirname [info script]]/lib/timing.tcl
 source [file dirname [info script]]/lib/checks.tcl
 source [file dirname [info script]]/lib/layout.tcl
 source [file dirname [info script]]/lib/clock.tcl
+source [file dirname [info script]]/lib/trunk.tcl
 set_thread_count $::env(THREADS)
 
 load_stage $build_dir/4_scan.odb func
@@ -249,6 +250,8 @@ foreach node $nodes { [clock_input [lindex $node 2]] connect $pin_net }
 global_connect
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 legalize -max_displacement {400 40}
+lassign [spread_trunk_sinks clk_core] moved left
+puts "clk_core: $moved trunk sinks moved apart, $left without a free gcell"
 
 # BALANCE
 # Each cell is balanced against its siblings, the cells that the same parent drives, from the leaves up: the
@@ -477,8 +480,15 @@ foreach size {16 8 4 2} {
   }
 }
 swap_clock_cell $pin_buffer $pin_master
-estimate_parasitics -placement
-legalize
+
+# Legalization moves some spread cells back beside a sink of their net (39 of 399 abutting on a trial), so
+# the spread and the legalization alternate until the spread moves nothing.
+for {set pass 1} {$pass <= 4} {incr pass} {
+  lassign [spread_trunk_sinks {clk_core clk_reg clk_sample}] moved left
+  puts "all clocks, pass $pass: $moved trunk sinks moved apart, $left without a free gcell"
+  legalize
+  if {!$moved} break
+}
 check_placement_but_srams
 estimate_parasitics -placement
 
@@ -490,6 +500,7 @@ puts $report [format "clk_reg delay cells %d, mean arrival gap to clk_core %.3f 
 foreach clock {clk_core clk_reg clk_sample} {
   puts $report [format "%-10s mean register arrival slow %.3f ns, fast %.3f ns" $clock [mean_clock_arrival $clock slow] [mean_clock_arrival $clock fast]]
 }
+puts $report [trunk_sink_spacing_line]
 puts $report [timing_summary]
 close $report
 report_clock_skew -scenes slow >> $build_dir/4_1_tree.rpt

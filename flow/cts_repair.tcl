@@ -3,6 +3,8 @@ source [file dirname [info script]]/lib/kit.tcl
 source [file dirname [info script]]/lib/timing.tcl
 source [file dirname [info script]]/lib/checks.tcl
 source [file dirname [info script]]/lib/layout.tcl
+source [file dirname [info script]]/lib/clock.tcl
+source [file dirname [info script]]/lib/trunk.tcl
 set_thread_count $::env(THREADS)
 
 # The SDC is read with the tree built, so port budgets count from the registers' mean clock arrival.
@@ -29,6 +31,7 @@ check_constrained $build_dir/4_cts.setup
 set report [open $build_dir/4_cts.rpt w]
 puts $report "after the tree\n$before"
 puts $report "after repair and detailed placement\n[timing_summary]"
+puts $report [trunk_sink_spacing_line]
 close $report
 report_clock_skew -scenes slow >> $build_dir/4_cts.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build_dir/4_cts.rpt

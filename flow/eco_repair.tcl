@@ -384,6 +384,13 @@ if {[info exists ::env(BAND_TWINS)] && $::env(BAND_TWINS) == 1} {
     foreach iterm [$net getITerms] { dict set sram_net_cells [[$iterm getInst] getName] 1 }
   }
 }
+# Every cell on a trunk net stays too, a resized clock leaf among them, since the trunk wiring is held
+# through the round and reaches each pin by a via stack (lib/trunk.tcl). The clock inputs of sdlclkp_1,
+# _2 and _4 share the area from x 4.71 to 5.94 um and y 1.12 to 1.26 um of the cell.
+set trunk_cells {}
+dict for {name clock} [trunk_net_clocks] {
+  foreach iterm [[$block findNet $name] getITerms] { dict set trunk_cells [[$iterm getInst] getName] 1 }
+}
 set locations {}
 set changed {}
 foreach inst [$block getInsts] {
@@ -392,7 +399,9 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} continue
   if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
     lappend changed $inst
-    $inst setPlacementStatus PLACED
+    $inst setPlacementStatus [expr {[dict exists $trunk_cells $name] ? "LOCKED" : "PLACED"}]
+  } elseif {[dict exists $trunk_cells $name] && [$inst getPlacementStatus] ni {FIXED FIRM LOCKED COVER}} {
+    $inst setPlacementStatus LOCKED
   } elseif {[$inst getPlacementStatus] in {FIXED FIRM LOCKED COVER}} {
     continue
   } elseif {[dict exists $clock_cells $name] || [odb::dbBoolProperty_find $inst sram_pin_cell] ne "NULL"
@@ -430,13 +439,14 @@ global_connect
 check_placement_but_srams
 
 # WIRES TO ROUTE AGAIN
-# Every net on a new, resized or moved cell loses its wire. The trunk nets are routed again from their
-# guides as in the antenna rounds, since the router reads a wide wire at the default width and cuts it.
+# Every net on a new, resized or moved cell loses its wire, but for the trunk nets, whose cells stay where
+# they are: their wiring is held while the round routes, as in the antenna rounds.
+set trunk_names [trunk_net_clocks]
 set rerouted {}
 foreach inst $moved {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
+    if {$net eq "NULL" || [$net isSpecial] || [dict exists $trunk_names [$net getName]]} continue
     dict set rerouted [$net getName] 1
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
@@ -445,13 +455,12 @@ global_route -end_incremental -allow_congestion
 # Every trunk net carries the rule for detailed routing, also where the router dropped it on meeting
 # congestion (GRT-0273, two nets of a trial).
 puts $report "trunk nets given the rule after global routing: [restore_trunk_rule $trunk_rule]"
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
 puts $report "round: [llength $changed] cells new or resized, $shifted neighbours moved aside, [dict size $rerouted] nets routed again, hold margin $eco_hold_margin ns"
 
 # DETAILED ROUTE AND ANTENNA ROUNDS
-detailed_route_retrying "" -output_drc $build_dir/$eco_out.drc -verbose 1
+set unrouted [unrouted_trunk_nets]
+fail_if {[llength $unrouted]} "[llength $unrouted] trunk nets without a wire before the round's route: [lrange $unrouted 0 5]"
+route_with_trunks_held "" $build_dir/$eco_out.drc -verbose 1
 set rounds 0
 set antennas [check_antennas]
 puts $report "antenna violations after detailed routing $antennas"
@@ -459,23 +468,18 @@ while {$antennas && $rounds < 4} {
   incr rounds
   # The rule is off while the repair routes globally: with it, the router stopped on a trunk net of a trial
   # (GRT-0183, heap underflow).
+  set before [trunk_net_pins]
   foreach net [$block getNets] { if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL } }
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30 -allow_congestion
   global_connect
   puts $report "trunk nets given the rule again after the repair: [restore_trunk_rule $trunk_rule]"
-  foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  }
-  detailed_route_retrying "" -output_drc $build_dir/$eco_out.drc -verbose 1
+  set changed [changed_trunk_nets $before]
+  fail_if {[llength $changed]} "the antenna repair changed [llength $changed] trunk nets: [lrange $changed 0 5]"
+  route_with_trunks_held "" $build_dir/$eco_out.drc -verbose 1
   set antennas [check_antennas]
   puts $report "round $rounds: antenna violations $antennas"
 }
-set markers 0
-set file [open $build_dir/$eco_out.drc]
-foreach line [split [read $file] "\n"] {
-  if {[string match "violation type*" $line]} { incr markers }
-}
-close $file
+set markers [drc_marker_count $build_dir/$eco_out.drc]
 set opens [check_opens $build_dir/$eco_out.opens]
 puts $report "router markers $markers\nopen nets $opens"
 set trunk_line [trunk_counts_line "ECO round $eco_round"]

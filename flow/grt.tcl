@@ -93,7 +93,7 @@ foreach clock {clk_core clk_reg clk_sample} {
   }
 }
 puts "trunk nets with the rule: $trunks"
-set guide_line [trunk_guides_line]
+set guide_line "[trunk_guides_line]; [trunk_sink_spacing_line]"
 puts $guide_line
 
 estimate_parasitics -global_routing

@@ -8,18 +8,12 @@ source [file dirname [info script]]/lib/trunk.tcl
 set_thread_count $::env(THREADS)
 
 set ::clock_tree_built 1
-load_stage $build_dir/5_1_grt.odb func
+load_stage $build_dir/5_2_trunks.odb func
 
 # DETAILED ROUTE
-# The stage's routing layers, met1 to met4 for signals and met3 to met4 for clocks, come from load_stage.
-detailed_route -output_drc $build_dir/5_2_route.drc -verbose 1
-
-set markers 0
-set file [open $build_dir/5_2_route.drc]
-foreach line [split [read $file] "\n"] {
-  if {[string match "violation type*" $line]} { incr markers }
-}
-close $file
+# Every other net is routed with the trunk wiring of the last stage held (lib/trunk.tcl).
+route_with_trunks_held "" $build_dir/5_2_route.drc -verbose 1
+set markers [drc_marker_count $build_dir/5_2_route.drc]
 set opens [check_opens $build_dir/5_2_route.opens]
 set report [open $build_dir/5_2_route.rpt w]
 puts $report "router markers $markers"

@@ -30,13 +30,16 @@ foreach layer [$tech getLayers] {
 lappend summary [format "  verdicts: %s" [join [lmap {verdict count} [dict get $judged verdicts] { format "%s %d" $verdict $count }] ", "]]
 lappend summary "  stubs may reach [join [lmap value [lsort -unique -integer [dict get $judged reaches]] { trunk_micron $value }] {, }] um beyond their pin shape, plus half their width"
 lappend summary "  spacing is checked as the rule's, not measured between drawn shapes"
+set kinds [dict get $judged stub_kinds]
+lappend summary [format "  long stubs joining two or more pins of their net below met3 %d, from one pin %d" [dict get $kinds join] [dict get $kinds own]]
+lappend summary "  [trunk_sink_spacing_line]"
 set passed [expr {[dict size $nets] > 0 && $segment_count > 0 && ![llength $failures]}]
 lappend summary "trunk_report: [expr {$passed ? "PASS" : "FAIL"}], [llength $failures] wrong nets or segments, listing $report_file"
 
 set file [open $report_file w]
 puts $file [join $summary "\n"]
 puts $file ""
-puts $file [format "%-36s %-5s %10s %10s %10s %10s %7s %9s %7s %7s %7s %-9s %s" net layer xmin ymin xmax ymax width length beyond rule_w rule_s verdict pin]
+puts $file [format "%-36s %-5s %10s %10s %10s %10s %7s %9s %7s %7s %7s %-9s %-7s %s" net layer xmin ymin xmax ymax width length beyond rule_w rule_s verdict group pin]
 puts $file [join [dict get $judged listing] "\n"]
 if {[llength $failures]} {
   puts $file "\nWRONG"

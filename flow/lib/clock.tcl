@@ -601,3 +601,102 @@ proc balance_subtrees {cells tolerance max_slew delay_masters min_delay {slow_ma
   }
   list $resized $target $delays
 }
+
+# TRUNK SINK SPACING
+# The detailed router joins two trunk pins that share a gcell or stand in abutting gcells on met1 and met2
+# before it climbs to the trunk layers (1,366 of 2,002 long stubs on run back-20). Every sink of a trunk net
+# is therefore moved, where needed, to the nearest gcell that lies at least two gcells from each other sink
+# of its net that is already placed, so that the leaf nets, which are not trunks, take the distance. The
+# gcells are the global router's, 15 met2 pitches square from the die's origin.
+proc gcell_size {} {
+  set tech [ord::get_db_tech]
+  expr {15 * [[$tech findLayer met2] getPitch]}
+}
+
+proc spread_trunk_sinks {clocks} {
+  global keepout_size
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set size [gcell_size]
+  set moved 0
+  set left 0
+
+  # places a clock cell may not take, as clock_site's, in dbu
+  set margin [expr {6.0 * $dbu}]
+  set blocked {}
+  foreach inst [sram_instances] {
+    set box [$inst getBBox]
+    lappend blocked [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+  set die [$block getDieArea]
+  lappend blocked [list [expr {[$die xMax] - $keepout_size * $dbu - $margin}] [expr {[$die yMax] - $keepout_size * $dbu - $margin}] [$die xMax] [$die yMax]]
+  set core [$block getCoreArea]
+  set inside [list [expr {[$core xMin] + 5 * $dbu}] [expr {[$core yMin] + 3 * $dbu}] [expr {[$core xMax] - 5 * $dbu}] [expr {[$core yMax] - 3 * $dbu}]]
+
+  foreach clock $clocks {
+    dict for {name kind} [clock_tree_nets $clock] {
+      if {$kind ne "trunk"} continue
+      set taken {}
+      set sinks {}
+      foreach iterm [[$block findNet $name] getITerms] {
+        if {[$iterm isOutputSignal] || [[$iterm getInst] isFixed]} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $iterm $x $y]
+      }
+      foreach sink $sinks {
+        lassign $sink iterm x y
+        set column [expr {int($x / $size)}]
+        set row [expr {int($y / $size)}]
+        set region [clock_region [expr {$x / $dbu}] [expr {$y / $dbu}]]
+        set choice ""
+        for {set radius 0} {$radius <= 4 && $choice eq ""} {incr radius} {
+          set best_distance 1e30
+          for {set dx -$radius} {$dx <= $radius} {incr dx} {
+            for {set dy -$radius} {$dy <= $radius} {incr dy} {
+              if {max(abs($dx), abs($dy)) != $radius} continue
+              set candidate_column [expr {$column + $dx}]
+              set candidate_row [expr {$row + $dy}]
+              set clear 1
+              foreach cell $taken {
+                if {max(abs([lindex $cell 0] - $candidate_column), abs([lindex $cell 1] - $candidate_row)) < 2} { set clear 0; break }
+              }
+              if {!$clear} continue
+              set centre_x [expr {($candidate_column + 0.5) * $size}]
+              set centre_y [expr {($candidate_row + 0.5) * $size}]
+              if {$radius > 0} {
+                if {[clock_region [expr {$centre_x / $dbu}] [expr {$centre_y / $dbu}]] ne $region} continue
+                lassign $inside x0 y0 x1 y1
+                if {$centre_x < $x0 || $centre_x > $x1 || $centre_y < $y0 || $centre_y > $y1} continue
+                set free 1
+                foreach box $blocked {
+                  lassign $box x0 y0 x1 y1
+                  if {$centre_x > $x0 && $centre_x < $x1 && $centre_y > $y0 && $centre_y < $y1} { set free 0; break }
+                }
+                if {!$free} continue
+              }
+              set distance [expr {hypot($centre_x - $x, $centre_y - $y)}]
+              if {$distance < $best_distance} {
+                set best_distance $distance
+                set choice [list $candidate_column $candidate_row $centre_x $centre_y]
+              }
+            }
+          }
+        }
+        if {$choice eq ""} {
+          incr left
+          lappend taken [list $column $row]
+          continue
+        }
+        lassign $choice chosen_column chosen_row centre_x centre_y
+        if {$chosen_column != $column || $chosen_row != $row} {
+          set inst [$iterm getInst]
+          lassign [$inst getLocation] inst_x inst_y
+          $inst setLocation [expr {round($inst_x + $centre_x - $x)}] [expr {round($inst_y + $centre_y - $y)}]
+          incr moved
+        }
+        lappend taken [list $chosen_column $chosen_row]
+      }
+    }
+  }
+  list $moved $left
+}

@@ -329,6 +329,12 @@ proc detailed_route_retrying {retry_db args} {
   set failed [catch {detailed_route {*}$args} message]
   set text [utl::teeStringEnd]
   if {!$failed} return
+  # Nets held for the trunk routing order (lib/trunk.tcl) get their wires back first.
+  if {[info exists ::held_nets]} {
+    release_nets $::held_nets
+    unset ::held_nets
+    set_routing_layers -signal $::min_routing_layer-$::max_routing_layer -clock [lindex $::clock_layers 0]-$::max_routing_layer
+  }
   fail_if {![string match *DRT-1231* $message]} "detailed_route: $message"
   set cells {}
   foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
