@@ -495,13 +495,12 @@ adds no clock cell. Every core sink sees the same stages:
 
 * a clkinv_16 beside the pin, whose net runs through the channel between PB2 and PB3 to the
   middle of the sinks;
-* two centre inverters there, and near them twelve branch inverters, six on each centre
-  net, at least two gcells apart (see `Trunk pin access`_), so that the two nets that carry six
-  loads are a few tens of microns long;
+* two centre inverters there, and beside them twelve branch inverters, six on each centre
+  net, so that the two nets that carry six loads are a few microns long;
 * each branch drives the long wire out to one of twelve region inverters, so no net that
   crosses the die carries more than one load;
-* columns of up to 4 taps within 400 um, taps of up to 14 leaves, and one leaf cell near its
-  sinks, at most two gcells from where their middle would put it: a clkbuf_8 for up to 14 free registers or SRAM clock pins within 120 um, or a copy of
+* columns of up to 4 taps within 400 um, taps of up to 14 leaves, and one leaf cell beside its
+  sinks: a clkbuf_8 for up to 14 free registers or SRAM clock pins within 120 um, or a copy of
   the clock gate (sdlclkp_4) for up to 8 of its registers within 100 um. So every sink sees six
   inversions and one leaf, and no gate has a tree below it.
 
@@ -631,33 +630,31 @@ layout 1,366 of the 2,002 long stubs join two or more pins of their net below me
 run from one pin to the net's own met3. The router has no lowest layer for one net, and the
 global router gives every pin its whole gcell (6.9 um) on li1 to met2.
 
-Two rules of the flow act on that cause:
+The flow therefore routes the trunk nets first and holds them. The trunk nets are
+detailed-routed alone, with met3 as the lowest routing layer and every other net held, so that
+below met3 a trunk net has only the via stack at each pin. Their wiring is then held while the
+other nets are routed.
 
-* Sinks apart. At the tree stage every sink of a trunk net is moved, where needed, to the
-  nearest gcell at least two gcells (13.8 um) from the other sinks of its net, so that no two
-  share a gcell or stand in abutting ones. The gcells are the global router's, 15 met2 pitches
-  square from the die's origin. The leaf nets, which are not trunks, take the distance. The
-  core tree is spread once before its balance, and every clock tree again after it, so that
-  delay cells and the builder's buffers of the register and sample trees are spread too. The
-  spread and the legalization then alternate until the spread moves nothing, since the
-  legalizer moves some cells back beside a sink of their net. The tree, clock-repair and
-  global-route stages print the sinks by their distance in gcells to the nearest sink of their
-  net. Antenna diodes stand beside the pin they protect and are left out of that count.
-* Trunks routed first and held. The trunk nets are detailed-routed alone, with met3 as the
-  lowest routing layer and every other net held, so that below met3 a trunk net has only the
-  via stack at each pin. Their wiring is then held while the other nets are routed. A held
-  net is made special for the while: its wire is detached and kept in the block, its shapes
-  are copied as special wires, which the router treats as fixed, and its guides are set
-  aside. Held trunk shapes on met3 and met4 are grown by what the rule adds to the spacing,
-  so a signal routed at the default spacing keeps the rule's. The router keeps the design
-  that it read at its first call in a session, so the trunk route and the route of the other
-  nets run in sessions of their own. A trunk net that keeps a marker after the trunk route is
-  routed again alone, twice at most, and after that with the other nets. The antenna rounds
-  keep every trunk wire held; a trunk net that a repair gives a diode loses its wire and is
-  routed alone in the next session. In the ECO rounds every cell on a trunk net stays where it
-  is, a resized clock leaf too (the clock inputs of sdlclkp_1, _2 and _4 share one area of the
-  cell), so no trunk net is routed again there, and a round stops on a trunk net without a
-  wire.
+* A held net is made special for the while: its wire is detached and kept in the block, its
+  shapes are copied as special wires, which the router treats as fixed, and its guides are
+  set aside. Releasing it destroys the special wires and attaches the wire again.
+* Held trunk shapes on met3 and met4 are grown by what the rule adds to the spacing (0.3 um),
+  so a signal routed at the default spacing keeps the rule's.
+* The router keeps the design that it read at its first call in a session, so the trunk route
+  and the route of the other nets run in sessions of their own. A trunk net that keeps a
+  marker after the trunk route is routed again alone, twice at most, and after that with the
+  other nets, where the report will count it.
+* The antenna rounds keep every trunk wire held. A trunk net that a repair gives a diode loses
+  its wire and is routed alone in the next session.
+* In the ECO rounds every cell on a trunk net stays where it is, a resized clock leaf too (the
+  clock inputs of sdlclkp_1, _2 and _4 share one area of the cell), so no trunk net is routed
+  again there, and a round stops on a trunk net without a wire.
+
+The stages print the sinks of each trunk net by their distance in gcells to the nearest sink
+of their net (clock cells only, since an antenna diode stands beside the pin that it
+protects). Sinks are not moved apart: with the trunks routed first no trunk wire runs below
+met3 between two pins, and the spread tried as attempt A cost 0.034 ns of tree-stage skew
+where release 1.2 had 0.040 ns of routed margin.
 
 The attempts at the cause and their figures are in the run records ``2026-12-24-tree4`` and
 ``2026-12-24-trunks``.

@@ -250,8 +250,6 @@ foreach node $nodes { [clock_input [lindex $node 2]] connect $pin_net }
 global_connect
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 legalize -max_displacement {400 40}
-lassign [spread_trunk_sinks clk_core] moved left
-puts "clk_core: $moved trunk sinks moved apart, $left without a free gcell"
 
 # BALANCE
 # Each cell is balanced against its siblings, the cells that the same parent drives, from the leaves up: the
@@ -480,15 +478,8 @@ foreach size {16 8 4 2} {
   }
 }
 swap_clock_cell $pin_buffer $pin_master
-
-# Legalization moves some spread cells back beside a sink of their net (39 of 399 abutting on a trial), so
-# the spread and the legalization alternate until the spread moves nothing.
-for {set pass 1} {$pass <= 4} {incr pass} {
-  lassign [spread_trunk_sinks {clk_core clk_reg clk_sample}] moved left
-  puts "all clocks, pass $pass: $moved trunk sinks moved apart, $left without a free gcell"
-  legalize
-  if {!$moved} break
-}
+estimate_parasitics -placement
+legalize
 check_placement_but_srams
 estimate_parasitics -placement
 

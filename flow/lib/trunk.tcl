@@ -256,6 +256,12 @@ proc trunk_counts_line {stage} {
     [dict get $kinds join] [dict get $kinds own] [trunk_sink_spacing_line]
 }
 
+# The global router's gcells are 15 met2 pitches square from the die's origin.
+proc gcell_size {} {
+  set tech [ord::get_db_tech]
+  expr {15 * [[$tech findLayer met2] getPitch]}
+}
+
 # Sinks of each trunk net by the gcell distance to the nearest other sink of the same net: 0 where two share
 # a gcell, 1 where their gcells abut (sides or corners). Antenna diodes, which stand beside the pin that
 # they protect, are left out. Returns a dict of distance (3 meaning 3 or more) to
@@ -411,8 +417,13 @@ proc hold_nets {nets {grow_trunks 0}} {
       }
       $wire detach
     }
+    # The router does not compute access points for special pins, and on a pin that kept one from an
+    # earlier session it stopped with a segmentation fault while writing its own (run trial-B3).
     $net setSpecial
-    foreach iterm [$net getITerms] { $iterm setSpecial }
+    foreach iterm [$net getITerms] {
+      $iterm setSpecial
+      $iterm clearPrefAccessPoints
+    }
     lappend held [list $net $wire_id $guides]
   }
   return $held
