@@ -248,6 +248,13 @@ check-clock: $(BUILD)/6_final.odb $(BUILD)/handoff/tcr_slow.spef $(BUILD)/handof
 
 # The clock-tree picture (doc/images/clock_tree.png is this target's output for the run of record).
 TREE_DB ?= $(BUILD)/6_final.odb
+# One tap's trunk wiring at its leaf pins, release 1.2's example of two leaf inputs joined on met2
+TAP_PIN ?= u_loop.u_correlator.u_history_gate.u_cell_copy296/CLK
+.PHONY: tap-picture
+tap-picture: $(BUILD)/6_final.odb
+	CHECK_DB=$(BUILD)/6_final.odb TAP_PIN=$(TAP_PIN) TAP_REACH=40 PICTURE_DATA=$(BUILD)/tap.txt $(OPENROAD) -no_init -exit -log $(BUILD)/tap_picture.log scripts/tap_picture.tcl
+	python3 scripts/tap_picture.py $(BUILD)/tap.txt $(BUILD)/tap.png 600
+
 .PHONY: tree-picture
 tree-picture: $(TREE_DB)
 	CHECK_DB=$(TREE_DB) PICTURE_DATA=$(BUILD)/clock_tree.txt $(OPENROAD) -no_init -exit -log $(BUILD)/tree_picture.log scripts/tree_picture.tcl

@@ -23,7 +23,9 @@ set retried [file exists $retry_db]
 if {$retried} {
   set unrouted [unrouted_trunk_nets]
   if {[llength $unrouted]} {
+    set room [add_sram_pin_room]
     set marked [route_trunks_alone $retry_db.next $build_dir/5_route_trunks.drc -verbose 1]
+    remove_sram_pin_room $room
     puts "antenna stage: [llength $unrouted] trunk nets routed alone, [llength $marked] left to route with the other nets"
     write_db $retry_db.next
     exit 3

@@ -14,7 +14,10 @@ load_stage $build_dir/5_1_grt.odb func
 # The trunk nets are routed before every other net, alone and on met3 and met4 only, so that below met3 they
 # have nothing but the via stack at each pin. Routed among the signal nets, they joined neighbouring pins on
 # met1 and met2 (2,077 wrong segments after detailed routing on run back-20). The next stage holds them.
+set room [add_sram_pin_room]
+puts "room kept at the SRAM pins: [llength $room] obstructions"
 set marked [route_trunks_alone "" $build_dir/5_2_trunks.drc -verbose 1]
+remove_sram_pin_room $room
 set report [open $build_dir/5_2_trunks.rpt w]
 puts $report "trunk nets left with a marker, to be routed with the other nets: [llength $marked] [lrange $marked 0 9]"
 set trunk_line [trunk_counts_line "the trunk route"]

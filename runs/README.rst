@@ -159,6 +159,15 @@ back-18  cef86a0              final, sign-off  +0.081    0         +0.106     - 
 back-20  cef86a0              ECO round 3      +0.077    0         +0.062     -         0    -       -
 back-20  cef86a0              final, sign-off  +0.081    0         +0.106     -         0    56,388  484,679
                               (release 1.2)
+trial-A  cef86a0              clock tree,      -         -         -          -         -    -       -
+                              sinks apart
+trial-A  cef86a0              global route     -1.741    -255.4    +0.055     0         -    -       -
+tA-rt    cef86a0              detailed route   -         -         -          -         0    -       -
+trial-B1 cef86a0              trunk route      -         -         -          -         0    -       -
+trial-B2 cef86a0              detailed route   -         -         -          -         -    -       -
+                              (stopped)
+trial-B3 cef86a0              trunk route      -         -         -          -         0    -       -
+trial-AB cef86a0              trunk route      -         -         -          -         0    -       -
 =======  ===================  ===============  ========  ========  =========  ========  ===  ======  ==========
 
 Back-2's, back-3's and back-4's detailed-route and final rows are read on wires extracted with
@@ -254,3 +263,5 @@ Records
   design 1c through routing (r1c), and runs back-14 and back-15 (release 1.1) with design 3.
 * ``2026-12-24-tree4.rst``: the trunk report's wrong segments by cause, the tree trials that
   led to design 4, three trunk pin-access attempts, runs back-16 to back-20 and release 1.2.
+* ``2026-12-24-trunks.rst``: the joins of trunk pins below met3, attempt A (sinks apart),
+  attempt B (trunk nets routed first and held), and run back-21.

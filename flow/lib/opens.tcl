@@ -355,3 +355,48 @@ proc detailed_route_retrying {retry_db args} {
   puts "detailed_route: DRT-1231 on [join $cells {, }]; their nets' wires removed, $retry_db written for a new session"
   exit 3
 }
+
+# Room at the SRAM pins. The trunk route runs before the SRAM pin nets are routed, and a trunk wire held in
+# front of a pin left that pin's net no way in (a met4 short at PB2's dout1[17] on trial-B3). While the
+# trunk nets are routed, each SRAM pin on met3 or met4 gets an obstruction on both layers, from the pin
+# out to reach um beyond the macro's edge and 0.3 um wider on each side. Returns the obstructions made,
+# for remove_sram_pin_room.
+proc add_sram_pin_room {{reach 3.0}} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$block getDbUnitsPerMicron]
+  set out [expr {round($reach * $dbu)}]
+  set side [expr {round(0.3 * $dbu)}]
+  set layers [list [$tech findLayer met3] [$tech findLayer met4]]
+  set made {}
+  foreach inst [sram_instances] {
+    set box [$inst getBBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] mx0 my0 mx1 my1
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      foreach shape [$iterm getGeometries] {
+        lassign $shape layer rect
+        if {[$layer getName] ni {met3 met4}} continue
+        lassign [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] x0 y0 x1 y1
+        if {$y0 - $my0 < $dbu} {
+          set room [list [expr {$x0 - $side}] [expr {$my0 - $out}] [expr {$x1 + $side}] $y1]
+        } elseif {$my1 - $y1 < $dbu} {
+          set room [list [expr {$x0 - $side}] $y0 [expr {$x1 + $side}] [expr {$my1 + $out}]]
+        } elseif {$x0 - $mx0 < $dbu} {
+          set room [list [expr {$mx0 - $out}] [expr {$y0 - $side}] $x1 [expr {$y1 + $side}]]
+        } elseif {$mx1 - $x1 < $dbu} {
+          set room [list $x0 [expr {$y0 - $side}] [expr {$mx1 + $out}] [expr {$y1 + $side}]]
+        } else {
+          continue
+        }
+        foreach room_layer $layers { lappend made [odb::dbObstruction_create $block $room_layer {*}$room] }
+      }
+    }
+  }
+  return $made
+}
+
+proc remove_sram_pin_room {made} {
+  foreach obstruction $made { odb::dbObstruction_destroy $obstruction }
+}

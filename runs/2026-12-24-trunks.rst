@@ -1,0 +1,124 @@
+Trunk routing order, attempts A to C, run back-21
+==================================================
+
+Release 1.2 (run back-20) passes the sign-off command, but the trunk report finds 2,044 wrong
+segments on its final layout: 2,002 stubs below met3 longer than pin access needs and 42
+segments below met3 that touch no pin. This record measures the joins behind those stubs,
+covers the attempts at their cause and the run of record that follows them.
+
+Joins
+-----
+
+The trunk report now sorts each long stub by the group of stubs that it belongs to (stubs that
+touch in plan view): a group that touches two or more pins of its net joins them below met3, a
+group that touches one runs from that pin to the net's own met3. The routing stages print the
+same split, and the stages before detailed routing print the sinks of each trunk net by their
+gcell distance to the nearest other sink of the net (clock cells only; an antenna diode stands
+beside the pin it protects). On back-20's databases:
+
+==========================================  =========  =========  =========  ======
+database                                    long       joining    from one   off
+                                            stubs      two pins   pin        pin
+==========================================  =========  =========  =========  ======
+first detailed route (``5_2_route.odb``)    2,046      1,460      586        31
+final (``6_final.odb``, release 1.2)        2,002      1,366      636        42
+==========================================  =========  =========  =========  ======
+
+The joining groups of the final layout touch 2 pins (730 stubs), 3 pins (278), 4 (166), 5
+to 9 (192). Of the 1,966 clock-cell sinks of trunk nets, 151 share a gcell with another sink
+of their net and 459 stand in an abutting gcell; 352 are two gcells from the nearest, 1,004
+three or more. A listing from the final trunk report, where two leaf inputs of one tap are
+joined on met2 over 24 um (``doc/images/tap_release_1_2.png``):
+
+.. code-block:: text
+
+   net                  layer  xmin      ymin     xmax      ymax     length  beyond  verdict   group
+   clk_core_tap_40_net  met2   1738.500  479.840  1738.640  503.780  23.940  30.145  long_stub 2_pins
+       u_loop.u_correlator.u_history_gate.u_cell_copy296/CLK
+   clk_core_tap_40_net  met2   1747.700  542.740  1747.840  566.850  24.110  23.855  long_stub 2_pins
+       u_loop.u_correlator.u_history_gate.u_cell_copy305/CLK
+
+Two thirds of the long stubs are joins, so the router's freedom to run a trunk net below met3
+from pin to pin is the main cause, and the stubs from one pin are the rest.
+
+Attempt A, sinks apart
+----------------------
+
+Commit 328e99b moves every sink of a trunk net, where needed, to the nearest gcell at least
+two gcells from the other sinks of its net, once before the core tree's balance and once after
+every tree is built. The trial (trial-A) ran the tree stage at 4 threads on back-20's scan
+database, with a single pass after the balance, then the tree repair and the global route.
+
+=================================  ============  ============
+tree stage (placement estimates)   release 1.2   trial-A
+=================================  ============  ============
+sinks moved                        -             393 + 37
+sinks sharing a gcell              151           0
+sinks in an abutting gcell         459           37
+skew (ns)                          0.417         0.451
+latest insertion delay (ns)        3.125         3.143
+mean insertion delay (ns)          2.906         2.954
+delay cells                        93            57
+trunk nets after global routing    369           333
+=================================  ============  ============
+
+The free leaves moved away from their registers come out late (112 leaves in the 3.05 ns bin
+against 71), and the balance no longer brings them back, so the skew rises by 0.034 ns where
+release 1.2 had 0.040 ns of routed margin. The legalization after the last pass moved 37 sinks
+back beside another of their net, which the alternating passes of 328e99b address.
+
+On a detailed-routing trial with the old routing order (trial-A-route, the route stage of
+release 1.2 on trial-A's global route, 4 threads, 27:42 of routing, no marker, no open net):
+
+.. code-block:: text
+
+   trunk_report: 333 trunk nets (clk_core 276, clk_reg 7, clk_sample 50), 8029 segments
+     verdicts: trunk 3861, stub 2300, long_stub 1842, no_pin 26
+     long stubs joining two or more pins of their net below met3 1185, from one pin 657
+   trunk_report: FAIL, 1868 wrong nets or segments
+
+Sinks two gcells apart are still joined: the router runs met1 and met2 across the gcells
+between them (``clk_core_centre_1_net`` joins seven pins on met1 and met2 over 16 um). A alone
+takes the wrong segments from 2,077 to 1,868, and is not kept in the flow, for its skew.
+
+Attempt B, trunks routed first and held
+---------------------------------------
+
+The trunk nets are routed alone with met3 as the lowest routing layer, every other net held,
+and their wiring is then held while the other nets are routed (doc/plan.rst, "Trunk pin
+access"). A held net is special for the while, with its wire detached and its shapes copied as
+special wiring; the trunk shapes are grown by the rule's extra spacing of 0.3 um.
+
+* trial-B1: the trunk route alone on back-20's global route, 4 threads. The router reached
+  every li1 pin by a via stack and put no wire on li1, met1 or met2. Markers fell from 1,818
+  in the first iteration to none after about 25 iterations, in 930 s; the trunk report found
+  no wrong segment on the result (9,959 segments, all on met3 and met4, 9,643 vias).
+
+  .. code-block:: text
+
+     Total wire length on LAYER met1 = 0 um.
+     Total wire length on LAYER met2 = 0 um.
+     Total wire length on LAYER met3 = 52185 um.
+     Total wire length on LAYER met4 = 48017 um.
+
+* trial-B2: both routes in one session. The route of the other nets stopped at once on
+  ``[ERROR DRT-0218] Guide is not connected to design`` for every signal net: the detailed
+  router keeps the design that it read at its first call in a session, in which those nets
+  were special. The flow now runs the two routes in sessions of their own (a new stage,
+  ``5_2_trunks.odb``).
+* trial-B3: the two sessions on back-20's global route, 5 and 6 threads. The trunk route
+  ended without a marker in 751 s. The route of the other nets ran its iterations and then
+  stopped with a segmentation fault in ``drt::io::Writer::updateDbAccessPoints``, at
+  ``odb::dbITerm::setAccessPoint``: the held trunk pins kept the access points that the trunk
+  session had stored, which the router does not compute again for a special pin. Held pins
+  now lose their stored access points (commit 94de237).
+
+With trial-A's tree, the trunk route (trial-AB, 5 threads) also ended without a marker, in
+273 s against 751 s: sinks apart make the trunk route easier, but the flow does not keep
+them.
+
+Attempt C
+---------
+
+Not run. Attempt B takes every trunk wire off li1, met1 and met2 on its trial, so that no join
+and no segment off a pin is left to act on; C waits for what the run of record shows.
