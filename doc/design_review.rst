@@ -476,3 +476,78 @@ figures from their tree stage, which is trial t6's, the same in both runs; route
   5,804), open for the SRAM clock pins (E1).
 * C8, register tree at both corners: closed. ``scripts/clock_report.tcl`` checks the window at
   the fast corner as well: 0.907 to 0.970 ns inside the core's 0.881 to 1.085 ns on back-20.
+
+Trunk routing review
+--------------------
+
+The plan's trunk pin access (doc/plan.rst, "Trunk pin access") with the code of attempts A and
+B (commit 328e99b, before its first full trial) was reviewed by a reviewer who had not written
+it. The reviewer worked from the plan, the code and release 1.2's databases, read the trial
+logs that existed, and started no routing run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The route of the other nets, run in the same session after the trunk route, stopped on
+       ``DRT-0218 Guide is not connected to design`` for every signal net (trial-B2): the
+       router keeps the design of its first call, in which those nets were special.
+     - high
+     - The trunk route has a session and a stage of its own (``5_2_trunks.odb``); the antenna
+       stage routes trunk nets alone in a session that then ends, and the ECO rounds route no
+       trunk net (commit 94de237).
+     - trial-B3; run back-21
+   * - R2
+     - A trunk net that keeps a marker after the trunk route is routed with the signal nets
+       on met1 to met4, and one such net is enough to fail the trunk report.
+     - high
+     - The trunk route runs again, in the same session and with the same nets held, for the
+       nets that keep a marker, twice at most; only then does a net go to the other nets,
+       where the trunk report counts it.
+     - trunk report after each routing stage of back-21
+   * - R3
+     - The last legalization of the tree stage moved spread sinks back beside a sink of their
+       net (39 abutting after the spread, on release 1.2's tree), and later legalizations are
+       not checked.
+     - medium
+     - The spread and the legalization alternate (commit 328e99b); the tree, clock-repair
+       and global-route stages print the spacing. Attempt A was then taken out of the flow
+       for its skew, so the case no longer arises.
+     - spacing lines of trial-A; none in the flow
+   * - R4
+     - Antenna diodes added at global routing share a gcell with the pin they protect (285 of
+       436 sharing records), so the spacing line cannot show whether the spread held.
+     - low
+     - Diodes are left out of the spacing count.
+     - spacing lines of back-21
+   * - R5
+     - Each spread pass took about 8 minutes, since each candidate gcell walked every
+       instance for the SRAMs.
+     - low
+     - The blocked places are collected once a pass (commit 328e99b).
+     - trial run time; attempt A is no longer in the flow
+   * - R6
+     - The plan cited a run record not yet written, said that every stage prints the spacing
+       where the clock-repair and final stages did not, and kept the branch inverters beside
+       the centre ones where the spread moves them.
+     - low
+     - Record written (``2026-12-24-trunks``); the clock-repair stage prints the spacing; with
+       attempt A out, the structure stands as the plan gives it.
+     - review of the plan at each tree change
+
+Found by the trials after the review:
+
+* The route of the other nets stopped with a segmentation fault while it wrote its access
+  points (``odb::dbITerm::setAccessPoint``), on the held trunk pins that kept the access points
+  of the trunk session (trial-B3). Held pins now lose their stored access points.
+* A trunk wire held in front of an SRAM pin left that pin's net a met4 short (PB2's dout1[17],
+  trial-B3). The trunk route now keeps room in front of every SRAM pin (commit 3b928b7).
+
+Status of the earlier clock findings at run back-21: D1, D3, D7, D8 and E1 to E5 are unchanged
+from release 1.2 (the tree is the same), except as the run record gives.

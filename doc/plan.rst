@@ -619,7 +619,8 @@ The trunk nets, from each pin to the input of the leaves, carry a rule of twice 
 width and spacing on met3 and met4, assigned after global routing. Every routing stage fails
 on a trunk net that has lost it, and prints the trunk report's counts after global routing
 (the guides below met3 off any pin) and after detailed routing (stubs and segments off any
-pin), so a run shows where the rule is lost.
+pin, and the long stubs that join two pins apart from those that run from one), so a run shows
+where the rule is lost.
 
 The report's stub allowance is the access that a pin needs: a via to met2 at most one met2
 pitch away and a via to the first met3 track that the rule allows, 1.66 um beyond the pin
@@ -640,6 +641,9 @@ other nets are routed.
   set aside. Releasing it destroys the special wires and attaches the wire again.
 * Held trunk shapes on met3 and met4 are grown by what the rule adds to the spacing (0.3 um),
   so a signal routed at the default spacing keeps the rule's.
+* While the trunk nets are routed, each SRAM pin on met3 or met4 keeps room in front of it: an
+  obstruction on both layers from the pin out to 3 um beyond the macro's edge and 0.3 um wider
+  on each side, so that no held trunk wire closes a pin's way in.
 * The router keeps the design that it read at its first call in a session, so the trunk route
   and the route of the other nets run in sessions of their own. A trunk net that keeps a
   marker after the trunk route is routed again alone, twice at most, and after that with the

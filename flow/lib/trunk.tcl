@@ -481,12 +481,23 @@ proc route_trunks_alone {retry_db trunk_drc args} {
   set ::held_nets [hold_nets [concat $other_nets $routed]]
   puts "trunk route: [llength $unrouted] trunk nets routed alone on [join $clock_layers { and }], [llength $::held_nets] nets held"
   set_routing_layers -signal [lindex $clock_layers 0]-[lindex $clock_layers end] -clock [lindex $clock_layers 0]-[lindex $clock_layers end]
+  # Antenna repair on the trunk wires happens here, while the diodes still find room and their nets can be
+  # routed again alone: given after the other nets were routed, the diodes of 18 trunk nets could be
+  # reached only among the held signal wires (trial-B3).
   set marked {}
-  for {set pass 1} {$pass <= 3} {incr pass} {
+  for {set pass 1} {$pass <= 4} {incr pass} {
     detailed_route_retrying $retry_db -output_drc $trunk_drc {*}$args
     set marked [lmap name [drc_nets $trunk_drc] { expr {[[ord::get_db_block] findNet $name] in $unrouted ? $name : [continue]} }]
-    puts "trunk route: pass $pass, [drc_marker_count $trunk_drc] markers on [llength $marked] trunk nets, [expr {[clock seconds] - $start}] s"
-    if {![llength $marked]} break
+    set antennas [check_antennas]
+    puts "trunk route: pass $pass, [drc_marker_count $trunk_drc] markers on [llength $marked] trunk nets, $antennas antenna violations, [expr {[clock seconds] - $start}] s"
+    if {$antennas && $pass < 4} {
+      set before [trunk_net_pins]
+      repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30 -allow_congestion
+      global_connect
+      set changed [changed_trunk_nets $before]
+      puts "trunk route: [llength $changed] trunk nets given diodes"
+    }
+    if {![llength $marked] && !$antennas} break
     foreach name $marked {
       set net [[ord::get_db_block] findNet $name]
       if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
