@@ -24,8 +24,14 @@ if {$retried} {
   set unrouted [unrouted_trunk_nets]
   if {[llength $unrouted]} {
     set room [add_sram_pin_room]
-    set marked [route_trunks_alone $retry_db.next $build_dir/5_route_trunks.drc -verbose 1]
-    remove_sram_pin_room $room
+    set marked [route_trunks_alone $retry_db.next $build_dir/5_route_trunks.drc -verbose 1 -droute_end_iter 20]
+    set crowding [remove_sram_pin_room $room $unrouted]
+    foreach name $crowding {
+      set net [[ord::get_db_block] findNet $name]
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      if {[odb::dbBoolProperty_find $net trunk_with_other_nets] eq "NULL"} { odb::dbBoolProperty_create $net trunk_with_other_nets 1 }
+    }
+    lappend marked {*}$crowding
     puts "antenna stage: [llength $unrouted] trunk nets routed alone, [llength $marked] left to route with the other nets"
     write_db $retry_db.next
     exit 3

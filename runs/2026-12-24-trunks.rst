@@ -113,6 +113,19 @@ special wiring; the trunk shapes are grown by the rule's extra spacing of 0.3 um
   session had stored, which the router does not compute again for a special pin. Held pins
   now lose their stored access points (commit 94de237).
 
+* trial-B3, continued with the access-point fix: the route of the other nets ended with no
+  open net and with every trunk wire still on met3 and met4 (0 wrong segments after detailed
+  routing), in 23:18 at 6 threads. It left 4 markers. Two are met4 shorts between
+  ``u_dec.u_pb2.dout1[17]`` and ``clk_core_tap_142_net`` at (1050.7, 62.8) um: the held trunk
+  wire ran in front of the SRAM pin and left its net no way in. The trunk route now keeps room
+  in front of every SRAM pin on met3 and met4 (commit 3b928b7). The other two are met4 spacing
+  markers between a signal net and CB0's edge.
+* trial-B3, antenna stage: the first antenna check found 228 violations, and the repair gave
+  diodes to 18 trunk nets. Routed alone again among the held signal wires, those nets kept 12
+  markers on 9 nets after 39 minutes, and the trial was stopped. The trunk route now checks and
+  repairs the trunk nets' antennas in its own session, while no signal wire is in the way, and
+  routes the changed nets again there (commit 0741ab0).
+
 With trial-A's tree, the trunk route (trial-AB, 5 threads) also ended without a marker, in
 273 s against 751 s: sinks apart make the trunk route easier, but the flow does not keep
 them.

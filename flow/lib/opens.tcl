@@ -397,6 +397,31 @@ proc add_sram_pin_room {{reach 3.0}} {
   return $made
 }
 
-proc remove_sram_pin_room {made} {
-  foreach obstruction $made { odb::dbObstruction_destroy $obstruction }
+# Removes the obstructions and returns the names of the trunk nets whose met3 or met4 wiring lies in
+# them, where the trunk route could not keep out.
+proc remove_sram_pin_room {made trunk_nets} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach obstruction $made {
+    set box [$obstruction getBBox]
+    lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbObstruction_destroy $obstruction
+  }
+  set inside {}
+  foreach name $trunk_nets {
+    set wire [[$block findNet $name] getWire]
+    if {$wire eq "NULL"} continue
+    foreach segment [wire_segments $wire] {
+      lassign $segment layer x0 y0 x1 y1
+      foreach box $boxes {
+        lassign $box room_layer rx0 ry0 rx1 ry1
+        if {$layer eq $room_layer && $x0 < $rx1 && $rx0 < $x1 && $y0 < $ry1 && $ry0 < $y1} {
+          lappend inside $name
+          break
+        }
+      }
+      if {[lindex $inside end] eq $name} break
+    }
+  }
+  return $inside
 }
