@@ -643,13 +643,16 @@ other nets are routed.
   so a signal routed at the default spacing keeps the rule's.
 * While the trunk nets are routed, each SRAM pin on met3 or met4 keeps room in front of it: an
   obstruction on both layers from the pin out to 3 um beyond the macro's edge and 0.3 um wider
-  on each side, so that no held trunk wire closes a pin's way in.
+  on each side, so that no held trunk wire closes a pin's way in. A trunk net that the route
+  leaves in that room is routed with the other nets instead, so that the router can move it.
 * The router keeps the design that it read at its first call in a session, so the trunk route
-  and the route of the other nets run in sessions of their own. A trunk net that keeps a
-  marker after the trunk route is routed again alone, twice at most, and after that with the
-  other nets, where the report will count it.
-* The antenna rounds keep every trunk wire held. A trunk net that a repair gives a diode loses
-  its wire and is routed alone in the next session.
+  and the route of the other nets run in sessions of their own. The trunk route runs in
+  passes of 20 iterations. After each pass the trunk nets' antennas are checked and repaired,
+  while the diodes still find room, and a trunk net that keeps a marker or was given a diode
+  is routed again alone, in four passes at most. A net still marked after that is routed with
+  the other nets, where the trunk report will count it.
+* The antenna rounds keep every trunk wire held. A trunk net that a repair still gives a diode
+  loses its wire and is routed alone in the next session.
 * In the ECO rounds every cell on a trunk net stays where it is, a resized clock leaf too (the
   clock inputs of sdlclkp_1, _2 and _4 share one area of the cell), so no trunk net is routed
   again there, and a round stops on a trunk net without a wire.

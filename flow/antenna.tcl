@@ -46,11 +46,14 @@ set rounds 0
 while {$antennas && $rounds < 4} {
   incr rounds
   set before [trunk_net_pins]
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30 -allow_congestion
+  # Diodes only: the repair's jumpers took the wires of 4 held trunk nets, which the router then met as
+  # routed nets after a route with them held, and stopped on DRT-0218 (run back-21).
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30 -allow_congestion -diode_only
   global_connect
   set changed [changed_trunk_nets $before]
+  lappend changed {*}[lmap name [unrouted_trunk_nets] { expr {$name in $changed ? [continue] : $name} }]
   if {[llength $changed]} {
-    puts "antenna stage: [llength $changed] trunk nets given diodes, to be routed alone in the next session"
+    puts "antenna stage: [llength $changed] trunk nets given diodes or left without a wire, to be routed alone in the next session"
     close $report
     write_db $retry_db.next
     exit 3

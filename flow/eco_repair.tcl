@@ -470,10 +470,11 @@ while {$antennas && $rounds < 4} {
   # (GRT-0183, heap underflow).
   set before [trunk_net_pins]
   foreach net [$block getNets] { if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL } }
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30 -allow_congestion
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30 -allow_congestion -diode_only
   global_connect
   puts $report "trunk nets given the rule again after the repair: [restore_trunk_rule $trunk_rule]"
   set changed [changed_trunk_nets $before]
+  lappend changed {*}[unrouted_trunk_nets]
   fail_if {[llength $changed]} "the antenna repair changed [llength $changed] trunk nets: [lrange $changed 0 5]"
   route_with_trunks_held "" $build_dir/$eco_out.drc -verbose 1
   set antennas [check_antennas]

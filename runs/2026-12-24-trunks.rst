@@ -126,6 +126,15 @@ special wiring; the trunk shapes are grown by the rule's extra spacing of 0.3 um
   repairs the trunk nets' antennas in its own session, while no signal wire is in the way, and
   routes the changed nets again there (commit 0741ab0).
 
+* trial-B4: the trunk session of commit 0741ab0 (room at the SRAM pins, antenna repair in the
+  session) on back-20's global route, 4 threads. The first pass took 42 minutes: the markers
+  fell from 1,871 to 8 or 9 by the 14th iteration and stayed there to the 64th. Six of the
+  seven markers left were trunk wires against the room in front of an SRAM pin, one between a
+  tap net and its own delay cell's net. The antenna check then found 6 violations and the
+  repair gave diodes to 19 trunk nets. The trial was stopped in its second pass. Since then a
+  pass ends after 20 iterations, and a trunk net left in the room is routed with the other
+  nets (commit 505f131).
+
 With trial-A's tree, the trunk route (trial-AB, 5 threads) also ended without a marker, in
 273 s against 751 s: sinks apart make the trunk route easier, but the flow does not keep
 them.
@@ -133,5 +142,17 @@ them.
 Attempt C
 ---------
 
-Not run. Attempt B takes every trunk wire off li1, met1 and met2 on its trial, so that no join
-and no segment off a pin is left to act on; C waits for what the run of record shows.
+Not run in this round. Attempt B takes every trunk wire off li1, met1 and met2 on its trials,
+so that no join and no segment off a pin is left to act on, and the time went to making B
+hold through the flow's stages. C waits for what run back-21 shows.
+
+Run back-21
+-----------
+
+Back-21 started as ``make signoff`` at 8 threads from an empty build folder on a clean
+checkout of commit 0741ab0. Its trunk stage was stopped in its first pass, once trial-B4 had
+shown a pass of 42 minutes, the checkout was moved to 505f131, and the run went on with
+``make handoff``, the sign-off command and the own checks, as ``make signoff`` runs them. The
+stages before the trunk route read no file that 505f131 changes, and their stamps stood, so
+only the trunk route and the stages after it ran again. Since it is not one ``make signoff``
+from an empty folder on one commit, back-21 cannot be a release's run of record.
