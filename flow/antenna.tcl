@@ -48,8 +48,12 @@ while {$antennas && $rounds < 4} {
   set before [trunk_net_pins]
   # Diodes only: the repair's jumpers took the wires of 4 held trunk nets, which the router then met as
   # routed nets after a route with them held, and stopped on DRT-0218 (run back-21).
+  # The cells on trunk nets are locked while the diodes are placed: moved aside by them, 4 held trunk nets
+  # lost their pins in each round and went back to the trunk route (run back-21).
+  set locked [lock_trunk_cells]
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30 -allow_congestion -diode_only
   global_connect
+  unlock_cells $locked
   set changed [changed_trunk_nets $before]
   lappend changed {*}[lmap name [unrouted_trunk_nets] { expr {$name in $changed ? [continue] : $name} }]
   if {[llength $changed]} {

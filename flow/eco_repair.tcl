@@ -470,8 +470,10 @@ while {$antennas && $rounds < 4} {
   # (GRT-0183, heap underflow).
   set before [trunk_net_pins]
   foreach net [$block getNets] { if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL } }
+  set locked [lock_trunk_cells]
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30 -allow_congestion -diode_only
   global_connect
+  unlock_cells $locked
   puts $report "trunk nets given the rule again after the repair: [restore_trunk_rule $trunk_rule]"
   set changed [changed_trunk_nets $before]
   lappend changed {*}[unrouted_trunk_nets]

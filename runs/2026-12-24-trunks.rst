@@ -156,3 +156,42 @@ shown a pass of 42 minutes, the checkout was moved to 505f131, and the run went 
 stages before the trunk route read no file that 505f131 changes, and their stamps stood, so
 only the trunk route and the stages after it ran again. Since it is not one ``make signoff``
 from an empty folder on one commit, back-21 cannot be a release's run of record.
+
+* Tree stage and global route: the same as back-20's (93 delay cells, skew 0.417 ns at the
+  tree stage, no overflow, 369 trunk nets, 48 guide gcells below met3 off any pin).
+* Trunk route (``5_2_trunks.odb``, 24 minutes): four passes of 20 iterations. After the first,
+  9 markers on 11 trunk nets and 6 antenna violations; the repair gave diodes to 18 trunk nets,
+  then to 5 more after the second pass, and the antennas were clean after the third. The
+  markers of the 11 nets stayed through the fourth pass, so those nets went to the route of
+  the other nets:
+
+  .. code-block:: text
+
+     trunk route: pass 1, 9 markers on 11 trunk nets, 6 antenna violations, 567 s
+     trunk route: pass 4, 33 markers on 11 trunk nets, 0 antenna violations, 1455 s
+     trunk nets left with a marker, to be routed with the other nets: 11 clk_core_column_46_net
+       clk_core_region_11_net clk_core_tap_108_net clk_core_tap_80_net clk_core_tap_111_net
+       clk_core_tap_114_delay_net clk_core_tap_137_net clk_core_tap_137_delay_net clk_core_tap_96_net
+       clk_core_tap_142_net ...
+
+  Six of them (taps 80, 96, 102, 108, 111 and 142) met the room in front of SRAM pins,
+  where their leaves stand by the macros. The other five met each other: a tap's net against
+  the net of its own delay cell (tap 137), and a column's input against the region net and a
+  delay cell's net beside it. In both cases the rule's doubled spacing applies to the via
+  landing pads of pins a few microns apart.
+* Route of the other nets with 358 trunk nets held: 15 minutes, no marker, no open net.
+
+  .. code-block:: text
+
+     trunk segments after detailed routing: 369 nets, 9882 segments, trunk 9713, stub 99,
+       long_stub 63, no_pin 7; 70 wrong nets or segments; long stubs joining two pins 37,
+       from one pin 26
+
+  All 70 wrong segments lie on 10 of the 11 nets routed with the other nets (14 on tap 142's
+  net, 13 on tap 96's, 12 on tap 102's). The 358 held nets have no wire below met3 but the
+  via stacks at their pins.
+* Antenna stage, first try: the repair's jumpers took the wires of 4 held trunk nets (taps 6,
+  42, 43 and 59), which the next route in the same session met as routed nets, and it stopped
+  on ``DRT-0218 Guide is not connected to design``. The antenna rounds now repair with diodes
+  only and send a trunk net left without a wire to a trunk session (commit e2c7f73), and the
+  run went on from the antenna stage on that commit.

@@ -168,9 +168,15 @@ trial-B2 cef86a0              detailed route   -         -         -          - 
                               (stopped)
 trial-B3 cef86a0              trunk route      -         -         -          -         0    -       -
 trial-AB cef86a0              trunk route      -         -         -          -         0    -       -
+trial-B4 cef86a0              trunk route      -         -         -          -         7    -       -
+                              (stopped)
+back-21  cef86a0              global route     -1.768    -562.7    +0.062     0         -    -       -
+back-21  cef86a0              trunk route      -         -         -          -         33   -       -
+back-21  cef86a0              detailed route   -         -         -          -         0    -       -
 =======  ===================  ===============  ========  ========  =========  ========  ===  ======  ==========
 
-Back-2's, back-3's and back-4's detailed-route and final rows are read on wires extracted with
+A trunk route's DRC column counts the markers left on the trunk nets, whose nets then go to the
+route of the other nets. Back-2's, back-3's and back-4's detailed-route and final rows are read on wires extracted with
 the kit's slow rules, the fast corner's hold included, and so are back-3's ECO rounds' rows, which
 the final stage did not take. The trials ran from back-3's floorplan with the stages of
 ``2026-12-22-back4.rst``; their hold column is the fast corner's after global-route repair. Back-3's first global route, with the trunk rule given to the router, was

@@ -37,6 +37,14 @@ register clock pin 137.75 ps, setup +0.081 ns and fast hold +0.106 ns; every own
 but the trunk report (2,044 wrong segments on 369 trunk nets, against 2,466 on 786 for release
 1.1).
 
+Since commit `505f131` the flow routes the trunk nets first, alone on met3 and met4, and holds
+their wiring while the other nets are routed (doc/plan.rst, "Trunk pin access"). Run back-21
+took that flow through detailed routing with 70 wrong trunk segments against release 1.2's
+2,077 at the same stage, all of them on 10 trunk nets that the trunk route could not finish
+and handed to the other nets (runs/2026-12-24-trunks.rst). Back-21 began as `make signoff`
+from an empty build folder on commit `0741ab0` and was continued from its trunk and antenna
+stages on later commits, so it cannot be a release's run of record; no release follows it.
+
 The RTL is frozen at commit `cef86a0`: 44,938 logic cells at `LANES` = 8 in the fixed outline
 of 2,622.46 x 1,748.96 um (core 2,592.10 x 1,727.20 um, 45.9% at the floorplan).
 
@@ -93,12 +101,15 @@ figure (release 1.0's from run back-12, which gave the same total). The SRAM fig
 
 Every open item stands in signoff/pending with its figure; the tree aims are the row clock_tree_aims.
 
-- Trunk wires: the trunk report finds 2,044 wrong nets or segments on the 369 trunk nets of
-  back-20, stubs on met1 and met2 past what pin access needs (2,002) and 42 segments below met3
-  that touch no pin. Most stubs are at the leaves' inputs, and over half have met3 free above
-  the pin: the detailed router joins neighbouring pins on met1 and met2 within each pin's gcell.
-  Three attempts at the pins (guides cut to the pins, the rule on met1 and met2, room on met3)
-  and four earlier ways of giving the rule to the routers have not removed them.
+- Trunk wires: release 1.2's final layout has 2,044 wrong segments on its 369 trunk nets,
+  2,002 stubs below met3 past pin access (1,366 of them joining two or more pins of their net)
+  and 42 segments that touch no pin. Attempt A (sinks of a trunk net at least two gcells
+  apart) left 1,868 after detailed routing and cost 0.034 ns of tree-stage skew, so it is not
+  in the flow. Attempt B (trunk nets routed first and held) is: on run back-21 it left 70
+  wrong segments after detailed routing, all on 10 of the 11 trunk nets handed to the other
+  nets, which meet the room kept in front of SRAM pins or the doubled spacing between via pads
+  of neighbouring pins. A third attempt has not been run. The block is not signed off by the
+  project's own definition until the trunk report passes on a clean run.
 - The tree stage reaches 0.417 ns of skew, over the aimed 0.35 ns, and the routed skew leaves
   0.040 ns to the target; clock power is 15.67 mW against the aimed 14.5 mW (16.57 mW at
   release 1.1).
