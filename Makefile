@@ -90,10 +90,10 @@ $(BUILD)/stamps/trunks.sum: flow/route_trunks.tcl flow/lib/opens.tcl $(ROUTE_LIB
 $(BUILD)/stamps/route.sum: flow/route.tcl flow/lib/opens.tcl $(ROUTE_LIB) $(SDC) $(BUILD)/5_2_trunks.odb FORCE
 	$(call stamp,$(THREADS))
 
-$(BUILD)/stamps/antenna.sum: flow/antenna.tcl flow/lib/opens.tcl $(ROUTE_LIB) $(SDC) $(BUILD)/5_2_route.odb FORCE
+$(BUILD)/stamps/antenna.sum: flow/antenna.tcl flow/lib/opens.tcl flow/lib/antenna.tcl $(ROUTE_LIB) $(SDC) $(BUILD)/5_2_route.odb FORCE
 	$(call stamp,$(THREADS))
 
-$(BUILD)/stamps/eco.sum: flow/eco_extract.tcl flow/eco_repair.tcl flow/lib/opens.tcl $(ROUTE_LIB) $(SDC) $(BUILD)/5_route.odb FORCE
+$(BUILD)/stamps/eco.sum: flow/eco_extract.tcl flow/eco_repair.tcl flow/lib/opens.tcl flow/lib/antenna.tcl $(ROUTE_LIB) $(SDC) $(BUILD)/5_route.odb FORCE
 	$(call stamp,$(THREADS) $(BAND_TWINS))
 
 $(BUILD)/stamps/final.sum: flow/finish.tcl flow/eco.tcl $(BACK_LIB) $(SDC) $(BUILD)/5_eco.odb FORCE

@@ -3,6 +3,7 @@ source [file dirname [info script]]/lib/kit.tcl
 source [file dirname [info script]]/lib/timing.tcl
 source [file dirname [info script]]/lib/checks.tcl
 source [file dirname [info script]]/lib/opens.tcl
+source [file dirname [info script]]/lib/antenna.tcl
 source [file dirname [info script]]/lib/clock.tcl
 source [file dirname [info script]]/lib/trunk.tcl
 set_thread_count $::env(THREADS)

@@ -6,6 +6,7 @@ source [file dirname [info script]]/lib/layout.tcl
 source [file dirname [info script]]/lib/clock.tcl
 source [file dirname [info script]]/lib/trunk.tcl
 source [file dirname [info script]]/lib/opens.tcl
+source [file dirname [info script]]/lib/antenna.tcl
 set_thread_count $::env(THREADS)
 
 set ::clock_tree_built 1
