@@ -46,6 +46,18 @@ fail_if {$trunk_rule eq "NULL"} "no trunk rule in the database"
 # is off while it routes, as in the antenna rounds: with it, round 0 of run back-13 stopped on a trunk net
 # (GRT-0183, heap underflow). It is given back to every trunk net after the global route.
 foreach net [$block getNets] { if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL } }
+# The trunk wires are detached from their nets while the global router works incrementally: it removed
+# the wires of 11 trunk nets whose leaves the round resized (run back-21), and a trunk net can only be
+# routed again alone, in a session of its own. Each resized leaf stays in place, and its clock input lies
+# under the same via stack.
+set trunk_wires {}
+dict for {name clock} [trunk_net_clocks] {
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  lappend trunk_wires $net [$wire getId]
+  $wire detach
+}
 global_route -start_incremental
 
 # CLOCK SINKS BEHIND THE MACROS
@@ -453,12 +465,35 @@ foreach inst $moved {
   }
 }
 global_route -end_incremental -allow_congestion
+foreach {net wire_id} $trunk_wires {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  [odb::dbWire_getWire $block $wire_id] attach $net
+}
 # Every trunk net carries the rule for detailed routing, also where the router dropped it on meeting
 # congestion (GRT-0273, two nets of a trial).
 puts $report "trunk nets given the rule after global routing: [restore_trunk_rule $trunk_rule]"
 puts $report "round: [llength $changed] cells new or resized, $shifted neighbours moved aside, [dict size $rerouted] nets routed again, hold margin $eco_hold_margin ns"
 
 # DETAILED ROUTE AND ANTENNA ROUNDS
+# A trunk net on a resized leaf whose held wire no longer reaches the new clock input is routed with the
+# other nets, which the trunk report will count.
+set resized_trunks {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [dict exists $trunk_names [$net getName]] && [$net getWire] ne "NULL"} { dict set resized_trunks [$net getName] 1 }
+  }
+}
+set reopened {}
+foreach name [dict keys $resized_trunks] {
+  if {[check_opens $build_dir/${eco_out}_trunk.opens [list $name]]} {
+    set net [$block findNet $name]
+    odb::dbWire_destroy [$net getWire]
+    if {[odb::dbBoolProperty_find $net trunk_with_other_nets] eq "NULL"} { odb::dbBoolProperty_create $net trunk_with_other_nets 1 }
+    lappend reopened $name
+  }
+}
+puts $report "trunk nets on resized leaves: [dict size $resized_trunks], [llength $reopened] of them open and routed with the other nets [lrange $reopened 0 9]"
 set unrouted [unrouted_trunk_nets]
 fail_if {[llength $unrouted]} "[llength $unrouted] trunk nets without a wire before the round's route: [lrange $unrouted 0 5]"
 route_with_trunks_held "" $build_dir/$eco_out.drc -verbose 1

@@ -152,7 +152,8 @@ Run back-21
 Back-21 started as ``make signoff`` at 8 threads from an empty build folder on a clean
 checkout of commit 0741ab0. Its trunk stage was stopped in its first pass, once trial-B4 had
 shown a pass of 42 minutes, the checkout was moved to 505f131, and the run went on with
-``make handoff``, the sign-off command and the own checks, as ``make signoff`` runs them. The
+``make handoff``, the sign-off command and the own checks, as ``make signoff`` runs them. It
+was continued twice more from its antenna stage (commits e2c7f73 and 54db29e), as below. The
 stages before the trunk route read no file that 505f131 changes, and their stamps stood, so
 only the trunk route and the stages after it ran again. Since it is not one ``make signoff``
 from an empty folder on one commit, back-21 cannot be a release's run of record.
@@ -195,3 +196,14 @@ from an empty folder on one commit, back-21 cannot be a release's run of record.
   on ``DRT-0218 Guide is not connected to design``. The antenna rounds now repair with diodes
   only and send a trunk net left without a wire to a trunk session (commit e2c7f73), and the
   run went on from the antenna stage on that commit.
+* Antenna stage, second try: the first round gave diodes to 2 trunk nets, which a trunk
+  session routed alone without a marker; the held route after it left 5 antenna violations,
+  and the next round moved the pins of 4 trunk nets again (the diodes' legalization pushed
+  cells on trunk nets aside, and ``GRT-0243 Unable to repair antennas on net with diodes``
+  stood for the nets already given diodes). With one session a round, the stage would have
+  run out of its six sessions, and it was stopped. The cells on trunk nets are now locked
+  while the repair places its diodes (commit 54db29e), and the run went on from the antenna
+  stage on that commit. An earlier, stopped attempt at that commit had rewritten the trunk
+  stage's content stamp; since the trunk stage's inputs at 54db29e have the same content as
+  at 505f131, on which ``5_2_trunks.odb`` was made, that database's date was set after the
+  stamp's so that make would not route it again.
