@@ -547,7 +547,18 @@ Found by the trials after the review:
   points (``odb::dbITerm::setAccessPoint``), on the held trunk pins that kept the access points
   of the trunk session (trial-B3). Held pins now lose their stored access points.
 * A trunk wire held in front of an SRAM pin left that pin's net a met4 short (PB2's dout1[17],
-  trial-B3). The trunk route now keeps room in front of every SRAM pin (commit 3b928b7).
+  trial-B3). The trunk route now keeps room in front of every SRAM pin (commit 3b928b7), and a
+  trunk net that it cannot keep out of that room goes to the route of the other nets.
+* Diodes given to trunk nets after the other nets were routed could be reached only among the
+  held signal wires (12 markers left on 9 nets after 39 minutes, trial-B3). The trunk route now
+  repairs the trunk nets' antennas in its own session (commit 0741ab0).
+* On run back-21 the antenna repair's jumpers took the wires of 4 held trunk nets (DRT-0218 at
+  the next route), the diodes' legalization moved cells on trunk nets, and the ECO round's
+  incremental global route removed the wires of the 11 trunk nets on resized leaves. The
+  repair now places diodes only with the trunk cells locked, and the ECO rounds detach the
+  trunk wires while the global router works (commits e2c7f73, 54db29e, a0f27dc).
+* Still open: 11 trunk nets that the trunk route could not finish on back-21 went to the route
+  of the other nets, and carry all 70 of its wrong segments (runs/2026-12-24-trunks.rst).
 
 Status of the earlier clock findings at run back-21: D1, D3, D7, D8 and E1 to E5 are unchanged
 from release 1.2 (the tree is the same), except as the run record gives.

@@ -653,9 +653,12 @@ other nets are routed.
   the other nets, where the trunk report will count it.
 * The antenna rounds keep every trunk wire held. A trunk net that a repair still gives a diode
   loses its wire and is routed alone in the next session.
+* The antenna repair places diodes only, no jumpers, with every cell on a trunk net locked.
 * In the ECO rounds every cell on a trunk net stays where it is, a resized clock leaf too (the
-  clock inputs of sdlclkp_1, _2 and _4 share one area of the cell), so no trunk net is routed
-  again there, and a round stops on a trunk net without a wire.
+  clock inputs of sdlclkp_1, _2 and _4 share one area of the cell), and the trunk wires are
+  detached while the global router works incrementally, which would remove them. A trunk net
+  whose wire no longer reaches its resized leaf is routed with the other nets; any other trunk
+  net without a wire stops the round.
 
 The stages print the sinks of each trunk net by their distance in gcells to the nearest sink
 of their net (clock cells only, since an antenna diode stands beside the pin that it

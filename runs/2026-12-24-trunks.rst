@@ -153,7 +153,8 @@ Back-21 started as ``make signoff`` at 8 threads from an empty build folder on a
 checkout of commit 0741ab0. Its trunk stage was stopped in its first pass, once trial-B4 had
 shown a pass of 42 minutes, the checkout was moved to 505f131, and the run went on with
 ``make handoff``, the sign-off command and the own checks, as ``make signoff`` runs them. It
-was continued twice more from its antenna stage (commits e2c7f73 and 54db29e), as below. The
+was continued twice more from its antenna stage (commits e2c7f73 and 54db29e) and once from
+its ECO stage (commit a0f27dc), as below. The
 stages before the trunk route read no file that 505f131 changes, and their stamps stood, so
 only the trunk route and the stages after it ran again. Since it is not one ``make signoff``
 from an empty folder on one commit, back-21 cannot be a release's run of record.
@@ -206,4 +207,21 @@ from an empty folder on one commit, back-21 cannot be a release's run of record.
   stage on that commit. An earlier, stopped attempt at that commit had rewritten the trunk
   stage's content stamp; since the trunk stage's inputs at 54db29e have the same content as
   at 505f131, on which ``5_2_trunks.odb`` was made, that database's date was set after the
-  stamp's so that make would not route it again.
+  stamp's so that make would not route it again. The stage then ended in its fifth session:
+  two rounds still gave diodes to 2 and then 4 trunk nets, each set routed alone in a session
+  of its own without a marker, and in the last session one round with diodes on signal nets
+  only left no antenna violation. No marker, no open net, and the same 70 wrong trunk
+  segments:
+
+  .. code-block:: text
+
+     trunk segments after the antenna rounds: 369 nets, 9920 segments, trunk 9751, stub 99,
+       long_stub 63, no_pin 7; 70 wrong nets or segments; long stubs joining two pins 37,
+       from one pin 26
+
+* ECO round 1, first try: it sized up 13 clock leaves as on back-20, and then stopped before
+  its route on ``11 trunk nets without a wire``: the incremental global route had removed the
+  wires of the trunk nets whose leaves were resized. The ECO rounds now detach the trunk wires
+  while the global router works and attach them again after it, and a trunk net whose held
+  wire no longer reaches its resized leaf is routed with the other nets (commit a0f27dc). The
+  run went on from the ECO stage on that commit.
