@@ -139,6 +139,13 @@ With trial-A's tree, the trunk route (trial-AB, 5 threads) also ended without a 
 273 s against 751 s: sinks apart make the trunk route easier, but the flow does not keep
 them.
 
+The pictures ``doc/images/tap_release_1_2.png`` and ``doc/images/tap_back_21.png``
+(``scripts/tap_picture.tcl``, 80 um square round the clock input of
+``u_loop.u_correlator.u_history_gate.u_cell_copy296``) show ``clk_core_tap_40_net`` on release
+1.2's final layout and on back-21's database after its antenna stage: met1 blue, met2 red,
+met3 green, met4 yellow, pins white. On 1.2 two leaf inputs are joined on met2 over 24 um; on
+back-21 each pin is reached by its via stack from met3.
+
 Attempt C
 ---------
 
