@@ -139,6 +139,33 @@ With trial-A's tree, the trunk route (trial-AB, 5 threads) also ended without a 
 273 s against 751 s: sinks apart make the trunk route easier, but the flow does not keep
 them.
 
+Against the releases
+--------------------
+
+Release 1.1's figures are back-15's final ones and back-16's first detailed route (the same
+flow); release 1.2's are back-20's. Joins and sink spacing were not measured before this
+record, so release 1.1 has none. Routing time is the wall time of detailed routing at 8
+threads, the trunk route included.
+
+==================================  ============  ============  ============  ==============
+figure                              release 1.1   release 1.2   trial-A-route back-21
+==================================  ============  ============  ============  ==============
+trunk nets                          786           369           333           369
+wrong segments after detailed       2,582         2,077         1,868         70
+routing
+long stubs after detailed routing   2,570         2,046         1,842         63
+of them joining two or more pins    -             1,460         1,185         37
+segments off any pin, detailed      12            31            26            7
+routing
+wrong segments, final layout        2,466         2,044         -             see below
+sinks sharing a gcell / abutting    -             151 / 459     0 / 41        151 / 459
+DRC markers after detailed routing  0             0             0             0
+detailed routing time (minutes)     -             19            28 (4 thr.)   40
+==================================  ============  ============  ============  ==============
+
+Back-21's final figures (skew, insertion delay, power, setup and hold at both corners, and
+the trunk report on the final layout) follow below once its sign-off has run.
+
 The pictures ``doc/images/tap_release_1_2.png`` and ``doc/images/tap_back_21.png``
 (``scripts/tap_picture.tcl``, 80 um square round the clock input of
 ``u_loop.u_correlator.u_history_gate.u_cell_copy296``) show ``clk_core_tap_40_net`` on release
