@@ -139,6 +139,17 @@ With trial-A's tree, the trunk route (trial-AB, 5 threads) also ended without a 
 273 s against 751 s: sinks apart make the trunk route easier, but the flow does not keep
 them.
 
+* ECO rounds: round 1 sized up 13 clock leaves, as on back-20, and found one of the 11 trunk
+  nets on them (``clk_core_tap_88_net``) open at its resized leaf, which it routed with the
+  other nets; rounds 2 and 3 touched no trunk net. Each round ended with no marker and no open
+  net, and the final stage, the views and the GDS followed:
+
+  .. code-block:: text
+
+     trunk segments after ECO round 3: 369 nets, 9917 segments, trunk 9711, stub 129,
+       long_stub 70, no_pin 7; 77 wrong nets or segments; long stubs joining two pins 40,
+       from one pin 30
+
 Against the releases
 --------------------
 

@@ -41,7 +41,9 @@ Since commit `505f131` the flow routes the trunk nets first, alone on met3 and m
 their wiring while the other nets are routed (doc/plan.rst, "Trunk pin access"). Run back-21
 took that flow through detailed routing with 70 wrong trunk segments against release 1.2's
 2,077 at the same stage, all of them on 10 trunk nets that the trunk route could not finish
-and handed to the other nets (runs/2026-12-24-trunks.rst). Back-21 began as `make signoff`
+and handed to the other nets, and through its ECO rounds to the hand-off views with 77
+(runs/2026-12-24-trunks.rst); its sign-off figures are added to that record once its run of
+the sign-off command has ended. Back-21 began as `make signoff`
 from an empty build folder on commit `0741ab0` and was continued from its trunk and antenna
 stages on later commits, so it cannot be a release's run of record; no release follows it.
 
