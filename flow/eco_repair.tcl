@@ -475,8 +475,9 @@ puts $report "trunk nets given the rule after global routing: [restore_trunk_rul
 puts $report "round: [llength $changed] cells new or resized, $shifted neighbours moved aside, [dict size $rerouted] nets routed again, hold margin $eco_hold_margin ns"
 
 # DETAILED ROUTE AND ANTENNA ROUNDS
-# A trunk net on a resized leaf whose held wire no longer reaches the new clock input is routed with the
-# other nets, which the trunk report will count.
+# A trunk net on a resized leaf is routed with the other nets, which the trunk report will count: the held
+# via stack's li1 pad, placed for the old master's clock input, shorted with other li1 of sdlclkp_4 on 7
+# trunk nets of run back-21, and one more was open.
 set resized_trunks {}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
@@ -486,14 +487,12 @@ foreach inst $changed {
 }
 set reopened {}
 foreach name [dict keys $resized_trunks] {
-  if {[check_opens $build_dir/${eco_out}_trunk.opens [list $name]]} {
-    set net [$block findNet $name]
-    odb::dbWire_destroy [$net getWire]
-    if {[odb::dbBoolProperty_find $net trunk_with_other_nets] eq "NULL"} { odb::dbBoolProperty_create $net trunk_with_other_nets 1 }
-    lappend reopened $name
-  }
+  set net [$block findNet $name]
+  odb::dbWire_destroy [$net getWire]
+  if {[odb::dbBoolProperty_find $net trunk_with_other_nets] eq "NULL"} { odb::dbBoolProperty_create $net trunk_with_other_nets 1 }
+  lappend reopened $name
 }
-puts $report "trunk nets on resized leaves: [dict size $resized_trunks], [llength $reopened] of them open and routed with the other nets [lrange $reopened 0 9]"
+puts $report "trunk nets on resized leaves, routed with the other nets: [llength $reopened] [lrange $reopened 0 9]"
 set unrouted [unrouted_trunk_nets]
 fail_if {[llength $unrouted]} "[llength $unrouted] trunk nets without a wire before the round's route: [lrange $unrouted 0 5]"
 route_with_trunks_held "" $build_dir/$eco_out.drc -verbose 1
