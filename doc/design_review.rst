@@ -560,5 +560,8 @@ Found by the trials after the review:
 * Still open: 11 trunk nets that the trunk route could not finish on back-21 went to the route
   of the other nets, and carry all 70 of its wrong segments (runs/2026-12-24-trunks.rst).
 
-Status of the earlier clock findings at run back-21: D1, D3, D7, D8 and E1 to E5 are unchanged
-from release 1.2 (the tree is the same), except as the run record gives.
+Status of the earlier clock findings at run back-21, whose tree is release 1.2's: D1 is worse,
+with 0.586 ns of routed skew (0.014 ns to the target) against 0.560 ns, since the trunk wires
+now run longer on met3 and met4 and reach each pin through a via stack. D3 (clock-gate group
++0.095 ns aged), D7 and E4 (13 leaves sized up in the first ECO round, now the cause of the
+li1 shorts above), D8, E1, E3 and E5 are unchanged and open.

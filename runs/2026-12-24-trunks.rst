@@ -174,8 +174,67 @@ DRC markers after detailed routing  0             0             0             0
 detailed routing time (minutes)     -             19            28 (4 thr.)   40
 ==================================  ============  ============  ============  ==============
 
-Back-21's final figures (skew, insertion delay, power, setup and hold at both corners, and
-the trunk report on the final layout) follow below once its sign-off has run.
+Final figures, from the own checks and the sign-off command on back-21's build (back-21 fails
+sign-off, see below):
+
+==================================  ============  ============  ==============
+figure                              release 1.1   release 1.2   back-21
+==================================  ============  ============  ==============
+wrong segments, final layout        2,466         2,044         77
+long stubs, final layout            2,420         2,002         70
+of them joining two or more pins    -             1,366         40
+segments off any pin, final         46            42            7
+core skew (ns)                      0.544         0.560         0.586
+latest insertion delay (ns)         3.021         2.974         3.048
+mean insertion delay (ns)           2.737         2.708         2.752
+total power (mW, estimate)          65.467        64.614        64.822
+setup, slow corner (ns)             +0.197        +0.081        -0.099
+register to register, aged (ns)    +0.197        +0.136        +0.279
+hold, slow corner (ns)              +0.282        +0.231        +0.316
+hold, fast corner (ns)              +0.105        +0.106        +0.116
+==================================  ============  ============  ==============
+
+Clock power was not read for back-21. Its hold figures are the worst slack in the sign-off
+command's hold reports of the functional mode.
+
+Sign-off of back-21
+-------------------
+
+.. code-block:: text
+
+   SIGNOFF FAIL tcr (not signed off): 27 passed; failed: routing, drc, slack
+   fail rules/Short/li1: 7 in .../routing/violations.txt: clk_core_tap_10_net and
+     inst:u_llr.u_gate.u_cell_copy338 at 1331.010 798.490 um, clk_core_tap_2_net and
+     inst:u_loop.u_interpolator.u_history_gate.u_cell_copy221 at 740.830 664.870 um, ...
+   fail rule/ct.1_b: 14 of 'ct.1_b : maximum length of mcon : 0.17um' at (740.84, 664.96) ...
+   fail setup/func/ss_100C_1v60: -0.098774 ns (at least 0), scan_en to
+     u_loop.sym_data[2]_reg/SCE; 21 of 23786 endpoints miss, by 1.793 ns in all
+
+* Routing and DRC: the shorts, the li1 minimum-area markers and the mcon markers all lie at
+  clock leaves that the first ECO round resized from sdlclkp_2 to sdlclkp_4. Their trunk nets'
+  held via stacks were placed for the old master's clock input, and their li1 pads overlap
+  other li1 of the new master. The CLK pins of the two sizes share an area, but the access
+  point that the trunk route chose lies outside it. Commit b717b73 sends every trunk net on a
+  resized leaf to the route of the other nets; a run of it from back-21's antenna database
+  (back-21b) had not ended when this record was written.
+* Setup: the scan-enable input misses by 0.099 ns at 21 endpoints in the functional mode,
+  where release 1.2 had +0.081 ns. The ECO rounds move scan-enable endpoints with less than
+  0.05 ns of setup to a new buffer in rounds 1 and 2; with the trunk wiring held and grown,
+  the enable's routes changed and round 3 left these. Register to register is better than at
+  1.2 (+0.279 ns aged against +0.136 ns).
+* Own checks: core skew 0.586 ns (limit 0.6 ns; 0.026 ns more than 1.2, since the trunk wires
+  now run longer on met3 and met4 and reach each pin through a via stack), insertion 3.048 ns,
+  the register tree inside the core's window at the slow corner (2.636 to 2.813 ns) and the
+  fast corner (0.911 to 0.975 ns), derated slack in every group but scan (above), scan shift
+  through all 8 chains; the trunk report fails with 77 wrong segments, all on the 11 nets
+  handed to the other nets by the trunk route and the one on a resized leaf
+  (``clk_core_tap_88_net``) routed with them in ECO round 1.
+
+What limits the trunk report now is the trunk nets that the trunk route cannot finish: six
+that must pass the room kept in front of SRAM pins to reach leaves by the macros, and five
+where the doubled spacing meets between via pads of pins a few microns apart. Those are the
+cases for attempt C, together with a trunk session in the ECO stage, so that a resized leaf's
+trunk net can be routed alone again.
 
 The pictures ``doc/images/tap_release_1_2.png`` and ``doc/images/tap_back_21.png``
 (``scripts/tap_picture.tcl``, 80 um square round the clock input of

@@ -173,6 +173,9 @@ trial-B4 cef86a0              trunk route      -         -         -          - 
 back-21  cef86a0              global route     -1.768    -562.7    +0.062     0         -    -       -
 back-21  cef86a0              trunk route      -         -         -          -         33   -       -
 back-21  cef86a0              detailed route   -         -         -          -         0    -       -
+back-21  cef86a0              final, sign-off  -0.099    -         +0.116     -         14   -       -
+                              FAIL (routing,
+                              drc, slack)
 =======  ===================  ===============  ========  ========  =========  ========  ===  ======  ==========
 
 A trunk route's DRC column counts the markers left on the trunk nets, whose nets then go to the

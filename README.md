@@ -39,13 +39,14 @@ but the trunk report (2,044 wrong segments on 369 trunk nets, against 2,466 on 7
 
 Since commit `505f131` the flow routes the trunk nets first, alone on met3 and met4, and holds
 their wiring while the other nets are routed (doc/plan.rst, "Trunk pin access"). Run back-21
-took that flow through detailed routing with 70 wrong trunk segments against release 1.2's
-2,077 at the same stage, all of them on 10 trunk nets that the trunk route could not finish
-and handed to the other nets, and through its ECO rounds to the hand-off views with 77
-(runs/2026-12-24-trunks.rst); its sign-off figures are added to that record once its run of
-the sign-off command has ended. Back-21 began as `make signoff`
-from an empty build folder on commit `0741ab0` and was continued from its trunk and antenna
-stages on later commits, so it cannot be a release's run of record; no release follows it.
+took that flow to the hand-off views with 77 wrong trunk segments on its final layout against
+release 1.2's 2,044, all of them on the 12 trunk nets that were routed with the other nets
+(runs/2026-12-24-trunks.rst). Back-21 fails the sign-off command: li1 shorts and mcon-length
+markers at seven clock leaves that the first ECO round resized under held trunk via stacks
+(commit `b717b73` routes such trunk nets with the other nets; its run had not ended when this
+was written), and the scan-enable input at -0.099 ns of setup. Its core skew is 0.586 ns. It
+began as `make signoff` on commit `0741ab0` and was continued from later stages on later
+commits, so it cannot be a release's run of record, and release 1.2 stays the latest release.
 
 The RTL is frozen at commit `cef86a0`: 44,938 logic cells at `LANES` = 8 in the fixed outline
 of 2,622.46 x 1,748.96 um (core 2,592.10 x 1,727.20 um, 45.9% at the floorplan).
@@ -107,11 +108,15 @@ Every open item stands in signoff/pending with its figure; the tree aims are the
   2,002 stubs below met3 past pin access (1,366 of them joining two or more pins of their net)
   and 42 segments that touch no pin. Attempt A (sinks of a trunk net at least two gcells
   apart) left 1,868 after detailed routing and cost 0.034 ns of tree-stage skew, so it is not
-  in the flow. Attempt B (trunk nets routed first and held) is: on run back-21 it left 70
-  wrong segments after detailed routing, all on 10 of the 11 trunk nets handed to the other
-  nets, which meet the room kept in front of SRAM pins or the doubled spacing between via pads
-  of neighbouring pins. A third attempt has not been run. The block is not signed off by the
+  in the flow. Attempt B (trunk nets routed first and held) is: run back-21 ends with 77 wrong
+  segments, all on trunk nets that the trunk route could not finish (room kept in front of
+  SRAM pins, doubled spacing between via pads of neighbouring pins) or that an ECO round
+  resized a leaf of. A third attempt has not been run. The block is not signed off by the
   project's own definition until the trunk report passes on a clean run.
+- Run back-21's sign-off failures: li1 shorts and mcon length at seven resized clock leaves
+  (addressed by commit `b717b73`, not yet run to the end) and the scan-enable input's setup
+  (-0.099 ns at 21 endpoints in the functional mode); its core skew of 0.586 ns leaves 0.014
+  ns to the target.
 - The tree stage reaches 0.417 ns of skew, over the aimed 0.35 ns, and the routed skew leaves
   0.040 ns to the target; clock power is 15.67 mW against the aimed 14.5 mW (16.57 mW at
   release 1.1).
