@@ -510,7 +510,10 @@ while {$antennas && $rounds < 4} {
   global_connect
   unlock_cells $locked
   puts $report "trunk nets given the rule again after the repair: [restore_trunk_rule $trunk_rule]"
-  set changed [changed_trunk_nets $before]
+  # A trunk net already routed with the other nets may take a diode and be routed with them again.
+  set changed [lmap name [changed_trunk_nets $before] {
+    expr {[odb::dbBoolProperty_find [$block findNet $name] trunk_with_other_nets] eq "NULL" ? $name : [continue]}
+  }]
   lappend changed {*}[unrouted_trunk_nets]
   fail_if {[llength $changed]} "the antenna repair changed [llength $changed] trunk nets: [lrange $changed 0 5]"
   route_with_trunks_held "" $build_dir/$eco_out.drc -verbose 1
