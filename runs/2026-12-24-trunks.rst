@@ -215,8 +215,8 @@ Sign-off of back-21
   held via stacks were placed for the old master's clock input, and their li1 pads overlap
   other li1 of the new master. The CLK pins of the two sizes share an area, but the access
   point that the trunk route chose lies outside it. Commit b717b73 sends every trunk net on a
-  resized leaf to the route of the other nets; a run of it from back-21's antenna database
-  (back-21b) had not ended when this record was written.
+  resized leaf to the route of the other nets; run back-21b below shows that this does not
+  serve.
 * Setup: the scan-enable input misses by 0.099 ns at 21 endpoints in the functional mode,
   where release 1.2 had +0.081 ns. The ECO rounds move scan-enable endpoints with less than
   0.05 ns of setup to a new buffer in rounds 1 and 2; with the trunk wiring held and grown,
@@ -229,6 +229,15 @@ Sign-off of back-21
   through all 8 chains; the trunk report fails with 77 wrong segments, all on the 11 nets
   handed to the other nets by the trunk route and the one on a resized leaf
   (``clk_core_tap_88_net``) routed with them in ECO round 1.
+
+Run back-21b took back-21's antenna database through the ECO stage on commit 0f74501 (the
+trunk nets on resized leaves routed with the other nets, which may then take diodes). Round 1
+routed 11 such nets with the other nets; round 2 stopped on two met1 spacing markers between
+``scan_enable_leaf_146_net`` and ``clk_core_tap_34_net``, one of those nets, then held, and the
+trunk report after round 2 counted 209 wrong segments (201 long stubs, 132 of them joins).
+Routing a resized leaf's trunk net among the other nets undoes most of what the trunk route
+gained on it, and a net routed so and then held keeps whatever spacing it was given. The ECO
+stage needs a trunk session of its own instead.
 
 What limits the trunk report now is the trunk nets that the trunk route cannot finish: six
 that must pass the room kept in front of SRAM pins to reach leaves by the macros, and five

@@ -176,6 +176,8 @@ back-21  cef86a0              detailed route   -         -         -          - 
 back-21  cef86a0              final, sign-off  -0.099    -         +0.116     -         14   -       -
                               FAIL (routing,
                               drc, slack)
+back-21b cef86a0              ECO round 2      -         -         -          -         2    -       -
+                              (stopped)
 =======  ===================  ===============  ========  ========  =========  ========  ===  ======  ==========
 
 A trunk route's DRC column counts the markers left on the trunk nets, whose nets then go to the

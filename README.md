@@ -43,8 +43,9 @@ took that flow to the hand-off views with 77 wrong trunk segments on its final l
 release 1.2's 2,044, all of them on the 12 trunk nets that were routed with the other nets
 (runs/2026-12-24-trunks.rst). Back-21 fails the sign-off command: li1 shorts and mcon-length
 markers at seven clock leaves that the first ECO round resized under held trunk via stacks
-(commit `b717b73` routes such trunk nets with the other nets; its run had not ended when this
-was written), and the scan-enable input at -0.099 ns of setup. Its core skew is 0.586 ns. It
+(routing such trunk nets with the other nets instead, commit `b717b73`, stopped in ECO round
+2 of run back-21b with two spacing markers and 209 wrong trunk segments, so the ECO stage
+needs a trunk session of its own), and the scan-enable input at -0.099 ns of setup. Its core skew is 0.586 ns. It
 began as `make signoff` on commit `0741ab0` and was continued from later stages on later
 commits, so it cannot be a release's run of record, and release 1.2 stays the latest release.
 
@@ -114,7 +115,7 @@ Every open item stands in signoff/pending with its figure; the tree aims are the
   resized a leaf of. A third attempt has not been run. The block is not signed off by the
   project's own definition until the trunk report passes on a clean run.
 - Run back-21's sign-off failures: li1 shorts and mcon length at seven resized clock leaves
-  (addressed by commit `b717b73`, not yet run to the end) and the scan-enable input's setup
+  (commit `b717b73` does not serve, run back-21b) and the scan-enable input's setup
   (-0.099 ns at 21 endpoints in the functional mode); its core skew of 0.586 ns leaves 0.014
   ns to the target.
 - The tree stage reaches 0.417 ns of skew, over the aimed 0.35 ns, and the routed skew leaves
