@@ -84,10 +84,7 @@ $(BUILD)/stamps/cts.sum: flow/cts_repair.tcl $(BACK_LIB) flow/lib/trunk.tcl $(SD
 $(BUILD)/stamps/grt.sum: flow/grt.tcl $(ROUTE_LIB) $(SDC) $(BUILD)/4_cts.odb FORCE
 	$(call stamp,$(THREADS))
 
-$(BUILD)/stamps/srams.sum: flow/route_srams.tcl flow/lib/opens.tcl $(ROUTE_LIB) $(SDC) $(BUILD)/5_1_grt.odb FORCE
-	$(call stamp,$(THREADS))
-
-$(BUILD)/stamps/trunks.sum: flow/route_trunks.tcl flow/lib/opens.tcl $(ROUTE_LIB) $(SDC) $(BUILD)/5_2_srams.odb FORCE
+$(BUILD)/stamps/trunks.sum: flow/route_trunks.tcl flow/lib/opens.tcl $(ROUTE_LIB) $(SDC) $(BUILD)/5_1_grt.odb FORCE
 	$(call stamp,$(THREADS))
 
 $(BUILD)/stamps/route.sum: flow/route.tcl flow/lib/opens.tcl $(ROUTE_LIB) $(SDC) $(BUILD)/5_2_trunks.odb FORCE
@@ -132,12 +129,8 @@ $(BUILD)/4_cts.odb: $(BUILD)/stamps/cts.sum $(VIEWS)
 $(BUILD)/5_1_grt.odb: $(BUILD)/stamps/grt.sum $(VIEWS)
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit -threads $(THREADS) -log $(BUILD)/5_1_grt.log flow/grt.tcl
 
-# The detailed router keeps the design of its first call in a session, so the SRAM pin route and the trunk
-# route, each with every other net held, and the route of the other nets, with the trunks held, run in
-# sessions of their own.
-$(BUILD)/5_2_srams.odb: $(BUILD)/stamps/srams.sum $(VIEWS)
-	$(OPENROAD) -no_init -exit -threads $(THREADS) -log $(BUILD)/5_2_srams.log flow/route_srams.tcl
-
+# The detailed router keeps the design of its first call in a session, so the trunk route, with every other
+# net held, and the route of the other nets, with the trunks held, run in sessions of their own.
 $(BUILD)/5_2_trunks.odb: $(BUILD)/stamps/trunks.sum $(VIEWS)
 	$(OPENROAD) -no_init -exit -threads $(THREADS) -log $(BUILD)/5_2_trunks.log flow/route_trunks.tcl
 

@@ -425,32 +425,3 @@ proc remove_sram_pin_room {made trunk_nets} {
   }
   return $inside
 }
-
-# SRAM PIN NETS FIRST
-# Route the SRAM signal pin nets that have no wire alone, every other net held, so that the trunk route
-# after it meets their wiring instead of room kept in front of each pin. Returns the number of markers left.
-proc route_sram_nets_alone {sram_drc args} {
-  set block [ord::get_db_block]
-  set trunks [trunk_net_clocks]
-  set routed {}
-  foreach net [sram_pin_nets] {
-    if {[dict exists $trunks [$net getName]] || [$net getWire] ne "NULL"} continue
-    dict set routed [$net getName] 1
-  }
-  set others {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $routed [$net getName]]} continue
-    lappend others $net
-  }
-  file delete -force $sram_drc
-  if {![dict size $routed]} { return 0 }
-  set start [clock seconds]
-  set ::held_nets [hold_nets $others]
-  puts "SRAM pin route: [dict size $routed] nets routed alone, [llength $::held_nets] nets held"
-  detailed_route_retrying "" -output_drc $sram_drc {*}$args
-  release_nets $::held_nets
-  unset ::held_nets
-  set markers [drc_marker_count $sram_drc]
-  puts "SRAM pin route: $markers markers, [expr {[clock seconds] - $start}] s"
-  return $markers
-}
