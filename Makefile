@@ -93,7 +93,7 @@ $(BUILD)/stamps/route.sum: flow/route.tcl flow/lib/opens.tcl $(ROUTE_LIB) $(SDC)
 $(BUILD)/stamps/antenna.sum: flow/antenna.tcl flow/lib/opens.tcl flow/lib/antenna.tcl $(ROUTE_LIB) $(SDC) $(BUILD)/5_2_route.odb FORCE
 	$(call stamp,$(THREADS))
 
-$(BUILD)/stamps/eco.sum: flow/eco_extract.tcl flow/eco_repair.tcl flow/lib/opens.tcl flow/lib/antenna.tcl $(ROUTE_LIB) $(SDC) $(BUILD)/5_route.odb FORCE
+$(BUILD)/stamps/eco.sum: flow/eco_extract.tcl flow/eco_repair.tcl flow/eco_edit.tcl flow/lib/opens.tcl flow/lib/antenna.tcl $(ROUTE_LIB) $(SDC) $(BUILD)/5_route.odb FORCE
 	$(call stamp,$(THREADS) $(BAND_TWINS))
 
 $(BUILD)/stamps/final.sum: flow/finish.tcl flow/eco.tcl $(BACK_LIB) $(SDC) $(BUILD)/5_eco.odb FORCE
@@ -148,22 +148,32 @@ $(BUILD)/5_route.odb: $(BUILD)/stamps/antenna.sum $(VIEWS)
 	done; echo "antenna stage: not done in six sessions"; exit 1
 
 # ECO rounds: slew, load and hold repaired on extracted parasitics, twice, so that the nets that the first
-# round makes are judged on their wires in the second; a third round sizes alone, on the wires of the
-# second round's hold buffers. The tree stage stands a leaf beside every group of clock sinks behind the
-# macros, so the ECO stage adds no clock cell. Round 0, which gave those sinks a twin of their leaf buffer
-# after routing (band_twins in flow/lib/clock.tcl, release 1.0), runs only with BAND_TWINS=1. Extraction
-# runs in a session of its own, since it rewrites the wires in a way the detailed router misreads.
+# round makes are judged on their wires in the second; a third round sizes and moves scan-enable endpoints
+# alone, on the wires of the second round's hold buffers. The tree stage stands a leaf beside every group of
+# clock sinks behind the macros, so the ECO stage adds no clock cell. Round 0, which gave those sinks a twin
+# of their leaf buffer after routing (band_twins in flow/lib/clock.tcl, release 1.0), runs only with
+# BAND_TWINS=1. Extraction runs in a session of its own, since it rewrites the wires in a way the detailed
+# router misreads. A round exits with 3 when trunk nets must be routed alone or the router met DRT-1231, and
+# runs again, up to ten times, from the database it left: an edit session, a trunk session, a second one
+# after clearing the way, and the route take four.
 BAND_TWINS ?= 0
 export BAND_TWINS
+eco_sessions = rm -f $(BUILD)/$(2)_retry.odb $(BUILD)/$(2)_retry.odb.next; \
+	for try in 1 2 3 4 5 6 7 8 9 10; do \
+	  ECO_ROUND=$(1) $(OPENROAD) -no_init -exit -threads $(THREADS) -log $(BUILD)/$(2)$$( [ $$try = 1 ] || echo _try$$try ).log flow/eco_repair.tcl; \
+	  status=$$?; \
+	  if [ $$status != 3 ]; then [ $$status = 0 ] && rm -f $(BUILD)/$(2)_retry.odb; exit $$status; fi; \
+	  mv $(BUILD)/$(2)_retry.odb.next $(BUILD)/$(2)_retry.odb; \
+	done; echo "ECO round $(1): not done in ten sessions"; exit 1
 $(BUILD)/5_eco.odb: $(BUILD)/stamps/eco.sum $(VIEWS)
 	$(if $(filter 1,$(BAND_TWINS)),ECO_ROUND=0 $(OPENROAD) -no_init -exit -threads $(THREADS) -log $(BUILD)/5_3_eco0_extract.log flow/eco_extract.tcl)
-	$(if $(filter 1,$(BAND_TWINS)),ECO_ROUND=0 $(OPENROAD) -no_init -exit -threads $(THREADS) -log $(BUILD)/5_eco_0.log flow/eco_repair.tcl)
+	$(if $(filter 1,$(BAND_TWINS)),$(call eco_sessions,0,5_eco_0))
 	ECO_ROUND=1 $(OPENROAD) -no_init -exit -threads $(THREADS) -log $(BUILD)/5_3_eco1_extract.log flow/eco_extract.tcl
-	ECO_ROUND=1 $(OPENROAD) -no_init -exit -threads $(THREADS) -log $(BUILD)/5_eco_1.log flow/eco_repair.tcl
+	$(call eco_sessions,1,5_eco_1)
 	ECO_ROUND=2 $(OPENROAD) -no_init -exit -threads $(THREADS) -log $(BUILD)/5_3_eco2_extract.log flow/eco_extract.tcl
-	ECO_ROUND=2 $(OPENROAD) -no_init -exit -threads $(THREADS) -log $(BUILD)/5_eco_2.log flow/eco_repair.tcl
+	$(call eco_sessions,2,5_eco_2)
 	ECO_ROUND=3 $(OPENROAD) -no_init -exit -threads $(THREADS) -log $(BUILD)/5_3_eco3_extract.log flow/eco_extract.tcl
-	ECO_ROUND=3 $(OPENROAD) -no_init -exit -threads $(THREADS) -log $(BUILD)/5_eco.log flow/eco_repair.tcl
+	$(call eco_sessions,3,5_eco)
 
 # The routed timing is read once the final database is written, since extraction drops the router's patches.
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(BUILD)/stamps/final.sum $(VIEWS)

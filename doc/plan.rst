@@ -654,11 +654,17 @@ other nets are routed.
 * The antenna rounds keep every trunk wire held. A trunk net that a repair still gives a diode
   loses its wire and is routed alone in the next session.
 * The antenna repair places diodes only, no jumpers, with every cell on a trunk net locked.
-* In the ECO rounds every cell on a trunk net stays where it is, a resized clock leaf too (the
-  clock inputs of sdlclkp_1, _2 and _4 share one area of the cell), and the trunk wires are
-  detached while the global router works incrementally, which would remove them. A trunk net
-  whose wire no longer reaches its resized leaf is routed with the other nets; any other trunk
-  net without a wire stops the round.
+* A trunk net that the trunk route left to the other nets stays with them in every later
+  route, and is not held.
+* In the ECO rounds every cell on a trunk net stays where it is, a resized clock leaf too, and
+  the trunk wires are detached while the global router works incrementally, which would
+  remove them. The trunk net of a leaf that the round resizes loses its wire, since its held
+  via stack was placed for the old master's pin, and the round then runs in sessions: the
+  edits, a trunk session that routes such nets alone, and the route of the other nets with
+  the trunks held. A trunk net that the trunk session leaves with a marker against held
+  signal wiring is routed alone once more in a further session, after the signal nets of its
+  markers lose their wires; only if it is marked again is it routed with the other nets. A
+  trunk net that an ECO antenna round gives a diode goes to a trunk session in the same way.
 
 The stages print the sinks of each trunk net by their distance in gcells to the nearest sink
 of their net (clock cells only, since an antenna diode stands beside the pin that it

@@ -55,7 +55,10 @@ while {$antennas && $rounds < 4} {
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30 -allow_congestion -diode_only
   global_connect
   unlock_cells $locked
-  set changed [changed_trunk_nets $before]
+  # A trunk net already routed with the other nets may take a diode and be routed with them again.
+  set changed [lmap name [changed_trunk_nets $before] {
+    expr {[odb::dbBoolProperty_find [[ord::get_db_block] findNet $name] trunk_with_other_nets] eq "NULL" ? $name : [continue]}
+  }]
   lappend changed {*}[lmap name [unrouted_trunk_nets] { expr {$name in $changed ? [continue] : $name} }]
   if {[llength $changed]} {
     puts "antenna stage: [llength $changed] trunk nets given diodes or left without a wire, to be routed alone in the next session"

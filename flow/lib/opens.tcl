@@ -329,7 +329,9 @@ proc detailed_route_retrying {retry_db args} {
   set failed [catch {detailed_route {*}$args} message]
   set text [utl::teeStringEnd]
   if {!$failed} return
-  # Nets held for the trunk routing order (lib/trunk.tcl) get their wires back first.
+  # Nets held for the trunk routing order (lib/trunk.tcl) get their wires back first, and the room at the
+  # SRAM pins goes, or the next session would keep it for good.
+  if {[info exists ::sram_room]} { remove_sram_pin_room $::sram_room {} }
   if {[info exists ::held_nets]} {
     release_nets $::held_nets
     unset ::held_nets
@@ -394,12 +396,14 @@ proc add_sram_pin_room {{reach 3.0}} {
       }
     }
   }
+  set ::sram_room $made
   return $made
 }
 
 # Removes the obstructions and returns the names of the trunk nets whose met3 or met4 wiring lies in
 # them, where the trunk route could not keep out.
 proc remove_sram_pin_room {made trunk_nets} {
+  unset -nocomplain ::sram_room
   set block [ord::get_db_block]
   set boxes {}
   foreach obstruction $made {

@@ -473,12 +473,22 @@ proc routed_net_sets {} {
 proc route_trunks_alone {retry_db trunk_drc args} {
   global clock_layers min_routing_layer max_routing_layer
   lassign [routed_net_sets] trunk_nets other_nets
-  set unrouted [lmap net $trunk_nets { expr {[$net getWire] eq "NULL" ? $net : [continue]} }]
+  set unrouted [lmap net $trunk_nets {
+    expr {[$net getWire] eq "NULL" && [odb::dbBoolProperty_find $net trunk_with_other_nets] eq "NULL" ? $net : [continue]}
+  }]
   file delete -force $trunk_drc
   if {![llength $unrouted]} { return {} }
-  set routed [lmap net $trunk_nets { expr {[$net getWire] ne "NULL" ? $net : [continue]} }]
+  set routed [lmap net $trunk_nets { expr {$net in $unrouted ? [continue] : $net} }]
   set start [clock seconds]
   set ::held_nets [hold_nets [concat $other_nets $routed]]
+  # The diodes' legalization must not move a cell on a held net with a wire, which nothing would route
+  # again: in the ECO rounds that is almost every cell.
+  set wired_cells {}
+  foreach item $::held_nets {
+    lassign $item net wire_id
+    if {$wire_id eq ""} continue
+    foreach iterm [$net getITerms] { dict set wired_cells [$iterm getInst] 1 }
+  }
   puts "trunk route: [llength $unrouted] trunk nets routed alone on [join $clock_layers { and }], [llength $::held_nets] nets held"
   set_routing_layers -signal [lindex $clock_layers 0]-[lindex $clock_layers end] -clock [lindex $clock_layers 0]-[lindex $clock_layers end]
   # Antenna repair on the trunk wires happens here, while the diodes still find room and their nets can be
@@ -492,8 +502,16 @@ proc route_trunks_alone {retry_db trunk_drc args} {
     puts "trunk route: pass $pass, [drc_marker_count $trunk_drc] markers on [llength $marked] trunk nets, $antennas antenna violations, [expr {[clock seconds] - $start}] s"
     if {$antennas && $pass < 4} {
       set before [trunk_net_pins]
+      set locked {}
+      foreach inst [dict keys $wired_cells] {
+        set status [$inst getPlacementStatus]
+        if {$status in {FIXED FIRM LOCKED COVER}} continue
+        lappend locked [list $inst $status]
+        $inst setPlacementStatus LOCKED
+      }
       repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30 -allow_congestion
       global_connect
+      foreach item $locked { lassign $item inst status; $inst setPlacementStatus $status }
       set changed [changed_trunk_nets $before]
       puts "trunk route: [llength $changed] trunk nets given diodes"
     }
@@ -510,12 +528,24 @@ proc route_trunks_alone {retry_db trunk_drc args} {
   return $marked
 }
 
-# Route every net but the trunk nets, with every trunk net that has a wire held. A trunk net without one
-# (left marked by the trunk route) is routed with the other nets. The nets held are the same at each call,
-# so a session may call this again after a repair.
+# Route every net but the trunk nets, with every trunk net that has a wire held. A trunk net that the trunk
+# route left marked is routed with the other nets, and stays with them in every later route: held with its
+# shapes grown, such a net of run back-21b met a scan-enable net at met1 spacing that no iteration
+# mended. The nets held are the same at each call, so a session may call this again after a repair.
 proc route_with_trunks_held {retry_db signal_drc args} {
   lassign [routed_net_sets] trunk_nets other_nets
-  set held_trunks [lmap net $trunk_nets { expr {[$net getWire] ne "NULL" ? $net : [continue]} }]
+  # Such a net is routed afresh from its guides at the first route of a session. Left with its wires, which
+  # the router read as those of any other net, three of them came out open without a marker (a trial of
+  # ECO round 1 on run back-21's database).
+  if {![info exists ::other_nets_routed]} {
+    foreach net $trunk_nets {
+      if {[odb::dbBoolProperty_find $net trunk_with_other_nets] ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    set ::other_nets_routed 1
+  }
+  set held_trunks [lmap net $trunk_nets {
+    expr {[$net getWire] ne "NULL" && [odb::dbBoolProperty_find $net trunk_with_other_nets] eq "NULL" ? $net : [continue]}
+  }]
   set start [clock seconds]
   set ::held_nets [hold_nets $held_trunks 1]
   puts "trunks held: [llength $held_trunks] trunk nets held, [expr {[llength $trunk_nets] - [llength $held_trunks]}] routed with the other nets"
@@ -551,6 +581,21 @@ proc drc_nets {file_name} {
   return $names
 }
 
+# Names of the nets that share a marker with the given net in a router's marker file
+proc marker_partners {file_name name} {
+  set partners {}
+  if {![file exists $file_name]} { return {} }
+  set file [open $file_name]
+  foreach line [split [read $file] "\n"] {
+    if {![regexp {^\s*srcs:} $line]} continue
+    set names [lmap {match net} [regexp -all -inline {net:(\S+)} $line] { set net }]
+    if {$name ni $names} continue
+    foreach other $names { if {$other ne $name && $other ni $partners} { lappend partners $other } }
+  }
+  close $file
+  return $partners
+}
+
 proc drc_marker_count {file_name} {
   if {![file exists $file_name]} { return 0 }
   set markers 0
@@ -576,7 +621,10 @@ proc trunk_net_pins {} {
 }
 
 # The trunk nets whose pins differ from those recorded by trunk_net_pins, or stand elsewhere, lose their
-# wires, so that the trunk route takes them again. Returns their names.
+# wires, so that the trunk route takes them again. Returns their names. A trunk net routed with the other
+# nets keeps its wire, which the router mends in place like a signal net's: destroyed between two routes
+# of one session, whose router keeps the wires it read at the first, three such nets were left open (a
+# trial of ECO round 1 on run back-21's database).
 proc changed_trunk_nets {before} {
   set block [ord::get_db_block]
   set changed {}
@@ -584,6 +632,7 @@ proc changed_trunk_nets {before} {
     if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
     lappend changed $name
     set net [$block findNet $name]
+    if {[odb::dbBoolProperty_find $net trunk_with_other_nets] ne "NULL"} continue
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
   return $changed
