@@ -255,9 +255,45 @@ back-21 each pin is reached by its via stack from met3.
 Attempt C
 ---------
 
-Not run in this round. Attempt B takes every trunk wire off li1, met1 and met2 on its trials,
-so that no join and no segment off a pin is left to act on, and the time went to making B
-hold through the flow's stages. C waits for what run back-21 shows.
+Back-21 left 11 trunk nets that the trunk route could not finish, six of them against the
+room kept in front of SRAM pins. Attempt C takes the room away and routes the SRAM pin nets
+first instead: a stage of its own (``5_2_srams.odb``, commit 997ddff) routes the 956 SRAM
+signal pin nets alone, every other net held, and the trunk route then holds their wiring, so
+that a trunk wire meets the real SRAM wiring instead of a box 3 um deep in front of every pin.
+
+trial-C1 ran the SRAM pin route and the trunk route of 997ddff at 6 threads on back-21's
+global route (``5_1_grt.odb``, the same tree and guides as back-21's trunk route):
+
+.. code-block:: text
+
+   SRAM pin route: 956 nets routed alone, 54056 nets held
+   SRAM pin route: 0 markers, 37 s
+   trunk route: 369 trunk nets routed alone on met3 and met4, 54643 nets held
+   trunk route: pass 1, 28 markers on 16 trunk nets, 7 antenna violations, 715 s
+   trunk route: 19 trunk nets given diodes
+   trunk route: pass 2, 50 markers on 16 trunk nets, 2 antenna violations, 1426 s
+
+==========================================  ===============  ===============
+trunk route on back-21's global route        B (back-21)      C (trial-C1)
+==========================================  ===============  ===============
+trunk nets with markers after pass 1         11               16
+trunk nets with markers after pass 2         11               16
+markers against SRAM pin wiring or room      6 nets           7 nets
+markers between trunk nets                   5 nets           9 nets
+time of pass 1                               567 s            715 s
+==========================================  ===============  ===============
+
+(The marker count printed after each pass adds up over the passes, since the router appends to
+its marker file.) The SRAM pin nets of taps 82, 96, 97, 102, 104, 108 and 113 (``csb1_q`` of
+PB0, ``dout1[16]`` of CB0, ``dout0[0]`` of SB0, ``dout1[0]`` of PB1 and four nets of pin
+cells) leave the trunk no legal way past on met3 at the doubled spacing, where the room had
+let it through beside the pin. Trunk nets against each other rose from five to nine
+(column 4 against the delay nets of taps 136 and 137 and region 3, taps 137 and 138 against
+their own delay cells' nets, column 46 against region 11). The trial was stopped after the
+second pass, since more nets stayed marked than with the room, and commit 1ae15e1 takes the
+stage out again. The three attempts at the cause have now run: A (sinks apart) costs skew, B
+(trunks first and held) is in the flow, and C (SRAM wiring first) leaves more nets unfinished
+than B.
 
 Run back-21
 -----------
