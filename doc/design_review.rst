@@ -565,3 +565,80 @@ with 0.586 ns of routed skew (0.014 ns to the target) against 0.560 ns, since th
 now run longer on met3 and met4 and reach each pin through a via stack. D3 (clock-gate group
 +0.095 ns aged), D7 and E4 (13 leaves sized up in the first ECO round, now the cause of the
 li1 shorts above), D8, E1, E3 and E5 are unchanged and open.
+
+ECO trunk session review
+------------------------
+
+The ECO rounds' trunk session, the handling of trunk nets routed with the other nets, the
+scan-enable moves of commit 865f807 and attempt C's SRAM pin route were reviewed, before
+commit, by a reviewer who had not written them. The reviewer read the change and the code it
+calls, read the logs of the trials then running, checked the session loop of the Makefile with
+a stand-in for the tool, and ran no routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Q1
+     - A trunk session that meets DRT-1231 writes its retry database with the room at the
+       SRAM pins still in it, and the next session adds a second set and removes only its own,
+       so the first stays in every later database, over the SRAM pin wiring (the antenna stage
+       had the same fault).
+     - medium
+     - The room is kept in a global, and ``detailed_route_retrying`` removes it before it
+       writes the retry database.
+     - no DRT-1231 met in trial-E1 or run back-22; the case is not exercised
+   * - Q2
+     - The trunk route's antenna repair legalizes its diodes with every cell free. In an ECO
+       trunk session the held nets keep their old wires, so a cell moved aside leaves its net
+       open, which nothing routes again.
+     - medium
+     - Every cell on a held net with a wire is locked while the diodes are placed.
+     - trial-E1 (one diode placed, no open net); run back-22
+   * - Q3
+     - An ECO round took four sessions in trial-E1 (edits, trunk route, trunk route after
+       clearing, route), so one antenna round that sends a trunk net back would use up the six
+       sessions. Nets that freed no signal net were routed alone again for nothing.
+     - low
+     - Ten sessions a round; a marked net is routed alone again only if its markers freed at
+       least one signal net; the retry database is removed after a round ends.
+     - trial-E1, trial-E2; run back-22
+   * - Q4
+     - A trunk net already routed with the other nets, once without a wire, was routed alone
+       whenever another trunk net was, and lost its property if marked there; the antenna
+       stage sent such nets to a trunk session that would route nothing.
+     - low
+     - The trunk route takes only nets without the property; the antenna stage leaves nets
+       with the property to the route of the other nets.
+     - run back-22
+   * - Q5
+     - Round 3's enable moves are not timed again. Five buf_8 (0.0069 pF inputs) on one leaf
+       input net would add about 0.048 pF and cost about 0.09 ns at the endpoints left on that
+       net, more than the 0.08 ns margin (estimate, scaled from back-21's round 2).
+     - medium
+     - The buffer is a buf_4 (0.0024 pF), a fifth of buf_16's input, so five add about 0.026
+       pF with their wire.
+     - scan-enable setup of trial-E2 and of run back-22 at sign-off
+   * - Q6
+     - Comments named the third round as sizing alone and the room as kept "as in the trunk
+       stage"; the report printed bus-bit names in braces.
+     - low
+     - Text mended; names joined.
+     - review of the text
+   * - Q7
+     - Retry databases of about 90 MB stayed in the build folder after each round.
+     - low
+     - Removed when the round ends.
+     - run back-22's build folder
+
+Found by trial-E1 (ECO round 1 of commit 865f807's code on back-21's database) after the review:
+the three trunk nets that the trunk route had left to the other nets and that the route of
+the other nets then read with their old wires (taps 96, 108 and 142) came out open, in five,
+two and three pieces, with no marker. Such nets are now routed afresh from their guides at the
+first route of every session, and a changed one keeps its wire between two routes of one
+session. Round 1 then ended with no marker and no open net.

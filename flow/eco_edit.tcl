@@ -51,9 +51,10 @@ if {$eco_round == 0} {
 # The new buffers load the leaf's input net, and the endpoints left on its other leaves arrive later: five
 # buf_16 that round 2 of run back-21 hung on one such net took it from 0.213 to 0.294 pF, 0.067 pF of it
 # their inputs, and 21 endpoints from +0.061 to -0.095 ns, with no round after it to move them. So the
-# buffer is a buf_4, with a fifth of the input load, which drives 24 enable inputs within 150 um at about
-# 0.35 ns of transition, the margin is 0.08 ns, and round 3 moves too. The nets of round 3's buffers are
-# not judged again before the final reports.
+# buffer is a buf_4, with a fifth of the input load, the margin is 0.08 ns, and round 3 moves too. A buf_4
+# with 22 enable inputs took 0.124 pF, 0.54 ns of transition and 0.86 ns (trial-E2), so it drives at most
+# 12 inputs within 100 um. An endpoint on a buffer of an earlier round moves again, to a new buffer fed
+# from that buffer's input. The nets of round 3's buffers are not judged again before the final reports.
 proc scan_enable_leaf_input {pin} {
   set net [$pin getNet]
   for {set step 0} {$step < 8} {incr step} {
@@ -62,7 +63,7 @@ proc scan_enable_leaf_input {pin} {
     if {$driver eq ""} { return "" }
     set input [$driver findITerm A]
     if {$input eq "NULL"} { return "" }
-    if {[string match scan_enable_leaf_* [$driver getName]]} { return [$input getNet] }
+    if {[string match scan_enable_leaf_* [$driver getName]] || [string match scan_enable_eco* [$driver getName]]} { return [$input getNet] }
     set net [$input getNet]
   }
   return ""
@@ -89,7 +90,7 @@ if {$eco_round >= 1} {
   }
   set enable_buffers 0
   dict for {source items} $enable_groups {
-    foreach cluster [cluster_items $items 24 150] {
+    foreach cluster [cluster_items $items 12 100] {
       lassign [item_centroid $cluster] x y
       set name scan_enable_eco${eco_round}_$enable_buffers
       set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
