@@ -148,8 +148,8 @@ $(BUILD)/5_route.odb: $(BUILD)/stamps/antenna.sum $(VIEWS)
 	done; echo "antenna stage: not done in six sessions"; exit 1
 
 # ECO rounds: slew, load and hold repaired on extracted parasitics, twice, so that the nets that the first
-# round makes are judged on their wires in the second; a third round sizes and moves scan-enable endpoints
-# alone, on the wires of the second round's hold buffers. The tree stage stands a leaf beside every group of
+# round makes are judged on their wires in the second; a third round sizes alone, on the wires of the
+# second round's hold buffers. The tree stage stands a leaf beside every group of
 # clock sinks behind the macros, so the ECO stage adds no clock cell. Round 0, which gave those sinks a twin
 # of their leaf buffer after routing (band_twins in flow/lib/clock.tcl, release 1.0), runs only with
 # BAND_TWINS=1. Extraction runs in a session of its own, since it rewrites the wires in a way the detailed

@@ -621,9 +621,11 @@ a stand-in for the tool, and ran no routing.
        input net would add about 0.048 pF and cost about 0.09 ns at the endpoints left on that
        net, more than the 0.08 ns margin (estimate, scaled from back-21's round 2).
      - medium
-     - The buffer is a buf_4 (0.0024 pF), a fifth of buf_16's input, so five add about 0.026
-       pF with their wire.
-     - scan-enable setup of trial-E2 and of run back-22 at sign-off
+     - The buffer is a buf_4 (0.0024 pF), a fifth of buf_16's input, and drives at most 12
+       enable inputs within 100 um (one with 22 took 0.86 ns, trial-E2). Round 3 moves none:
+       in trial-E3 its moves, which no round judges after it, took the worst endpoint from
+       +0.023 to -0.050 ns.
+     - trial-E2, trial-E3; scan-enable setup of run back-22 at sign-off
    * - Q6
      - Comments named the third round as sizing alone and the room as kept "as in the trunk
        stage"; the report printed bus-bit names in braces.

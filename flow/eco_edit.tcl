@@ -45,16 +45,18 @@ if {$eco_round == 0} {
 # ten buffers, most of them put in by repair (the trial route of design 4: -0.126 ns at
 # u_dec.u_writeback.g_hold[0].g_position[4].stored[2]_reg/SCE on extracted wires). Each enable endpoint with
 # less than the margin is moved to a new buffer beside it, fed from the input of its scan-enable leaf, so
-# that it skips the leaf and the repair buffers after it, in every round, on the wires of the round before.
+# that it skips the leaf and the repair buffers after it, in rounds 1 and 2, each on the wires of the round
+# before.
 # Repair on the routed database stopped the tool (a segmentation fault, with and without buffering moves),
 # so the move is made here.
 # The new buffers load the leaf's input net, and the endpoints left on its other leaves arrive later: five
 # buf_16 that round 2 of run back-21 hung on one such net took it from 0.213 to 0.294 pF, 0.067 pF of it
 # their inputs, and 21 endpoints from +0.061 to -0.095 ns, with no round after it to move them. So the
-# buffer is a buf_4, with a fifth of the input load, the margin is 0.08 ns, and round 3 moves too. A buf_4
-# with 22 enable inputs took 0.124 pF, 0.54 ns of transition and 0.86 ns (trial-E2), so it drives at most
-# 12 inputs within 100 um. An endpoint on a buffer of an earlier round moves again, to a new buffer fed
-# from that buffer's input. The nets of round 3's buffers are not judged again before the final reports.
+# buffer is a buf_4, with a fifth of the input load, and the margin is 0.08 ns. A buf_4 with 22 enable
+# inputs took 0.124 pF, 0.54 ns of transition and 0.86 ns (trial-E2), so it drives at most 12 inputs
+# within 100 um. An endpoint on a buffer of an earlier round moves again, to a new buffer fed from that
+# buffer's input. Round 3 moves none: its moves, which no round judges after it, hung a buffer on a buf_2
+# of repair and took the worst endpoint from +0.023 to -0.050 ns (trial-E3).
 proc scan_enable_leaf_input {pin} {
   set net [$pin getNet]
   for {set step 0} {$step < 8} {incr step} {
@@ -68,7 +70,7 @@ proc scan_enable_leaf_input {pin} {
   }
   return ""
 }
-if {$eco_round >= 1} {
+if {$eco_round == 1 || $eco_round == 2} {
   set enable_margin 0.08
   sta::redirect_string_begin
   report_checks -path_delay max -scenes slow -from [get_ports scan_en] -group_path_count 2000 -endpoint_path_count 1 -format end -digits 3
@@ -169,8 +171,7 @@ if {$eco_round == 1} {
 # over the limit. Each net whose extracted wires still take a pin over 0.675 ns (the limit less 10%, for the
 # nets that a later round routes again) gets its driver sized up until its pins are under that or the
 # largest size is reached: a buf_16 there gave 0.59 ns. The second round, on the wires of the first, sizes
-# drivers and repairs hold alone; the third sizes and moves enable endpoints alone, on the wires of the
-# second round's hold buffers.
+# drivers and repairs hold alone; the third sizes alone, on the wires of the second round's hold buffers.
 set slew_target 0.675
 set_max_transition $slew_target [current_design]
 sta::redirect_string_begin

@@ -13,9 +13,8 @@ set ::clock_tree_built 1
 # Two rounds. repair_design judges a net that it makes by the wire load model, which has no wire (EST-0027),
 # so a buffer that it put into a long net left 1 mm of wire behind it at 0.96 ns of transition (run back-6).
 # The second round judges those nets on their extracted wires.
-# A third round sizes and moves scan-enable endpoints alone, on the extracted wires of the nets that the
-# second round's hold repair makes, so that every net but those of the enable moves is judged on its wires
-# after the last change to it.
+# A third round sizes alone, on the extracted wires of the nets that the second round's hold repair makes,
+# so that every net is judged on its wires after the last change to it.
 set eco_round $::env(ECO_ROUND)
 # Round 0 only gives far clock sinks a twin of their leaf buffer (band_twins in lib/clock.tcl), so that the
 # rounds after it judge those clock nets on their wires.
