@@ -178,9 +178,17 @@ back-21  cef86a0              final, sign-off  -0.099    -         +0.116     - 
                               drc, slack)
 back-21b cef86a0              ECO round 2      -         -         -          -         2    -       -
                               (stopped)
+trial-C1 cef86a0              trunk route,     -         -         -          -         50   -       -
+                              SRAM pin nets
+                              first (stopped)
+trial-E1 cef86a0              ECO round 1      -         -         -          -         0    -       -
+trial-E2 cef86a0              ECO rounds 2-3   -0.007    -0.034    +0.051     -         0    -       -
+trial-E3 cef86a0              ECO rounds 2-3   -0.050    -0.443    +0.051     -         0    -       -
+trial-E4 cef86a0              ECO round 3      +0.023    0         +0.051     -         0    -       -
 =======  ===================  ===============  ========  ========  =========  ========  ===  ======  ==========
 
-A trunk route's DRC column counts the markers left on the trunk nets, whose nets then go to the
+The trial-E rows after round 3 are read on wires that the flow extracted from the round's database; trial-E1's
+round ran on back-21's routed database. A trunk route's DRC column counts the markers left on the trunk nets, whose nets then go to the
 route of the other nets. Back-2's, back-3's and back-4's detailed-route and final rows are read on wires extracted with
 the kit's slow rules, the fast corner's hold included, and so are back-3's ECO rounds' rows, which
 the final stage did not take. The trials ran from back-3's floorplan with the stages of
@@ -275,4 +283,7 @@ Records
 * ``2026-12-24-tree4.rst``: the trunk report's wrong segments by cause, the tree trials that
   led to design 4, three trunk pin-access attempts, runs back-16 to back-20 and release 1.2.
 * ``2026-12-24-trunks.rst``: the joins of trunk pins below met3, attempt A (sinks apart),
-  attempt B (trunk nets routed first and held), and run back-21.
+  attempt B (trunk nets routed first and held), attempt C (SRAM pin nets first) and run
+  back-21.
+* ``2026-12-25-eco-trunks.rst``: the ECO rounds' trunk session, the scan-enable moves (trials
+  E1 to E4) and run back-22.
