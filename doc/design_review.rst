@@ -566,6 +566,10 @@ now run longer on met3 and met4 and reach each pin through a via stack. D3 (cloc
 +0.095 ns aged), D7 and E4 (13 leaves sized up in the first ECO round, now the cause of the
 li1 shorts above), D8, E1, E3 and E5 are unchanged and open.
 
+At run back-22 (commit 666a504, the trunk session in the ECO rounds) the li1 shorts at resized
+leaves are gone, and D1 stands at 0.583 ns of routed skew (0.017 ns to the target); D3, D7, D8,
+E1, E3, E4 and E5 stay open for the same reasons.
+
 ECO trunk session review
 ------------------------
 

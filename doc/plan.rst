@@ -610,6 +610,8 @@ siblings balanced from the leaves up                      their gap; 93 delay ce
                                                           copy at sdlclkp_1
 4 (back-20, routed, release 1.2)           0.560  2.974   13 leaves sized up in the first ECO
                                                           round; worst clock pin 137.75 ps
+4 (back-22, routed, trunks first)          0.583  3.044   trunk wires on met3 and met4 with a via
+                                                          stack at each pin; worst pin 142.45 ps
 =========================================  =====  ======  ==========================================
 
 Trunk pin access
@@ -670,7 +672,9 @@ The stages print the sinks of each trunk net by their distance in gcells to the 
 of their net (clock cells only, since an antenna diode stands beside the pin that it
 protects). Sinks are not moved apart: with the trunks routed first no trunk wire runs below
 met3 between two pins, and the spread tried as attempt A cost 0.034 ns of tree-stage skew
-where release 1.2 had 0.040 ns of routed margin.
+where release 1.2 had 0.040 ns of routed margin. The room at the SRAM pins stays: routing the
+SRAM pin nets first and holding them instead (attempt C) left 16 trunk nets unfinished by the
+trunk route against 11.
 
 The attempts at the cause and their figures are in the run records ``2026-12-24-tree4`` and
 ``2026-12-24-trunks``.

@@ -75,4 +75,95 @@ after the rounds of E2 and E3: 69 and 67 wrong segments, no marker, no open net.
 Run back-22
 -----------
 
-Not finished when this record was written.
+Back-22 is ``make signoff`` at 8 threads from an empty build folder on a clean checkout of
+commit 666a504. Its stages through the antenna rounds give the same figures as back-21's
+(the same tree, 93 delay cells; the trunk route leaves the same 11 nets to the other nets;
+70 wrong trunk segments after detailed routing, 69 after the antenna rounds). The ECO rounds:
+
+.. code-block:: text
+
+   round 1: 122 scan-enable endpoints under 0.08 ns of setup moved to 22 new buffers
+   trunk nets on resized leaves, to be routed alone again: 11 clk_core_tap_51_net ...
+   trunk session: 2 marked nets to be routed alone again after 3 signal nets in their way
+     lost their wires: u_reest.z_value\[6\] u_llr.u_gate.enable net8847
+   trunk session: 2 trunk nets routed alone, 0 marked
+   round 2: slow setup WNS -0.008 ns; 105 scan-enable endpoints under 0.08 ns moved to 12
+     new buffers
+   round 3: slow setup WNS -0.031 ns TNS -0.274 ns
+   trunk segments after ECO round 3: 369 nets, 9961 segments, trunk 9795, stub 99,
+     long_stub 61, no_pin 6; 67 wrong nets or segments; long stubs joining two pins 28,
+     from one pin 33
+
+No ECO round left a router marker or an open net. The sign-off command:
+
+.. code-block:: text
+
+   SIGNOFF FAIL tcr (not signed off): 26 passed; failed: routing, drc, record; open: slack
+   fail setup/func/ss_100C_1v60: -0.034758 ns (at least 0), scan_en to
+     u_dec.u_writeback.g_hold[5].g_position[3].stored[4]_reg/SCE; 9 of 23786 endpoints miss
+   fail pending/rules/*: nothing fails under the pending row tcr:routing:rules/*: remove the row
+   fail pending/rule/ct.1_b: nothing fails under the pending row tcr:drc:rule/ct.1_b: remove the row
+   fail excepted_endpoints: 19215, recorded as 19213 (within 0.02)
+
+* Routing and DRC are clean: the li1 shorts and mcon markers of back-21 are gone with the
+  trunk session, and the two pending rows that stood for them are removed. The record check
+  compares with release 1.2's figures, which a release would record again.
+* Slack: the scan-enable input misses at 9 endpoints by up to 0.035 ns. Round 2 moved them
+  from a round-1 buffer to ``scan_enable_eco2_10``, a buf_4 fed from that buffer's input, which
+  is driven by ``rebuffer13309``, a buf_2 that repair had put after ``split13311``
+  (0.594 ns). Round 3 starts at -0.031 ns and moves nothing, by design since trial-E3. The
+  fix, in commit after 666a504 and not yet in a full run, feeds a new enable buffer from the
+  input of any buf_1, buf_2 or buf_4 in front of its source (trial-E5 below). The derated
+  report shows the same miss in its scan group (-0.035 ns aged, +0.528 ns fresh).
+* Own checks: the clock report, the floorplan check, the scan shift (8 chains, 4,408 shift
+  cycles, no miss) and the four-state run pass. The trunk report fails with 67 wrong segments
+  (below). The read-back of the fast timing model fails on one arc by 0.6 ps over its 2 ps
+  bound: ``MISMATCH core_rst_n setup_rising from clk_core: model -0.3284, flat -0.3310 ns``;
+  release 1.2's passed, and the cause is not yet read.
+
+The trunk report's 67 wrong segments (61 long stubs, 28 of them joins, and 6 segments off any
+pin) all lie on 10 of the 11 trunk nets that the trunk route left to the other nets (taps 80,
+96, 102, 108, 111, 137 and 142, tap 137's delay net, column 46 and region 11). The 11 trunk
+nets of the resized leaves, routed alone again in the ECO trunk session, carry none.
+
+``doc/images/tap_back_22.png`` (``make tap-picture`` on back-22's final database) shows
+``clk_core_tap_40_net`` round the clock input of
+``u_loop.u_correlator.u_history_gate.u_cell_copy296``, as ``tap_release_1_2.png`` does for
+release 1.2: met3 green, met4 yellow, each leaf input reached by its via stack.
+
+Against the releases (release 1.1: back-15 and back-16's first detailed route; release 1.2:
+back-20; routing time is the wall time of detailed routing at 8 threads, the trunk route
+included):
+
+==================================  ============  ============  ============  ============
+figure                              release 1.1   release 1.2   back-21       back-22
+==================================  ============  ============  ============  ============
+trunk nets                          786           369           369           369
+wrong segments after detailed       2,582         2,077         70            70
+routing
+long stubs after detailed routing   2,570         2,046         63            63
+of them joining two or more pins    -             1,460         37            37
+segments off any pin, detailed      12            31            7             7
+routing
+wrong segments, final layout        2,466         2,044         77            67
+long stubs, final layout            2,420         2,002         70            61
+of them joining two or more pins    -             1,366         40            28
+segments off any pin, final         46            42            7             6
+sinks sharing a gcell / abutting    -             151 / 459     151 / 459     151 / 459
+core skew (ns)                      0.544         0.560         0.586         0.583
+latest insertion delay (ns)         3.021         2.974         3.048         3.044
+mean insertion delay (ns)           2.737         2.708         2.752         2.751
+clock power (mW, estimate)          16.57         15.67         -             15.85
+total power (mW, estimate)          65.467        64.614        64.822        64.818
+setup, slow corner (ns)             +0.197        +0.081        -0.099        -0.035
+register to register, aged (ns)     +0.197        +0.136        +0.279        +0.136
+hold, slow corner (ns)              +0.282        +0.231        +0.316        +0.225
+hold, fast corner (ns)              +0.105        +0.106        +0.116        +0.105
+DRC markers after detailed routing  0             0             0             0
+DRC and routing markers, sign-off   0             0             28            0
+detailed routing time (minutes)     -             19            40            40
+==================================  ============  ============  ============  ============
+
+Back-22's hold figures are the sign-off command's; its worst clock pin is 142.45 ps at the
+typical corner and the port skew of clk_core 0.269 ns at the slow corner. Back-22 is not a
+release: the scan-enable setup fails, so release 1.2 stays the latest release.

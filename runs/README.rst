@@ -185,6 +185,13 @@ trial-E1 cef86a0              ECO round 1      -         -         -          - 
 trial-E2 cef86a0              ECO rounds 2-3   -0.007    -0.034    +0.051     -         0    -       -
 trial-E3 cef86a0              ECO rounds 2-3   -0.050    -0.443    +0.051     -         0    -       -
 trial-E4 cef86a0              ECO round 3      +0.023    0         +0.051     -         0    -       -
+back-22  cef86a0              global route     -1.768    -562.7    +0.062     0         -    -       -
+back-22  cef86a0              trunk route      -         -         -          -         33   -       -
+back-22  cef86a0              detailed route   -         -         -          -         0    -       -
+back-22  cef86a0              final, sign-off  -0.035    -0.305    +0.105     -         0    56,477  485,094
+                              FAIL (slack;
+                              stale pending
+                              rows, record)
 =======  ===================  ===============  ========  ========  =========  ========  ===  ======  ==========
 
 The trial-E rows after round 3 are read on wires that the flow extracted from the round's database; trial-E1's

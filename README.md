@@ -38,16 +38,18 @@ but the trunk report (2,044 wrong segments on 369 trunk nets, against 2,466 on 7
 1.1).
 
 Since commit `505f131` the flow routes the trunk nets first, alone on met3 and met4, and holds
-their wiring while the other nets are routed (doc/plan.rst, "Trunk pin access"). Run back-21
-took that flow to the hand-off views with 77 wrong trunk segments on its final layout against
-release 1.2's 2,044, all of them on the 12 trunk nets that were routed with the other nets
-(runs/2026-12-24-trunks.rst). Back-21 fails the sign-off command: li1 shorts and mcon-length
-markers at seven clock leaves that the first ECO round resized under held trunk via stacks
-(routing such trunk nets with the other nets instead, commit `b717b73`, stopped in ECO round
-2 of run back-21b with two spacing markers and 209 wrong trunk segments, so the ECO stage
-needs a trunk session of its own), and the scan-enable input at -0.099 ns of setup. Its core skew is 0.586 ns. It
-began as `make signoff` on commit `0741ab0` and was continued from later stages on later
-commits, so it cannot be a release's run of record, and release 1.2 stays the latest release.
+their wiring while the other nets are routed (doc/plan.rst, "Trunk pin access"), and since
+commit `865f807` an ECO round that resizes a clock leaf routes that leaf's trunk net alone again
+in a trunk session of its own. Run back-22, `make signoff` from an empty build folder on a clean
+checkout of commit `666a504` at 8 threads, ends with 67 wrong trunk segments on its final layout
+against release 1.2's 2,044, all on 10 of the 11 trunk nets that the trunk route could not
+finish (runs/2026-12-25-eco-trunks.rst). Its routing and DRC are clean, and every check of the
+sign-off command passes but the setup of the scan-enable input in the functional mode
+(-0.035 ns at 9 endpoints, behind a buf_2 of repair that the second ECO round fed new enable
+buffers from; the fix is in the flow but not yet in a full run). Its own checks pass but the
+trunk report, the same enable miss in the derated report, and one arc of the fast timing model
+(2.6 ps off the flat timing against a 2 ps bound). Core skew is 0.583 ns, insertion delay
+3.044 ns. Back-22 is not a release, and release 1.2 stays the latest release.
 
 The RTL is frozen at commit `cef86a0`: 44,938 logic cells at `LANES` = 8 in the fixed outline
 of 2,622.46 x 1,748.96 um (core 2,592.10 x 1,727.20 um, 45.9% at the floorplan).
@@ -109,15 +111,16 @@ Every open item stands in signoff/pending with its figure; the tree aims are the
   2,002 stubs below met3 past pin access (1,366 of them joining two or more pins of their net)
   and 42 segments that touch no pin. Attempt A (sinks of a trunk net at least two gcells
   apart) left 1,868 after detailed routing and cost 0.034 ns of tree-stage skew, so it is not
-  in the flow. Attempt B (trunk nets routed first and held) is: run back-21 ends with 77 wrong
-  segments, all on trunk nets that the trunk route could not finish (room kept in front of
-  SRAM pins, doubled spacing between via pads of neighbouring pins) or that an ECO round
-  resized a leaf of. A third attempt has not been run. The block is not signed off by the
-  project's own definition until the trunk report passes on a clean run.
-- Run back-21's sign-off failures: li1 shorts and mcon length at seven resized clock leaves
-  (commit `b717b73` does not serve, run back-21b) and the scan-enable input's setup
-  (-0.099 ns at 21 endpoints in the functional mode); its core skew of 0.586 ns leaves 0.014
-  ns to the target.
+  in the flow. Attempt B (trunk nets routed first and held, and routed alone again in the ECO
+  rounds) is: run back-22 ends with 67 wrong segments, all on trunk nets that the trunk route
+  could not finish (room kept in front of SRAM pins, doubled spacing between via pads of
+  neighbouring pins). Attempt C (SRAM pin nets routed first instead of the room) left more
+  trunk nets unfinished (16 against 11) and is not in the flow. The block is not signed off by
+  the project's own definition until the trunk report passes on a clean run.
+- Run back-22's misses: the scan-enable input's setup (-0.035 ns at 9 endpoints in the
+  functional mode, and in the derated report's scan group), and the fast timing model's
+  core_rst_n setup arc (2.6 ps off the flat timing). Its core skew of 0.583 ns leaves 0.017 ns
+  to the target.
 - The tree stage reaches 0.417 ns of skew, over the aimed 0.35 ns, and the routed skew leaves
   0.040 ns to the target; clock power is 15.67 mW against the aimed 14.5 mW (16.57 mW at
   release 1.1).
