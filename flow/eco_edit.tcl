@@ -65,10 +65,27 @@ proc scan_enable_leaf_input {pin} {
     if {$driver eq ""} { return "" }
     set input [$driver findITerm A]
     if {$input eq "NULL"} { return "" }
-    if {[string match scan_enable_leaf_* [$driver getName]] || [string match scan_enable_eco* [$driver getName]]} { return [$input getNet] }
+    if {[string match scan_enable_leaf_* [$driver getName]] || [string match scan_enable_eco* [$driver getName]]} {
+      return [strong_enable_source [$input getNet]]
+    }
     set net [$input getNet]
   }
   return ""
+}
+
+# The source net of a new enable buffer is driven by a buffer of size 8 or more: past a smaller buffer of
+# repair, the source goes up to that buffer's input. Round 2 of run back-22 hung new buffers after
+# rebuffer13309, a buf_2 that took 0.59 ns, and left 9 endpoints at up to -0.035 ns at sign-off.
+proc strong_enable_source {net} {
+  for {set step 0} {$step < 4} {incr step} {
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    if {$driver eq "" || ![regexp {__(clk)?buf_[124]$} [[$driver getMaster] getName]]} break
+    set input [$driver findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+    set net [$input getNet]
+  }
+  return $net
 }
 if {$eco_round == 1 || $eco_round == 2} {
   set enable_margin 0.08
