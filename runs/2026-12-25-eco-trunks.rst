@@ -112,8 +112,8 @@ No ECO round left a router marker or an open net. The sign-off command:
   from a round-1 buffer to ``scan_enable_eco2_10``, a buf_4 fed from that buffer's input, which
   is driven by ``rebuffer13309``, a buf_2 that repair had put after ``split13311``
   (0.594 ns). Round 3 starts at -0.031 ns and moves nothing, by design since trial-E3. The
-  fix, in commit after 666a504 and not yet in a full run, feeds a new enable buffer from the
-  input of any buf_1, buf_2 or buf_4 in front of its source (trial-E5 below). The derated
+  fix, commit 4854313 and not yet in a full run, feeds a new enable buffer from the input of any
+  buf_1, buf_2 or buf_4 in front of its source (trial-E5 below). The derated
   report shows the same miss in its scan group (-0.035 ns aged, +0.528 ns fresh).
 * Own checks: the clock report, the floorplan check, the scan shift (8 chains, 4,408 shift
   cycles, no miss) and the four-state run pass. The trunk report fails with 67 wrong segments
@@ -167,3 +167,18 @@ detailed routing time (minutes)     -             19            40            40
 Back-22's hold figures are the sign-off command's; its worst clock pin is 142.45 ps at the
 typical corner and the port skew of clk_core 0.269 ns at the slow corner. Back-22 is not a
 release: the scan-enable setup fails, so release 1.2 stays the latest release.
+
+trial-E5 ran ECO rounds 2 and 3 of commit 4854313 at 6 threads on back-22's round-1 database and
+its extracted wires. Round 2 started, as in back-22, at -0.008 ns and moved the same 105
+endpoints, to 15 buffers instead of 12. Round 3 started at 0.000 ns, and the flow's extraction
+of the round-3 database reads, at the slow corner:
+
+.. code-block:: text
+
+   slow  setup WNS    0.000 ns TNS      0.000 ns   hold WNS    0.225 ns
+   u_dec.u_writeback.g_hold[7].g_position[6].stored[3]_reg/SCE   12.1999   12.1995    0.0005 (MET)
+
+The worst endpoint is now one left on another leaf of ``split13311``, whose net the moved
+endpoints' buffers load (0.510 ns before, 0.559 ns after). That passes by half a picosecond on
+the flow's own extraction, which is no margin, so the enable's budget stays on the pending
+list until a full run shows it with room to spare.

@@ -185,6 +185,7 @@ trial-E1 cef86a0              ECO round 1      -         -         -          - 
 trial-E2 cef86a0              ECO rounds 2-3   -0.007    -0.034    +0.051     -         0    -       -
 trial-E3 cef86a0              ECO rounds 2-3   -0.050    -0.443    +0.051     -         0    -       -
 trial-E4 cef86a0              ECO round 3      +0.023    0         +0.051     -         0    -       -
+trial-E5 cef86a0              ECO rounds 2-3   +0.0005   0         +0.051     -         0    -       -
 back-22  cef86a0              global route     -1.768    -562.7    +0.062     0         -    -       -
 back-22  cef86a0              trunk route      -         -         -          -         33   -       -
 back-22  cef86a0              detailed route   -         -         -          -         0    -       -
@@ -195,7 +196,7 @@ back-22  cef86a0              final, sign-off  -0.035    -0.305    +0.105     - 
 =======  ===================  ===============  ========  ========  =========  ========  ===  ======  ==========
 
 The trial-E rows after round 3 are read on wires that the flow extracted from the round's database; trial-E1's
-round ran on back-21's routed database. A trunk route's DRC column counts the markers left on the trunk nets, whose nets then go to the
+round ran on back-21's routed database, trial-E5's on back-22's round-1 database. A trunk route's DRC column counts the markers left on the trunk nets, whose nets then go to the
 route of the other nets. Back-2's, back-3's and back-4's detailed-route and final rows are read on wires extracted with
 the kit's slow rules, the fast corner's hold included, and so are back-3's ECO rounds' rows, which
 the final stage did not take. The trials ran from back-3's floorplan with the stages of
@@ -293,4 +294,4 @@ Records
   attempt B (trunk nets routed first and held), attempt C (SRAM pin nets first) and run
   back-21.
 * ``2026-12-25-eco-trunks.rst``: the ECO rounds' trunk session, the scan-enable moves (trials
-  E1 to E4) and run back-22.
+  E1 to E5) and run back-22.

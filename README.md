@@ -46,7 +46,7 @@ against release 1.2's 2,044, all on 10 of the 11 trunk nets that the trunk route
 finish (runs/2026-12-25-eco-trunks.rst). Its routing and DRC are clean, and every check of the
 sign-off command passes but the setup of the scan-enable input in the functional mode
 (-0.035 ns at 9 endpoints, behind a buf_2 of repair that the second ECO round fed new enable
-buffers from; the fix is in the flow but not yet in a full run). Its own checks pass but the
+buffers from; the fix, commit `4854313`, gave +0.0005 ns in a trial of rounds 2 and 3 and is not yet in a full run). Its own checks pass but the
 trunk report, the same enable miss in the derated report, and one arc of the fast timing model
 (2.6 ps off the flat timing against a 2 ps bound). Core skew is 0.583 ns, insertion delay
 3.044 ns. Back-22 is not a release, and release 1.2 stays the latest release.
