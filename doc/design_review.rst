@@ -648,3 +648,10 @@ the other nets then read with their old wires (taps 96, 108 and 142) came out op
 two and three pieces, with no marker. Such nets are now routed afresh from their guides at the
 first route of every session, and a changed one keeps its wire between two routes of one
 session. Round 1 then ended with no marker and no open net.
+
+Found by run back-22 (Q5 not yet closed): the scan-enable input missed by 0.035 ns at 9
+endpoints, which round 2 had hung on a new buffer fed after ``rebuffer13309``, a buf_2 of
+repair (0.594 ns). A new enable buffer now takes a source driven by a buffer of size 8 or more
+(commit 4854313); trial-E5 on back-22's round-1 database ends at +0.0005 ns, with the worst
+endpoint left on another leaf of the loaded net, which is no margin. Q5 stays open until a
+full run shows the enable's budget with room to spare.
