@@ -126,7 +126,7 @@ Every open item stands in signoff/pending with its figure; the tree aims are the
   release 1.1).
 - Review findings still open (doc/design_review.rst): E1 (the SRAM port-0 clock pins on side
   taps), E3 and E4 (trunk delay steps, gate-leaf load), E5 (the north row's east channel mouth),
-  D3, D7 and D8.
+  D3, D7 and D8, and Q5 (the scan-enable moves of the ECO rounds).
 - The loop and register weaknesses (loop_acquisition, loop_dead_zone, settings_margin,
   drop_count_read), each with its figure.
 
