@@ -90,7 +90,7 @@ Status beat:
 bits     field            meaning
 =======  ===============  =================================================================
 7:0      SEQ              codeword number since core reset, mod 256, dropped ones counted
-9:8      CODE             0: n = 128, 1: n = 256, 2: n = 512
+9:8      CODE             0: n = 128, 1: n = 256, 2: n = 512 (CTRL.CODE 2 or 3)
 10       PASS1_OK         pass 1 converged
 11       PASS2_RUN        pass 2 was run
 12       DECODED          the last pass run converged
@@ -157,11 +157,14 @@ and PHASE are those after all three resets with the core running.
   of the code (plan, section *Cycle budget*). A cap of 0 is taken as 1. The register reads
   back the value written.
 * **LLR.SCALE**. LLR scaling factor (plan, section *LLR scaling*).
+* **PILOT**. PILOT must have a sharp autocorrelation, as the reset value has. A constant
+  pattern gives no frame position and is not allowed.
 * **SYNC** and **LOOP**. Correlator threshold, lock and loss counts and loop gains, with their
   reset values and units in the loop notes. LOCK_COUNT and LOSS_COUNT of 0 are taken as 1.
   SYNC bits [7:6] read as 0.
-* **IRQ_STATUS**. LOCK is set at every change of STATUS.LOCKED, FRAME when a frame's last beat
-  is accepted. Writing 1 clears a bit. ``irq_lock`` is LOCK and IRQ_ENABLE.LOCK, ``irq_frame``
+* **IRQ_STATUS**. LOCK is set at every change of STATUS.LOCKED. FRAME is set, and
+  FRAME_COUNT.SENT counts the frame, at the first clk_reg edge after the core edge that
+  accepts the frame's last beat. Writing 1 clears a bit. ``irq_lock`` is LOCK and IRQ_ENABLE.LOCK, ``irq_frame``
   likewise, each registered one ``clk_reg`` cycle behind IRQ_STATUS.
 * **STATUS**. LOCKED is the loop's lock state. CORE_RESET is 1 while the core is in reset.
   BUSY is 1 while a completed codeword waits for the decoder or is in it, until its frame is
@@ -224,7 +227,8 @@ that is filling or being decoded. The copy is taken in two steps, two core cycle
   LLR.SCALE.
 
 A codeword is decoded only when ENABLE is 1 at both steps, and a codeword that has started
-runs to its end when ENABLE is cleared.
+runs to its end when ENABLE is cleared. A codeword with ENABLE at 0 at either step is neither
+decoded nor numbered.
 
 While the receiver is locked, the loop handles each pilot block with the PILOT, SYNC and LOOP
 values copied at the previous pilot position. A write in the middle of codeword k is
@@ -256,7 +260,7 @@ reset alone        effect
                    SLVERR. No interrupt is raised by the reset itself. After release the
                    receiver searches for the pilot, and SEQ restarts at 0.
 ``reg_rst_n``      The registers return to their reset values, IRQ_STATUS is cleared and both
-                   interrupts are low. The AXI4-Lite ready signals are 0 during the reset, and
+                   interrupts are low. STATUS and PHASE keep showing the core's state. The AXI4-Lite ready signals are 0 during the reset, and
                    ``s_axil_bvalid`` and ``s_axil_rvalid`` fall at the assertion, so a response
                    that was waiting is withdrawn and the master must abandon that transfer.
                    The core keeps running. A codeword that has started keeps its copied
