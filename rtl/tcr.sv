@@ -78,6 +78,7 @@ module tcr #(
   logic        sample_valid;
   logic [11:0] sample_i;
   logic [11:0] sample_q;
+  logic        samples_lost;
   logic [15:0] drop_count_gray;
 
   tcr_in_fifo u_fifo (
@@ -92,6 +93,7 @@ module tcr #(
     .sample_valid    (sample_valid),
     .sample_i        (sample_i),
     .sample_q        (sample_q),
+    .samples_lost    (samples_lost),
     .drop_count_gray (drop_count_gray)
   );
 
@@ -140,6 +142,7 @@ module tcr #(
     .sample_valid    (sample_valid),
     .sample_i        (sample_i),
     .sample_q        (sample_q),
+    .samples_lost    (samples_lost),
     .enable          (enable),
     .code            (ctrl_code),
     .pilot           (pilot),
