@@ -65,9 +65,9 @@ reset               effect
 ``reg_rst_n``       Registers and interrupts return to their reset values, and the bus is not
                     ready. Decoding goes on, and the next codeword to start takes the reset
                     configuration.
-``sample_rst_n``    The sample FIFO and the sample drop count are cleared. The receiver sees a
-                    gap in the samples, and after 30 core cycles without one it drops lock and
-                    searches again.
+``sample_rst_n``    The sample FIFO and the sample drop count are cleared. The receiver
+                    abandons the codeword in progress, drops lock and searches again, keeping
+                    its frequency estimate.
 ==================  ============================================================================
 
 Pins

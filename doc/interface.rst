@@ -70,8 +70,17 @@ sample arrives for 30 core cycles, the loop treats the stream as lost. It abando
 in progress, drops lock (STATUS.LOCKED falls and IRQ_STATUS.LOCK is set if it was locked) and
 searches again, keeping its frequency estimate.
 
-A sample is dropped and counted in ``SAMPLE_DROPS.SAMPLES`` when the FIFO is full, and while
-the FIFO's write side is held in reset by ``core_rst_n``.
+A sample is dropped when it is presented with the FIFO full, and while the FIFO's write side is
+held in reset by ``core_rst_n``, which lasts from the assertion until the release has crossed
+into the sample domain. Each dropped sample is counted in ``SAMPLE_DROPS.SAMPLES`` two
+``clk_sample`` edges after it was presented. A core reset that falls close to a ``clk_sample``
+edge either drops and counts the sample of that edge or flushes it with the FIFO's contents,
+which are not counted.
+
+The loop cannot trust its symbol count once samples are lost inside the block, so a dropped
+sample and a sample reset restart it as a lost stream does. Only the codeword in progress is
+lost. The restart comes within four core cycles of the assertion of a sample reset, and within
+one ``clk_sample`` cycle and three core cycles of the edge at which a sample was dropped.
 
 Stream frames
 -------------
@@ -264,8 +273,8 @@ reset alone        effect
                    and lock events during the reset are not recorded.
 ``sample_rst_n``   The FIFO's pointers are cleared on both sides and SAMPLE_DROPS.SAMPLES is
                    cleared. Samples presented during the reset are neither taken nor counted.
-                   The core sees a gap in the samples, and lock is lost if the gap reaches 30
-                   core cycles.
+                   The loop abandons the codeword in progress, drops lock (IRQ_STATUS.LOCK is
+                   set if it was locked) and searches again, keeping its frequency estimate.
 =================  ===========================================================================
 
 The first access after a reset ends is served normally. A register access offered in the
@@ -275,6 +284,11 @@ the release of ``sample_rst_n`` has passed the sample domain's two-flop synchron
 in the first two ``clk_sample`` cycles after the release are neither taken nor counted. In the
 first cycles after ``core_rst_n`` is released, samples are dropped and counted until the release
 has crossed into the sample domain.
+
+A sample reset clears the FIFO's read side on a ``clk_core`` edge, three or four core cycles
+after the assertion, because the loop's registers that take the samples are not reset by it.
+One sample that was written before the reset can still reach the loop in that time, ahead of
+the restart.
 
 The Gray copy of the sample drop count is cleared at once by ``sample_rst_n``, while its
 synchronizer in the register domain has no reset. A read of SAMPLE_DROPS within two ``clk_reg``

@@ -447,8 +447,8 @@ Core and register domains share no synchronizers. Core-to-register events are pu
 exactly two core cycles, which one register edge samples once, and register-to-core commands
 last one register cycle and are edge-detected in the core, so each acts once. The ±0.15 ns
 allowance between the two clock pins is added to the uncertainty between the two clocks (0.55
-ns for setup and 0.20 ns for hold). Only Gray-coded pointers and counters and reset releases
-cross from the sample domain, through two-flop synchronizers.
+ns for setup and 0.20 ns for hold). Only Gray-coded pointers and counters, the FIFO's drop
+flag and reset releases cross from the sample domain, through two-flop synchronizers.
 
 The modes are ``func`` and ``shift``. In ``shift`` all three clock pins run at 20 MHz,
 ``test_mode`` and ``scan_en`` are 1, every reset synchronizer is bypassed and every clock gate is

@@ -130,7 +130,7 @@ plusargs = ["+test=stream +case=codechg", "+test=stream +case=n256", "+test=stre
 scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
-reason = "Asserted asynchronously and released through two flops in the core domain and on both sides of the sample FIFO. The core's synchronous clear and the CORE_RESET status bit take the pin through two-flop synchronizers of their own. Test mode bypasses the chains."
+reason = "Asserted asynchronously and released through two flops in the core domain and on both sides of the sample FIFO. The core's synchronous clear, the FIFO's read-side clear and the CORE_RESET status bit take the pin through two-flop synchronizers of their own. Test mode bypasses the chains. Its asynchronous assertion also reaches registers that it does not reset: the FIFO entries' clock gates, whose entries are forgotten with the pointers; the FIFO's sample_i and sample_q, which the loop takes only with sample_valid, itself reset, and which the next read reloads; and the drop decision, which passes u_fifo.u_drop_sync before it enables the drop counter and its Gray copy."
 
 [[crossing]]
 scheme = "reset"
@@ -142,7 +142,7 @@ reason = "Asserted asynchronously and released through two flops in the register
 scheme = "reset"
 from = ["sample_rst_n"]
 modes = ["func"]
-reason = "Asserted asynchronously and released through two flops for the drop counter and on both sides of the sample FIFO. Test mode bypasses the chains."
+reason = "Asserted asynchronously and released through two flops for the FIFO's write side and drop counter and, as a synchronous clear, for its read side. Test mode bypasses the chains and clears the read side at once. Its asynchronous assertion reaches no register that it does not reset other than the FIFO entries' clock gates, whose entries are forgotten with the pointers. The read side, whose sample_valid and samples feed the loop's unreset registers, changes only at clk_core edges."
 
 [[crossing]]
 scheme = "other"
@@ -169,10 +169,16 @@ to = ["u_regs.u_drop_count_sync.meta"]
 reason = "Gray count of dropped samples, one bit changing at most once a sample cycle, into two flops in the register domain. Synthesis merges its top bit with that of the binary count, hence the wildcard."
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.u_drop_sync.q_reg"]
+to = ["u_fifo.u_drop_seen_sync.meta"]
+reason = "The sample FIFO's drop flag, a registered level held for a whole clk_sample cycle (five core cycles) for each dropped sample, into two flops in the core domain, where it restarts the loop."
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_fifo.entry"]
 to = ["u_fifo.sample_i[*]_reg", "u_fifo.sample_q[*]_reg"]
-reason = "Each FIFO entry is written on the sample edge that moves the write pointer past it. The output register's clock gate opens only on a read, which waits for that pointer to pass two core flops, so the entry has settled for at least one core cycle before it is captured."
+reason = "Each FIFO entry is written on the sample edge that moves the write pointer past it. The output register's clock gate opens only on a read, which waits for that pointer to pass the two synchronizer flops and one more core register, so the entry has settled for at least two core cycles before it is captured."
 
 # STRUCTURE
 [[allow]]
