@@ -7,18 +7,21 @@ FIFO at two a symbol, one every five core cycles on average. The chain is:
 
 .. code-block:: text
 
-   samples -> derotator -> history -> Farrow interpolator -> half-symbol points
-                 ^                          ^                      |
-           carrier NCO                 timing NCO              correlator -> decision, framing
-                 ^                          ^                      |
-                 +------ loop filters <-- phase and timing errors -+
+   samples -> history -> cubic interpolator -> derotator -> half-symbol points
+                                 ^                  ^                |
+                            timing NCO         carrier NCO       correlator -> decision, framing
+                                 ^                  ^                |
+                                 +-- loop filters <-- phase and timing errors
 
-The interpolator makes one point every half symbol. Points alternate between symbol centres,
-which become symbols, and mid-symbol points, which only feed the timing detector and the
-search. All loop corrections are computed once a pilot block by a small serial engine
-(``tcr_loop_update``). The datapath is time-multiplexed over the four or more core cycles
-between samples, with one multiplier in the derotator and one for each of I and Q in the
-interpolator. Each multiplier is written in radix-4 Booth form, which synthesizes to about two
+The interpolator makes one point every half symbol from the raw samples, and the derotator
+turns each point by the carrier phase. Points alternate between symbol centres, which become
+symbols, and mid-symbol points, which only feed the timing detector and the search. All loop
+corrections are computed once a pilot block by a small serial engine (``tcr_loop_update``).
+The points behind a detection are dropped and made again once the corrections are in, so that
+the whole codeword is interpolated and derotated with the corrections of the pilot block that
+starts it (see `Codeword framing`_). The datapath is time-multiplexed over the four or more
+core cycles between points, with one multiplier in the derotator and one for each of I and Q
+in the interpolator. Each multiplier is written in radix-4 Booth form, which synthesizes to about two
 thirds of the cells of the generic product.
 
 Word lengths
@@ -28,11 +31,12 @@ Word lengths
 quantity                   width       unit or scale
 =========================  ==========  ===============================================
 input sample I, Q          12 signed   sample LSB
-derotated sample           11 signed   4 sample LSB (a quarter of the sample scale)
+history sample             11 signed   2 sample LSB (the sample LSB dropped)
+interpolated point         12 signed   sample LSB, saturated at ±2,047
 sine table                 8 unsigned  amplitude 128 with a separate sign, 256 steps a cycle
 carrier phase              24          2^-24 cycle
 carrier frequency          16 signed   2^-24 cycle a sample (``frequency`` output)
-timing position            28 signed   2^-24 sample, integer part 4 bits
+timing position            30 signed   2^-24 sample, integer part 6 bits
 timing rate                16 signed   2^-24 sample a point
 mu                         6           2^-6 sample
 interpolator weight        8 signed    2^-7
@@ -44,28 +48,32 @@ timing error               11 signed   2^-10 symbol
 =========================  ==========  ===============================================
 
 At the nominal amplitude (1,000 sample LSB) a symbol is about 16,000 and a soft value about 3.9.
-The derotated sample is kept at four sample LSBs because the matched-filter noise at the
-highest Eb/N0 we test is still many times that step, and the LLR scaling reads only the top
-bits of the symbol.
+The interpolated point is rounded to one sample LSB before the derotator, because the
+matched-filter noise at the highest Eb/N0 we test is still many times that step, and the LLR
+scaling reads only the top bits of the symbol.
 
 Derotator
 ---------
 
-The carrier NCO adds the frequency word to its phase at each sample, and the loop filter adds
-its phase corrections to the same accumulator. The top 8 bits of the phase address a
+The carrier NCO adds the frequency word to its phase once a point, and the loop filter adds
+its phase corrections to the same accumulator. Points are one sample apart to within the
+timing rate, so the word stays in cycles a sample, and the small difference is removed by the
+pilot corrections like any other phase error. The top 8 bits of the phase address a
 quarter-wave table of 64 entries sampled at half-step offsets, so the phase is used with a
-constant offset of half a step (0.7°) that the loop removes like any other phase error. The
-sample enters with its LSB dropped, and one 11 x 8 multiplier makes the four products over
-four cycles. The sign of the sine or cosine is applied to the Booth digits.
+constant offset of half a step (0.7°) that the loop removes as well. One 12 x 8 multiplier
+makes the four products over four cycles. The sign of the sine or cosine is applied to the
+Booth digits.
 
 .. code-block:: text
 
-   x_i = (I' cos θ + Q' sin θ + 128) >>> 8        I' = I >>> 1, table amplitude 128
-   x_q = (Q' cos θ - I' sin θ + 128) >>> 8
+   y_i = (P_i cos θ + P_q sin θ + 4) >>> 3        P interpolated point, table amplitude 128
+   y_q = (P_q cos θ - P_i sin θ + 4) >>> 3        both saturated at ±32,767
 
-The derotator therefore needs at least four cycles between samples. The FIFO guarantees this
-by reading at most once every four core cycles, which still drains a 16 Msample/s stream at
-80 MHz. An assertion in the derotator checks the spacing.
+The derotator therefore needs at least four cycles between points, which the interpolator
+never beats. An assertion in the derotator checks the spacing. When a detection drops the
+points in flight (see `Codeword framing`_), the NCO is wound back by one frequency step for
+each point that had reached the derotator, one a cycle, so the point made again first gets
+the phase the first dropped one had, plus the correction.
 
 Interpolator
 ------------
@@ -73,8 +81,9 @@ Interpolator
 The timing NCO holds the time of the next point against the newest sample. Each sample moves
 it back by one, and each point issued moves it on by one plus the rate word. A point is issued
 when it lies more than one sample in the past, so the four samples around it are in the
-history (eight deep). Its integer part selects the samples a, b, c, d (b and c either side of
-the point), and the top 6 fraction bits are mu. The cubic Lagrange interpolator is computed
+history. Its integer part selects the samples a, b, c, d (b and c either side of the point),
+and the top 6 fraction bits are mu. The sample is registered once before it enters the
+history, so that the history and the NCO count the same samples in the same cycle. The cubic Lagrange interpolator is computed
 as a weighted sum:
 
 .. code-block:: text
@@ -92,9 +101,17 @@ that every set of four weights sums to exactly 128, which keeps the gain flat ac
 The engine reads one tap a cycle from the history, oldest first, and both I and Q products of
 that tap are accumulated in the same cycle with the same weight. The read index steps back by
 one each cycle and forward by one when a sample arrives meanwhile. A point takes four cycles of
-the engine and leaves it seven cycles after the issue. The engine can lag by up to three
-samples after a timing step and catches up because samples come every five cycles. An
-assertion checks the lag.
+the engine and leaves it seven cycles after the issue, rounded to one sample LSB.
+
+The history is 24 samples deep, because of the wait at a loop update. A point takes 22 cycles
+from its issue to the correlator's decision, so up to five points can be in flight behind the
+judged point's neighbour. These are dropped and the NCO is wound back by one point plus the
+rate for each. No point is issued while the update engine runs (at most 41 cycles, 11 samples
+at the FIFO's closest spacing of four cycles), and a full timing correction can move the
+first point 2 samples further back. With the point's own taps and a sample arriving during the
+fetch, the deepest read is entry 23. Measured lags in the loop bench reach 14 samples. The
+engine then catches up at one point every four cycles against one sample every five, which
+takes about 300 cycles, well inside a codeword. An assertion checks the lag against the depth.
 
 We chose the weighted sum over the Farrow form because the Farrow coefficients cost about ten
 adders a component, while the weight table is shared by I and Q.
@@ -137,7 +154,9 @@ Errors and loop filters
 
 At a detection the engine takes C and T of the last pilot point and runs a 10-step CORDIC in
 vectoring mode on C. It keeps the ten turn directions and then turns T through the same ten
-steps on the same datapath. This gives
+steps on the same datapath, divides for the timing error and scales each of the four terms
+with a barrel shifter, one term every two cycles. It is busy for about 40 cycles. This
+gives
 
 .. code-block:: text
 
@@ -161,13 +180,45 @@ The loop filters are proportional-integral and act once a detection. With s = lo
 Between updates the frequency and the rate stay as they are, so the carrier phase keeps
 advancing through the codeword. The gain fields are shifts, 0 meaning a gain of one.
 
+The pilot phase cannot tell carrier frequencies one cycle a pilot block apart. After every
+frequency update the carrier frequency is therefore folded into plus or minus half a cycle a
+block of the code in force, by adding or subtracting one cycle a block:
+
+=====  =======================  ==============
+n      one cycle a block        fold limit
+=====  =======================  ==============
+128    52,429                   ±26,214
+256    29,127                   ±14,563
+512    15,420                   ±7,710
+=====  =======================  ==============
+
+in units of 2^-24 cycle a sample (2^24 / (2(n + 32))). The loop acquires carrier offsets below
+half a cycle a pilot block, 1/(2(n + 32)) cycle a symbol, and the alias one cycle a block
+away can never hold it.
+
 Acquisition changes the gains twice:
 
 * At the first detection of a track, phase and timing are corrected in full and the
   frequency terms are left alone.
-* At the second detection, the carrier takes a full phase and frequency step, which removes
-  a frequency offset in one block. The timing loop uses its register gains.
+* At the second detection, the carrier phase is corrected in full and the frequency takes a
+  fixed gain of 1/4 a block. The timing loop uses its register gains.
 * From the third detection on, all four register gains apply.
+
+We chose the gain of 1/4 at the second detection from a simulation of the carrier recursion
+(phase and frequency PI on the wrapped phase error, the fold, and the 2n stand-in for the
+block length). A full frequency step there takes the whole phase difference between the first
+two pilots as frequency, so a phase step near 180° sets the frequency near half a cycle a
+block, where the loop can cycle for tens of blocks at n = 256 and 512 even with the fold.
+With 1/4, steps of 150° to 180° with an offset of ±1.5e-4 cycle a symbol leave at most two
+bad codewords (noise-free, error above 80°) at every n, and offsets up to 0.49 cycle a block
+settle within nine codewords. A gain of 1/2 recovered within four codewords but cycled for
+some offsets above 0.2 cycle a block combined with a phase step. With 7° of pilot phase
+noise a block the frequency error after the second detection falls to a quarter of that of
+the full step (447 against 1,789 rms at n = 128), and the 99.9% phase error in the next three
+blocks from 56° to 29°. The price is a slower start on a large offset. An offset of
+2e-4 cycle a symbol at n = 512 leaves up to 35° of phase error in the first codewords after
+lock, against 3° with the full step. A phase step near 180° together with an offset above
+0.3 cycle a block can still leave the register-gain loop cycling.
 
 With the reset gains (phase 1/2, frequency 1/4 a block) the carrier loop poles are at a radius
 of 0.71 a block. A Monte Carlo run of this recursion with 7° of phase noise a block (32 pilot
@@ -192,12 +243,13 @@ Each point is judged one point later, when its neighbour's metric is known.
   loses lock starts no codeword.
 * **Resync.** ``resync`` clears lock and track, abandons the codeword in progress and sets
   both frequency terms to zero.
-* **Stream loss.** Thirty core cycles without a sample act as a resync that keeps the
-  frequency terms.
+* **Stream loss.** Thirty core cycles in which no sample leaves the FIFO act as a resync that
+  keeps the frequency terms. ``samples_lost``, raised by the FIFO for one or more cycles when
+  samples were dropped, restarts the loop in exactly the same way.
 * **Refill.** The sample and soft-value histories are not reset. After a core reset, a resync
   or a stream loss, no search detection is taken until 37 centre points have arrived, which
-  refills the 63 soft values behind the judged point and its two neighbours, and the eight
-  samples behind their first points. Until then stale or power-up contents could give a false
+  refills the 63 soft values behind the judged point and its two neighbours, and the samples
+  behind their first points. Until then stale or power-up contents could give a false
   detection. A pilot block needs 64 points in the window anyway, so only a block that ends in
   the first 37 symbols is lost.
 
@@ -206,9 +258,9 @@ values. Every pilot position (detection, or expected position while locked) copi
 together with the code, and while locked the copy is used. The expected position of a track
 always comes from the code copied at its last pilot position, which is the code of the
 codeword that pilot started, so a code written in mid-codeword never moves the next pilot.
-The frequency step at the second detection is still scaled by the live code while unlocked,
-so a code written between the first two detections scales that one step for the wrong
-length.
+The frequency step and the fold at the second detection are still scaled by the live code
+while unlocked, so a code written between the first two detections scales that one step for
+the wrong length.
 
 We added the track to the plan's rule of searching at every symbol while unlocked. At the
 reset threshold a 32-symbol correlation over random data passes about once in 2,000 points
@@ -218,9 +270,20 @@ a detection would restart the lock count between two true pilots.
 Codeword framing
 ----------------
 
-A detection at point t makes the next centre point the first codeword symbol. ``cw_start``
-is raised two cycles after the decision, and at least four cycles before the first
-``sym_valid``. When a codeword is still open at a new start or at a resync, ``cw_abort`` is
+A detection at point t makes the next centre point the first codeword symbol. The decision
+on t comes when its neighbour t + 1 leaves the correlator, and by then points from t + 2 on
+are in flight. A detection that starts a loop update drops them before they are judged, so
+they make no symbol, no symbol count, no centre and mid-symbol toggle and no metric shift.
+Both NCOs are wound back by the dropped points, and no point is issued until the update
+engine has applied every correction. The first codeword symbol is then made from the history
+with the new phase, frequency, timing position and rate. A dropped point can already be in
+the correlator's soft history, where it stays, because the next pilot decision is at least
+160 symbols away and a restart waits for 37 centre points. A flywheel codeword starts no
+update and drops nothing.
+
+``cw_start`` is raised two cycles after the decision, and at least four cycles before the
+first ``sym_valid``. After an update the first ``sym_valid`` comes about 65 cycles after the
+decision, and the symbols then come every eight cycles until the interpolator has caught up. When a codeword is still open at a new start or at a resync, ``cw_abort`` is
 raised for one cycle, one cycle before the ``cw_start`` that replaces it. The codeword length
 comes from the code copied at its start. No codeword starts while ``enable`` is 0, and one that
 has started runs to its end.
@@ -265,10 +328,10 @@ codewords are LDPC codewords of random information.
 stream                              n       lock at    errors       note
 ==================================  ======  =========  ===========  ==================================
 no noise, 1.5e-4 cycle/symbol       512     2nd block  0 / 2,560
-Eb/N0 4 dB, -2e-4, τ = 0.45         512     2nd block  6.8%         ideal BPSK 5.6%
-Eb/N0 3 dB, 2e-4                    128     2nd block  8.3%         ideal BPSK 7.9%
-Eb/N0 6 dB, noise gap of 4 blocks   512     2nd block  3.0%         lock lost in the gap, regained
-Eb/N0 4 dB, resync at sample 4,000  512     2nd block  6.5%         relocked at the 2nd block after it
+Eb/N0 4 dB, -2e-4, τ = 0.45         512     2nd block  7.1%         ideal BPSK 5.6%
+Eb/N0 3 dB, 2e-4                    128     2nd block  7.7%         ideal BPSK 7.9%
+Eb/N0 6 dB, noise gap of 4 blocks   512     2nd block  2.9%         lock lost in the gap, regained
+Eb/N0 4 dB, resync at sample 4,000  512     2nd block  7.0%         relocked at the 2nd block after it
 ==================================  ======  =========  ===========  ==================================
 
 Every stream has a random carrier phase and a clock offset of 20 to 50 ppm. The limits in the

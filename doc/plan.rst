@@ -48,7 +48,7 @@ Units
 unit                       module                contents
 =========================  ====================  ============================================
 input FIFO                 ``tcr_in_fifo``       16 x 24-bit asynchronous FIFO, Gray pointers
-carrier and timing loop    ``tcr_loop``          derotator, cubic interpolator, pilot phase
+carrier and timing loop    ``tcr_loop``          cubic interpolator, derotator, pilot phase
                                                  and timing detectors, PI loop filters,
                                                  carrier and timing NCOs, pilot correlator
 LLR scaling                ``tcr_llr``           symbol to LLR, shared by both loads
@@ -86,10 +86,10 @@ about 1,000 LSB.
 Carrier and timing loop
 -----------------------
 
-The loop derotates each sample by the carrier NCO phase, interpolates the symbol-centre and
-mid-symbol points with a cubic Farrow interpolator driven by the timing NCO, and passes one
-symbol every two samples to the pilot correlator and, inside a codeword, to the symbol
-buffer. The symbol written to the buffer is 16-bit I in bits [31:16] and 16-bit Q in bits
+The loop interpolates the symbol-centre and mid-symbol points from the raw samples with a
+cubic interpolator driven by the timing NCO, derotates each point by the carrier NCO phase,
+and passes one symbol every two samples to the pilot correlator and, inside a codeword, to the
+symbol buffer. The symbol written to the buffer is 16-bit I in bits [31:16] and 16-bit Q in bits
 [15:0], scaled so that a sample of value x gives a symbol of about 16x.
 
 * **Pilot correlator.** It correlates the last 32 symbols with the pilot pattern. While
@@ -106,6 +106,8 @@ buffer. The symbol written to the buffer is 16-bit I in bits [31:16] and 16-bit 
 * **Loop updates.** The phase and timing detectors work on pilot symbols only, against the
   known pilot values. The PI loop filters update once a pilot block and hold their frequency
   terms across the codeword, so the carrier phase keeps advancing at the estimated frequency.
+  Every symbol of a codeword is interpolated and derotated with the corrections of the pilot
+  block that starts it.
 * **Settings.** While unlocked, the loop reads ``PILOT``, ``SYNC`` and ``LOOP`` directly from
   the registers. While locked it uses the copy latched at the last codeword start.
 
@@ -397,8 +399,8 @@ budget 10n                             5,120         2,560         1,280
 
 The caps are those of the plan, halved and rounded down at 8 lanes, and are the clamps of
 ``CAPS`` for the built lane count. The testbench measures the whole path from a codeword's
-last sample to its frame's last beat, which adds the loop and the buffer swap: 3,273 cycles at
-n = 512 and 754 at n = 128, both at the caps (run ``workload`` and ``n128_caps``).
+last sample to its frame's last beat, which adds the loop and the buffer swap: 3,274 cycles at
+n = 512 and 755 at n = 128, both at the caps (run ``workload`` and ``n128_caps``).
 
 Memories
 --------

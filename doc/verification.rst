@@ -382,7 +382,7 @@ three runs of the second entry took 1.9 s more when run by hand.
 =====================  =====================  ==========  =========
 figure                 run                    value       limit
 =====================  =====================  ==========  =========
-frame_cycles           workload               3,273       5,120
+frame_cycles           workload               3,274       5,120
 frame_cycles           fullscale_mixed        3,268       5,120
 frame_cycles_256       fullscale_mixed        1,827       2,560
 frame_cycles_256       timing                 480         2,560

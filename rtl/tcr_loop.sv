@@ -13,6 +13,7 @@ module tcr_loop (
   input  logic [15:0] sync_setting,
   input  logic [15:0] loop_setting,
   input  logic        resync,
+  input  logic        samples_lost,
   output logic        cw_start,
   output logic [1:0]  cw_code,
   output logic        cw_pilot_missed,
@@ -42,15 +43,19 @@ module tcr_loop (
   assign active_loop  = in_lock ? held_loop  : loop_setting;
 
   // DATAPATH
+  // The interpolator works on the raw samples and the derotator turns each point, so that the
+  // points dropped at a loop update can be made again with the new carrier phase.
   logic               carrier_adjust_valid;
   logic signed [23:0] carrier_adjust;
   logic signed [15:0] carrier_frequency;
   logic               timing_adjust_valid;
   logic signed [27:0] timing_adjust;
   logic signed [15:0] timing_rate;
-  logic               x_valid;
-  logic signed [10:0] x_i;
-  logic signed [10:0] x_q;
+  logic               updating;
+  logic               update_start;
+  logic               point_valid;
+  logic signed [11:0] raw_point_i;
+  logic signed [11:0] raw_point_q;
   logic               y_valid;
   logic signed [15:0] y_i;
   logic signed [15:0] y_q;
@@ -63,31 +68,36 @@ module tcr_loop (
   logic signed [15:0] point_i;
   logic signed [15:0] point_q;
 
-  tcr_loop_derotator u_derotator (
+  tcr_loop_interpolator u_interpolator (
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .sample_valid (sample_valid),
     .sample_i     (sample_i),
     .sample_q     (sample_q),
-    .frequency    (carrier_frequency),
-    .adjust_valid (carrier_adjust_valid),
-    .adjust       (carrier_adjust),
-    .x_valid      (x_valid),
-    .x_i          (x_i),
-    .x_q          (x_q)
-  );
-
-  tcr_loop_interpolator u_interpolator (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .scan_en      (scan_en),
-    .x_valid      (x_valid),
-    .x_i          (x_i),
-    .x_q          (x_q),
     .rate         (timing_rate),
     .adjust_valid (timing_adjust_valid),
     .adjust       (timing_adjust),
+    .hold         (updating),
+    .done         (done),
+    .flush        (update_start),
+    .point_valid  (point_valid),
+    .point_i      (raw_point_i),
+    .point_q      (raw_point_q)
+  );
+
+  tcr_loop_derotator u_derotator (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .point_valid  (point_valid),
+    .point_i      (raw_point_i),
+    .point_q      (raw_point_q),
+    .frequency    (carrier_frequency),
+    .adjust_valid (carrier_adjust_valid),
+    .adjust       (carrier_adjust),
+    .done         (done),
+    .flush        (update_start),
     .y_valid      (y_valid),
     .y_i          (y_i),
     .y_q          (y_q)
@@ -101,6 +111,7 @@ module tcr_loop (
     .y_i      (y_i),
     .y_q      (y_q),
     .pilot    (active_pilot),
+    .flush    (update_start),
     .done     (done),
     .metric   (metric),
     .pilot_i  (pilot_i),
@@ -195,7 +206,7 @@ module tcr_loop (
   assign lock_target  = (active_sync[11:8] == 4'd0) ? 4'd1 : active_sync[11:8];
   assign loss_target  = (active_sync[15:12] == 4'd0) ? 4'd1 : active_sync[15:12];
 
-  assign restart  = resync || stream_lost;
+  assign restart  = resync || stream_lost || samples_lost;
   assign judge    = done && !restart;
   assign filled   = symbol_count >= 10'd37;
   assign hit      = metric_last >= {1'b0, active_sync[5:0], 2'b00};
@@ -274,10 +285,14 @@ module tcr_loop (
   end
 
   // LOOP FILTERS
+  // A detection starts an update and drops the points behind the judged one's neighbour. No
+  // point is issued until the corrections are in, so the codeword's first symbols take them.
+  assign update_start = found || confirm;
+
   tcr_loop_update u_update (
     .clk                  (clk),
     .rst_n                (rst_n),
-    .start                (found || confirm),
+    .start                (update_start),
     .first                (found),
     .second               (confirm && lock_count == 4'd1),
     .pilot_i              (last_pilot_i),
@@ -287,6 +302,7 @@ module tcr_loop (
     .loop_setting         (active_loop),
     .code                 (active_code),
     .clear                (resync),
+    .busy                 (updating),
     .carrier_adjust_valid (carrier_adjust_valid),
     .carrier_adjust       (carrier_adjust),
     .carrier_frequency    (carrier_frequency),

@@ -7,6 +7,7 @@ module tcr_loop_correlator (
   input  logic signed [15:0] y_i,
   input  logic signed [15:0] y_q,
   input  logic        [31:0] pilot,            // symbol 0 in bit 31, 1 sent as -1
+  input  logic               flush,            // drop the points after the judged one
   output logic               done,
   output logic        [8:0]  metric,           // max + min/2 of |pilot correlation|
   output logic signed [8:0]  pilot_i,
@@ -33,6 +34,8 @@ module tcr_loop_correlator (
   // HALF-SYMBOL HISTORY
   // Entry 0 is the newest point. Even entries are the points of its own kind, odd entries the
   // points between them. Entry 62 is the oldest one used.
+  // A point dropped by a flush may already be in the history. It is left there, because a
+  // flush comes with a pilot detection, and no pilot decision is taken in the next 63 points.
   logic signed [3:0] soft_i [63];
   logic signed [3:0] soft_q [63];
   logic              history_clk;
@@ -60,6 +63,9 @@ module tcr_loop_correlator (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      group       <= '0;
+      group_index <= '0;
+    end else if (flush) begin
       group       <= '0;
       group_index <= '0;
     end else if (y_valid) begin
@@ -101,6 +107,8 @@ module tcr_loop_correlator (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      tap_tag <= '0;
+    end else if (flush) begin
       tap_tag <= '0;
     end else begin
       tap_tag <= {group != 3'd0, group == 3'd4, group == 3'd1};
@@ -167,6 +175,9 @@ module tcr_loop_correlator (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      group_tag   <= '0;
+      total_ready <= 1'b0;
+    end else if (flush) begin
       group_tag   <= '0;
       total_ready <= 1'b0;
     end else begin
@@ -248,7 +259,7 @@ module tcr_loop_correlator (
     if (!rst_n) begin
       done <= 1'b0;
     end else begin
-      done <= total_ready;
+      done <= total_ready && !flush;
     end
   end
 

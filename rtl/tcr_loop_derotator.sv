@@ -1,25 +1,56 @@
-// Carrier NCO and derotator, one shared multiplier over four cycles a sample.
+// Carrier NCO and point derotator, one shared multiplier over four cycles a point.
 module tcr_loop_derotator (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               scan_en,
-  input  logic               sample_valid,
-  input  logic        [11:0] sample_i,
-  input  logic        [11:0] sample_q,
-  input  logic signed [15:0] frequency,        // 2^-24 cycles a sample
+  input  logic               point_valid,
+  input  logic signed [11:0] point_i,          // sample scale
+  input  logic signed [11:0] point_q,
+  input  logic signed [15:0] frequency,        // 2^-24 cycles a sample, taken once a point
   input  logic               adjust_valid,
   input  logic signed [23:0] adjust,           // 2^-24 cycles
-  output logic               x_valid,
-  output logic signed [10:0] x_i,              // a quarter of the sample scale
-  output logic signed [10:0] x_q
+  input  logic               done,             // a point left the correlator
+  input  logic               flush,            // drop the points after the judged one
+  output logic               y_valid,
+  output logic signed [15:0] y_i,              // 16 times the sample scale
+  output logic signed [15:0] y_q
 );
+
+  // POINTS AHEAD
+  // Points that entered here but have not been judged. A flush drops them, and the NCO is
+  // wound back by one step for each, one a cycle, so the first point issued again gets the
+  // phase it would have had.
+  logic [2:0] ahead;
+  logic [2:0] rewind;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ahead  <= '0;
+      rewind <= '0;
+    end else if (flush) begin
+      ahead  <= '0;
+      rewind <= ahead + 3'(point_valid) - 3'(done);
+    end else begin
+      ahead  <= ahead + 3'(point_valid) - 3'(done);
+      rewind <= rewind - 3'(rewind != 3'd0);
+    end
+  end
 
   // CARRIER NCO
   logic [23:0] phase;
   logic [23:0] phase_step;
   logic [23:0] phase_adjust;
 
-  assign phase_step   = sample_valid ? 24'(frequency) : 24'd0;
+  always_comb begin
+    if (point_valid) begin
+      phase_step = 24'(frequency);
+    end else if (rewind != 3'd0) begin
+      phase_step = -24'(frequency);
+    end else begin
+      phase_step = '0;
+    end
+  end
+
   assign phase_adjust = adjust_valid ? adjust : 24'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -30,17 +61,16 @@ module tcr_loop_derotator (
     end
   end
 
-  // SAMPLE AND STEP
-  // The sample LSB is dropped here, because the output step is four sample LSBs.
-  logic signed [10:0] held_i;
-  logic signed [10:0] held_q;
+  // POINT AND STEP
+  logic signed [11:0] held_i;
+  logic signed [11:0] held_q;
   logic        [7:0]  angle;
   logic        [2:0]  step;
 
   always_ff @(posedge clk) begin
-    if (sample_valid) begin
-      held_i <= sample_i[11:1];
-      held_q <= sample_q[11:1];
+    if (point_valid) begin
+      held_i <= point_i;
+      held_q <= point_q;
       angle  <= phase[23:16];
     end
   end
@@ -48,7 +78,9 @@ module tcr_loop_derotator (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step <= '0;
-    end else if (sample_valid) begin
+    end else if (flush) begin
+      step <= '0;
+    end else if (point_valid) begin
       step <= 3'd1;
     end else if (step == 3'd4) begin
       step <= '0;
@@ -137,14 +169,14 @@ module tcr_loop_derotator (
   end
 
   // MULTIPLY
-  // x_i = I cos + Q sin and x_q = Q cos - I sin. The sign of the sine or cosine is applied to the
+  // y_i = I cos + Q sin and y_q = Q cos - I sin. The sign of the sine or cosine is applied to the
   // Booth digits, and each product carries half of the rounding constant.
-  logic signed [10:0] operand;
-  logic signed [10:0] operand_q;
+  logic signed [11:0] operand;
+  logic signed [11:0] operand_q;
   logic        [7:0]  magnitude_q;
   logic               negate_q;
   logic        [2:0]  step_q;
-  logic signed [18:0] product;
+  logic signed [19:0] product;
   logic        [2:0]  product_step;
 
   assign operand = (step == 3'd1 || step == 3'd4) ? held_i : held_q;
@@ -157,26 +189,26 @@ module tcr_loop_derotator (
   end
 
   // Radix-4 Booth form, written out because it maps to fewer cells than the generic multiplier.
-  function automatic logic signed [18:0] booth_product(input logic signed [10:0] value, input logic [7:0] factor,
+  function automatic logic signed [19:0] booth_product(input logic signed [11:0] value, input logic [7:0] factor,
                                                        input logic negate);
     logic        [9:0]  extended;
     logic        [2:0]  digit;
-    logic signed [11:0] multiple;
-    logic signed [18:0] term;
-    logic signed [18:0] total;
+    logic signed [12:0] multiple;
+    logic signed [19:0] term;
+    logic signed [19:0] total;
     logic               negative;
     extended = {2'b00, factor};
-    total    = 19'sd64;
+    total    = 20'sd2;
     for (int k = 0; k < 5; k++) begin
       digit = {extended[2 * k + 1], extended[2 * k], (k == 0) ? 1'b0 : extended[2 * k - 1]};
       case (digit)
-        3'b001, 3'b010, 3'b101, 3'b110: multiple = 12'(value);
-        3'b011, 3'b100:                 multiple = 12'(value) <<< 1;
+        3'b001, 3'b010, 3'b101, 3'b110: multiple = 13'(value);
+        3'b011, 3'b100:                 multiple = 13'(value) <<< 1;
         default:                        multiple = '0;
       endcase
       negative = digit[2] ^ negate;
-      term     = negative ? ~19'(multiple) : 19'(multiple);
-      total    = total + (term <<< (2 * k)) + (19'(negative) <<< (2 * k));
+      term     = negative ? ~20'(multiple) : 20'(multiple);
+      total    = total + (term <<< (2 * k)) + (20'(negative) <<< (2 * k));
     end
     return total;
   endfunction
@@ -185,42 +217,60 @@ module tcr_loop_derotator (
     if (!rst_n) begin
       step_q       <= '0;
       product_step <= '0;
+    end else if (flush) begin
+      step_q       <= '0;
+      product_step <= '0;
     end else begin
       step_q       <= step;
       product_step <= step_q;
     end
   end
 
-  // ACCUMULATE AND ROUND
-  logic signed [18:0] partial;
-  logic signed [19:0] sum;
+  // ACCUMULATE, ROUND AND LIMIT
+  // The sum is 128 times the turned point, so an eighth of it is the output scale.
+  function automatic logic signed [15:0] scale_output(input logic signed [20:0] value);
+    logic signed [17:0] scaled;
+    scaled = 18'(value >>> 3);
+    if (scaled > 18'sd32767) begin
+      return 16'sh7fff;
+    end else if (scaled < -18'sd32767) begin
+      return -16'sh7fff;
+    end
+    return 16'(scaled);
+  endfunction
 
-  assign sum = 20'(partial) + 20'(product);
+  logic signed [19:0] partial;
+  logic signed [20:0] sum;
+
+  assign sum = 21'(partial) + 21'(product);
 
   always_ff @(posedge clk) begin
     if (product_step == 3'd1 || product_step == 3'd3) begin
       partial <= product;
     end
     if (product_step == 3'd2) begin
-      x_i <= 11'(sum >>> 8);
+      y_i <= scale_output(sum);
     end
     if (product_step == 3'd4) begin
-      x_q <= 11'(sum >>> 8);
+      y_q <= scale_output(sum);
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      x_valid <= 1'b0;
+      y_valid <= 1'b0;
     end else begin
-      x_valid <= (product_step == 3'd4);
+      y_valid <= (product_step == 3'd4) && !flush;
     end
   end
 
   // ASSERTIONS
   always_ff @(posedge clk) begin
-    if (rst_n && sample_valid) begin
-      assert (step == 3'd0 || step == 3'd4) else $error("samples closer than four cycles");
+    if (rst_n && point_valid) begin
+      assert (step == 3'd0 || step == 3'd4) else $error("points closer than four cycles");
+    end
+    if (rst_n && rewind != 3'd0) begin
+      assert (!adjust_valid && !point_valid) else $error("carrier correction during the rewind");
     end
   end
 

@@ -1,68 +1,128 @@
 // Timing NCO and cubic Lagrange interpolator, one point every four cycles at most.
-module tcr_loop_interpolator (
+module tcr_loop_interpolator #(
+  parameter int DEPTH = 24                     // samples in the history
+) (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               scan_en,
-  input  logic               x_valid,
-  input  logic signed [10:0] x_i,              // a quarter of the sample scale
-  input  logic signed [10:0] x_q,
+  input  logic               sample_valid,
+  input  logic        [11:0] sample_i,
+  input  logic        [11:0] sample_q,
   input  logic signed [15:0] rate,             // 2^-24 samples a point
   input  logic               adjust_valid,
   input  logic signed [27:0] adjust,           // 2^-24 samples
-  output logic               y_valid,
-  output logic signed [15:0] y_i,              // 16 times the sample scale
-  output logic signed [15:0] y_q
+  input  logic               hold,             // issue no point
+  input  logic               done,             // a point left the correlator
+  input  logic               flush,            // drop the points after the judged one
+  output logic               point_valid,
+  output logic signed [11:0] point_i,          // sample scale
+  output logic signed [11:0] point_q
 );
 
-  localparam logic signed [27:0] ONE = 28'sh100_0000;
+  localparam logic signed [29:0] ONE = 30'sh100_0000;
+
+  // SAMPLE INPUT
+  // The sample is registered ahead of the history's clock gate. Gated straight from the port,
+  // the history could shift a cycle apart from the timing NCO when the port changes at the edge.
+  logic        sample_ready;
+  logic [21:0] sample_held;                    // LSB dropped
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_ready <= 1'b0;
+    end else begin
+      sample_ready <= sample_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sample_valid) begin
+      sample_held <= {sample_i[11:1], sample_q[11:1]};
+    end
+  end
 
   // SAMPLE HISTORY
-  // history[0] is the newest sample. A point between history[j] and history[j-1] needs
-  // history[j+1] to history[j-2], with j from 2 to 5 while the engine lags, and one more entry
-  // covers a sample that arrives while the taps are read.
-  logic [21:0] history [8];                    // I in [21:11], Q in [10:0]
+  // history[0] is the newest sample. A point between history[j] and
+  // history[j-1] needs history[j+1] to history[j-2]. Deep enough for the points thrown away at a
+  // loop update and the wait for its corrections, plus one entry for a sample that arrives
+  // while the taps are read.
+  logic [21:0] history [DEPTH];                // I in [21:11], Q in [10:0]
   logic        history_clk;
 
   tcr_clock_gate u_history_gate (
     .clk     (clk),
-    .enable  (x_valid),
+    .enable  (sample_ready),
     .scan_en (scan_en),
     .gclk    (history_clk)
   );
 
   always_ff @(posedge history_clk) begin
-    history[0] <= {x_i, x_q};
-    for (int k = 1; k < 8; k++) begin
+    history[0] <= sample_held;
+    for (int k = 1; k < DEPTH; k++) begin
       history[k] <= history[k-1];
+    end
+  end
+
+  // POINTS AHEAD
+  // Points issued but not yet judged. A flush drops them, and the position is wound back by
+  // one point for each, one a cycle, so that the first point issued again lies where the
+  // first dropped one did.
+  logic [2:0] ahead;
+  logic [2:0] rewind;
+  logic       issue;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ahead  <= '0;
+      rewind <= '0;
+    end else if (flush) begin
+      ahead  <= '0;
+      rewind <= ahead + 3'(issue) - 3'(done);
+    end else begin
+      ahead  <= ahead + 3'(issue) - 3'(done);
+      rewind <= rewind - 3'(rewind != 3'd0);
     end
   end
 
   // TIMING NCO
   // position is the time of the next point against the newest sample, in samples. Each new
   // sample moves it back by one and each point issued moves it on by one plus the rate.
-  logic signed [27:0] position;
-  logic signed [3:0]  position_whole;
+  logic signed [29:0] position;
+  logic signed [29:0] position_step;
+  logic signed [5:0]  position_whole;
   logic        [1:0]  busy;
-  logic               issue;
 
-  assign position_whole = position[27:24];
-  assign issue          = (busy == 2'd0) && (position_whole <= -4'sd2);
+  assign position_whole = position[29:24];
+  assign issue          = !hold && (rewind == 3'd0) && (busy == 2'd0) && (position_whole <= -6'sd2);
+
+  always_comb begin
+    if (issue) begin
+      position_step = ONE + 30'(rate);
+    end else if (rewind != 3'd0) begin
+      position_step = -(ONE + 30'(rate));
+    end else begin
+      position_step = '0;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       position <= '0;
       busy     <= '0;
     end else begin
-      position <= position - (x_valid ? ONE : 28'sd0) + (issue ? ONE + 28'(rate) : 28'sd0)
-                           + (adjust_valid ? adjust : 28'sd0);
-      busy     <= issue ? 2'd3 : busy - 2'(busy != 2'd0);
+      position <= position - (sample_ready ? ONE : 30'sd0) + position_step + (adjust_valid ? 30'(adjust) : 30'sd0);
+      if (flush) begin
+        busy <= '0;
+      end else begin
+        busy <= issue ? 2'd3 : busy - 2'(busy != 2'd0);
+      end
     end
   end
 
   // TAP FETCH
   // One tap a cycle, oldest first. The read index follows the history when a sample arrives.
   logic [4:0] stage;                           // fetch a, b, c, d, last product
-  logic [2:0] read_index;
+  logic [4:0] read_index;
   logic [5:0] mu;
   logic       issue_clk;
 
@@ -71,11 +131,11 @@ module tcr_loop_interpolator (
       stage      <= '0;
       read_index <= '0;
     end else begin
-      stage <= {stage[3:0], issue};
+      stage <= flush ? 5'd0 : {stage[3:0], issue};
       if (issue) begin
-        read_index <= 3'(-position_whole + 4'sd1) + 3'(x_valid);
+        read_index <= 5'(-position_whole + 6'sd1) + 5'(sample_ready);
       end else begin
-        read_index <= read_index - 3'd1 + 3'(x_valid);
+        read_index <= read_index - 5'd1 + 5'(sample_ready);
       end
     end
   end
@@ -277,16 +337,16 @@ module tcr_loop_interpolator (
   endfunction
 
   // OUTPUT
-  // The sum is 128 times the point in quarter-sample units, so half of it is the output scale.
-  function automatic logic signed [15:0] scale_output(input logic signed [18:0] value);
-    logic signed [18:0] halved;
-    halved = (value + 19'sd1) >>> 1;
-    if (halved > 19'sd32767) begin
-      return 16'sh7fff;
-    end else if (halved < -19'sd32767) begin
-      return -16'sh7fff;
+  // The sum is 64 times the point in sample LSBs. Overshoot past the sample range is clipped.
+  function automatic logic signed [11:0] scale_output(input logic signed [18:0] value);
+    logic signed [12:0] rounded;
+    rounded = 13'((value + 19'sd32) >>> 6);
+    if (rounded > 13'sd2047) begin
+      return 12'sd2047;
+    end else if (rounded < -13'sd2047) begin
+      return -12'sd2047;
     end
-    return 16'(halved);
+    return 12'(rounded);
   endfunction
 
   logic output_load;
@@ -294,24 +354,30 @@ module tcr_loop_interpolator (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       output_load <= 1'b0;
-      y_valid     <= 1'b0;
+      point_valid <= 1'b0;
+    end else if (flush) begin
+      output_load <= 1'b0;
+      point_valid <= 1'b0;
     end else begin
       output_load <= stage[4];
-      y_valid     <= output_load;
+      point_valid <= output_load;
     end
   end
 
   always_ff @(posedge clk) begin
     if (output_load) begin
-      y_i <= scale_output(sum_i);
-      y_q <= scale_output(sum_q);
+      point_i <= scale_output(sum_i);
+      point_q <= scale_output(sum_q);
     end
   end
 
   // ASSERTIONS
   always_ff @(posedge clk) begin
     if (rst_n && issue) begin
-      assert (position_whole >= -4'sd5) else $error("interpolator lags the samples by more than three");
+      assert (position_whole >= -6'(DEPTH - 3)) else $error("interpolator lags the samples by more than the history");
+    end
+    if (rst_n && rewind != 3'd0) begin
+      assert (!adjust_valid) else $error("timing correction during the rewind");
     end
   end
 

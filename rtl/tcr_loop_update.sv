@@ -4,7 +4,7 @@ module tcr_loop_update (
   input  logic               rst_n,
   input  logic               start,
   input  logic               first,            // first detection: full correction, no frequency step
-  input  logic               second,           // second detection: full carrier phase and frequency step
+  input  logic               second,           // second detection: full carrier phase, frequency gain 1/4
   input  logic signed [8:0]  pilot_i,
   input  logic signed [8:0]  pilot_q,
   input  logic signed [8:0]  timing_i,
@@ -12,6 +12,7 @@ module tcr_loop_update (
   input  logic        [15:0] loop_setting,
   input  logic        [1:0]  code,
   input  logic               clear,            // drop any update and zero both frequency terms
+  output logic               busy,
   output logic               carrier_adjust_valid,
   output logic signed [23:0] carrier_adjust,   // 2^-24 cycles
   output logic signed [15:0] carrier_frequency,// 2^-24 cycles a sample
@@ -26,7 +27,8 @@ module tcr_loop_update (
     TURN,
     DIVIDE,
     SHIFT,
-    APPLY
+    APPLY,
+    FOLD
   } state_t;
 
   state_t      state;
@@ -36,6 +38,7 @@ module tcr_loop_update (
   logic        second_held;
   logic [15:0] gains;
   logic [3:0]  block_shift;                    // log2 of twice the codeword length
+  logic [16:0] block_cycle;                    // one cycle a pilot block, 2^-24 cycles a sample
 
   // CORDIC ANGLES
   // atan(2^-k) in 2^-16 cycles
@@ -87,7 +90,6 @@ module tcr_loop_update (
 
   // SHIFTER
   logic signed [27:0] shifter;
-  logic        [4:0]  shift_left;
   logic signed [27:0] job_value;
   logic        [4:0]  job_shift;
   logic               job_skip;
@@ -107,7 +109,7 @@ module tcr_loop_update (
       end
       2'd2: begin
         job_value = 28'($signed(angle)) <<< 8;
-        job_shift = (second_held ? 5'd0 : 5'(gains[7:4])) + 5'(block_shift);
+        job_shift = (second_held ? 5'd2 : 5'(gains[7:4])) + 5'(block_shift);
         job_skip  = first_held;
       end
       default: begin
@@ -119,6 +121,33 @@ module tcr_loop_update (
   end
 
   assign term_sum = 29'(job[0] ? timing_rate : carrier_frequency) + 29'(shifter);
+
+  // FREQUENCY FOLD
+  // The pilot phase cannot tell frequencies a whole cycle a block apart, so the carrier
+  // frequency is kept within half a cycle a block of zero. Without the fold, a phase step
+  // near 180 degrees could leave the loop locked one cycle a block off the carrier.
+  logic signed [18:0] fold_sum;
+  logic signed [18:0] fold_cycle;
+  logic signed [18:0] fold_half;
+  logic signed [18:0] fold_above;
+  logic signed [18:0] fold_below;
+  logic signed [15:0] folded;
+
+  assign fold_sum   = 19'(shifter);
+  assign fold_cycle = $signed({2'b00, block_cycle});
+  assign fold_half  = $signed({3'b000, block_cycle[16:1]});
+  assign fold_above = fold_sum - fold_cycle;
+  assign fold_below = fold_sum + fold_cycle;
+
+  always_comb begin
+    if (fold_sum > fold_half) begin
+      folded = 16'(fold_above);
+    end else if (fold_sum < -fold_half) begin
+      folded = 16'(fold_below);
+    end else begin
+      folded = 16'(fold_sum);
+    end
+  end
 
   function automatic logic signed [15:0] limit(input logic signed [28:0] value);
     if (value > 29'sd32767) begin
@@ -161,6 +190,7 @@ module tcr_loop_update (
             second_held <= second;
             gains       <= loop_setting;
             block_shift <= (code == 2'd0) ? 4'd8 : (code == 2'd1) ? 4'd9 : 4'd10;
+            block_cycle <= (code == 2'd0) ? 17'd52429 : (code == 2'd1) ? 17'd29127 : 17'd15420;
           end
         end
         ROTATE: begin
@@ -185,9 +215,7 @@ module tcr_loop_update (
           if (job_skip) begin
             job   <= job + 2'd1;
             state <= (job == 2'd3) ? IDLE : SHIFT;
-          end else if (count == 4'd0) begin
-            count <= 4'd1;
-          end else if (shift_left == 5'd0) begin
+          end else begin
             state <= APPLY;
           end
         end
@@ -195,12 +223,16 @@ module tcr_loop_update (
           case (job)
             2'd0:    carrier_adjust_valid <= 1'b1;
             2'd1:    timing_adjust_valid  <= 1'b1;
-            2'd2:    carrier_frequency    <= limit(term_sum);
-            default: timing_rate          <= limit(term_sum);
+            2'd3:    timing_rate          <= limit(term_sum);
+            default: begin
+            end
           endcase
           job   <= job + 2'd1;
-          count <= '0;
-          state <= (job == 2'd3) ? IDLE : SHIFT;
+          state <= (job == 2'd2) ? FOLD : (job == 2'd3) ? IDLE : SHIFT;
+        end
+        FOLD: begin
+          carrier_frequency <= folded;
+          state             <= SHIFT;
         end
         default: state <= IDLE;
       endcase
@@ -266,12 +298,11 @@ module tcr_loop_update (
         end
       end
       SHIFT: begin
-        if (count == 4'd0) begin
-          shifter    <= job_value;
-          shift_left <= job_shift;
-        end else if (shift_left != 5'd0) begin
-          shifter    <= shifter >>> 1;
-          shift_left <= shift_left - 5'd1;
+        shifter <= job_value >>> job_shift;
+      end
+      APPLY: begin
+        if (job == 2'd2) begin
+          shifter <= 28'(term_sum);
         end
       end
       default: begin
@@ -279,6 +310,7 @@ module tcr_loop_update (
     endcase
   end
 
+  assign busy           = (state != IDLE);
   assign carrier_adjust = 24'(shifter);
   assign timing_adjust  = shifter;
 

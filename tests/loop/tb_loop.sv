@@ -44,6 +44,7 @@ module tb_loop;
     .sync_setting    (SYNC),
     .loop_setting    (LOOP),
     .resync          (resync),
+    .samples_lost    (1'b0),
     .cw_start        (cw_start),
     .cw_code         (cw_code),
     .cw_pilot_missed (cw_pilot_missed),
