@@ -277,3 +277,13 @@ earlier fixed-point design (Farrow interpolator, 12-bit derotated samples) gave 
 73 and 164 errors on the same streams, in the order of the table. The FIFO bench checks a steady stream, overflow with a slow core clock, and a core
 reset and a sample reset each alone in mid-stream, with every sample numbered so that a stale
 or repeated entry shows.
+
+The FIFO bench also lets ``core_rst_n`` fall 0.3, 0.8, 2.5, 12, 31 and 55 ns before a sample
+edge with SAMPLE_DROPS.SAMPLES at 255 and a sample at every edge. Every sample from that edge
+on must then be taken after the release or counted, once, and a sample at an edge within 1 ns
+of the fall may go either way. A second reset follows each, and its count must go on exactly
+from the first. The binary count and its Gray copy must agree at every sample edge. Zero-delay
+simulation cannot show a metastable load, so the bench checks the structure instead:
+``tcr_in_fifo.drop`` may change only at ``clk_sample`` edges and ``tcr_in_fifo.sample_valid``
+only at ``clk_core`` edges, also when either reset falls between edges. The bench drops each
+reset while ``sample_valid`` is 1 to see the second.

@@ -1,4 +1,4 @@
-// FIFO bench: steady stream, overflow, and each reset alone in mid-stream.
+// FIFO bench: steady stream, overflow, each reset alone in mid-stream, and resets between clock edges.
 `timescale 1ns/1ps
 module tb_fifo;
 
@@ -13,6 +13,7 @@ module tb_fifo;
   logic [11:0] sample_q;
   logic [15:0] drop_count_gray;
   real         core_half = 6.25;
+  real         fall_offsets [6] = '{0.3, 0.8, 2.5, 12.0, 31.0, 55.0};
 
   always #31.2517 clk_sample = ~clk_sample;
   always #(core_half) clk_core = ~clk_core;
@@ -48,8 +49,13 @@ module tb_fifo;
   int first_after_reset = -1;
   int failures = 0;
 
+  int watch_from = 1 << 30;
+  int presented_after = 0;
+  int delivered_after = 0;
+
   always @(posedge clk_sample) begin
     if (smp_valid) begin
+      if (int'(smp_data) >= watch_from) presented_after++;
       sent <= sent + 1;
       if (!sample_rst_n) sent_in_sample_reset <= sent_in_sample_reset + 1;
     end
@@ -81,9 +87,52 @@ module tb_fifo;
         failures++;
       end
       if (first_after_reset < 0) first_after_reset = value;
+      if (value >= watch_from) delivered_after++;
       last_value = value;
       last_valid_cycle = core_cycle;
       received++;
+    end
+  end
+
+  // RESET CROSSINGS
+  // The drop counter's enable may change only at sample edges and the output valid only at core
+  // edges, whatever a reset does between them. A change is judged 1 ps later, once the edge
+  // that may have caused it has been recorded.
+  realtime sample_edge = -1.0;
+  realtime core_edge = -1.0;
+  int drop_moves = 0;
+  int valid_moves = 0;
+
+  always @(posedge clk_sample) sample_edge = $realtime;
+  always @(posedge clk_core) core_edge = $realtime;
+
+  always @(dut.drop) begin
+    realtime changed;
+    changed = $realtime;
+    #0.001;
+    if (changed > 0.0 && changed != sample_edge) begin
+      drop_moves++;
+      if (drop_moves <= 20) $display("FAIL: drop enable changed at %0.3f ns, last sample edge %0.3f ns", changed, sample_edge);
+      failures++;
+    end
+  end
+
+  always @(dut.sample_valid) begin
+    realtime changed;
+    changed = $realtime;
+    #0.001;
+    if (changed > 0.0 && changed != core_edge) begin
+      valid_moves++;
+      if (valid_moves <= 20) $display("FAIL: sample_valid changed at %0.3f ns, last core edge %0.3f ns", changed, core_edge);
+      failures++;
+    end
+  end
+
+  // The binary drop count and its Gray copy must agree at every sample edge.
+  always @(negedge clk_sample) begin
+    if (drop_count_gray !== (dut.drop_count ^ (dut.drop_count >> 1))) begin
+      $display("FAIL: drop count %0d, Gray copy %04h", dut.drop_count, drop_count_gray);
+      failures++;
     end
   end
 
@@ -105,6 +154,83 @@ module tb_fifo;
       $display("FAIL: %s loses %0d samples, %0d allowed", phase, missing, flushed_max);
       failures++;
     end
+  endtask
+
+  // The core reset holds the write side while samples arrive, until the count reaches the
+  // target. The sample reset first clears the count.
+  task automatic count_to(int target);
+    settle();
+    source_on = 1'b0;
+    @(negedge clk_sample);
+    sample_rst_n = 1'b0;
+    repeat (2) @(negedge clk_sample);
+    sample_rst_n = 1'b1;
+    repeat (4) @(negedge clk_sample);
+    core_rst_n = 1'b0;
+    @(negedge clk_sample);
+    source_on = 1'b1;
+    while (drops() < target - 1) @(negedge clk_sample);
+    source_on = 1'b0;
+    repeat (2) @(negedge clk_sample);
+    core_rst_n = 1'b1;
+    repeat (6) @(negedge clk_sample);
+    if (drops() != target) begin
+      $display("FAIL: drop count %0d, not %0d, before the core reset", drops(), target);
+      failures++;
+    end
+    source_on = 1'b1;
+  endtask
+
+  // core_rst_n falls the given time before a sample edge. Every sample presented from that edge
+  // on is either taken by the core after the release or counted, and the one at the first edge
+  // may go either way when the fall is within 1 ns of it.
+  task automatic core_reset_before_edge(real lead, int hold_edges);
+    int base;
+    int counted;
+    int expected;
+    repeat (20) @(posedge clk_sample);
+    #(62.5034 - lead);
+    watch_from = int'(smp_data);
+    presented_after = 0;
+    delivered_after = 0;
+    base = drops();
+    core_rst_n = 1'b0;
+    repeat (hold_edges) @(posedge clk_sample);
+    #23;
+    core_rst_n = 1'b1;
+    repeat (30) @(posedge clk_sample);
+    settle();
+    counted = drops() - base;
+    expected = presented_after - delivered_after;
+    $display("core reset %0.1f ns before an edge: count %0d to %0d, %0d samples presented, %0d taken", lead,
+             base, drops(), presented_after, delivered_after);
+    if (counted != expected && !(lead <= 1.0 && counted == expected - 1)) begin
+      $display("FAIL: core reset %0.1f ns before an edge counted %0d samples, %0d expected", lead, counted, expected);
+      failures++;
+    end
+    if (dut.drop_count !== 16'(drops())) begin
+      $display("FAIL: drop count %0d, Gray copy decodes to %0d", dut.drop_count, drops());
+      failures++;
+    end
+    watch_from = 1 << 30;
+  endtask
+
+  // A reset falls 3 ns after the core edge at which sample_valid rose.
+  task automatic reset_while_valid(bit core);
+    core_half = 6.25;
+    repeat (20) @(posedge clk_sample);
+    do begin
+      @(posedge clk_core);
+      #1;
+    end while (!sample_valid);
+    #2;
+    if (core) core_rst_n = 1'b0;
+    else sample_rst_n = 1'b0;
+    repeat (4) @(posedge clk_sample);
+    #11;
+    core_rst_n = 1'b1;
+    sample_rst_n = 1'b1;
+    repeat (10) @(posedge clk_sample);
   endtask
 
   initial begin
@@ -184,6 +310,21 @@ module tb_fifo;
         failures++;
       end
     end
+
+    // CORE RESET BETWEEN SAMPLE EDGES
+    // SAMPLES stands at 255 each time, so the count's next step changes nine bits. The second
+    // reset of each pair checks that the count goes on exactly from where the first left it.
+    foreach (fall_offsets[i]) begin
+      count_to(255);
+      core_reset_before_edge(fall_offsets[i], 5);
+      core_reset_before_edge(30.0, 3);
+    end
+
+    // RESETS AS A SAMPLE LEAVES THE FIFO
+    reset_while_valid(1'b1);
+    reset_while_valid(1'b0);
+    $display("drop enable moved between sample edges %0d times, sample_valid between core edges %0d times",
+             drop_moves, valid_moves);
 
     if (failures == 0) begin
       $display("BENCH PASS");
