@@ -329,4 +329,4 @@ ci:
 
 test:
 	OPENBLAS_NUM_THREADS=1 python3 -m unittest discover -s tests/model
-	for unit in dec seq reest regs packer fifo loop; do bash tests/$$unit/run.sh || exit 1; done
+	for unit in dec seq reest regs packer fifo loop ports; do bash tests/$$unit/run.sh || exit 1; done

@@ -311,6 +311,60 @@ run (plusargs)                                  what it does
                                                 60° of phase and a 45° phase step.
 ==============================================  ====================================================
 
+Port bench
+----------
+
+``tests/ports/run.sh`` builds the whole block with the RTL files of ``design.json`` and the models
+in ``tb/models`` and runs ``tests/ports/tb_ports.sv`` on eight noise-free cases. The cases are in
+``tests/cases/ports`` and are written by ``model/make_port_cases.py``. The bench programs the
+case's CTRL, CAPS, LLR and SYNC over the register bus, plays the samples at every ``clk_sample``
+edge with ``m_axis_tready`` held at 1, and matches every frame's data beats against the
+information bits of every codeword sent. The checks below hold in every run:
+
+* a frame is a status beat and n/64 data beats, ``m_axis_tlast`` on the last only, with an idle
+  cycle after it,
+* CODE is the code sent and bit 15 is 0, and
+* a frame with DECODED at 1 carries the bits of a codeword that was sent.
+
+No run excuses its first frame. The build and all eight runs take under a minute, four runs at
+a time.
+
+=======================  ==========================================================================
+run                      what it sends and checks
+=======================  ==========================================================================
+first_n128, first_n256,  CTRL 0x1, 0x3 or 0x5, CAPS 0x11, LLR.SCALE 4. 70 idle symbols and three
+first_n512               codewords with the carrier at 180° from the NCO's reset phase and no
+                         offset. Pilots are at 1,000 LSB and codeword symbols at 1,024 or 1,900
+                         LSB, which gives channel LLRs of 1 and 2. Every frame, the first
+                         included, must have SEQ in order, PASS1_OK, PASS2_RUN and DECODED at 1,
+                         both ITER fields at 1, PHASE within ±45° and the sent bits.
+sample_reset_n128,       CTRL 0x9 or 0xB at the nominal amplitude with IRQ_ENABLE.LOCK set.
+sample_reset_n256        Once locked, IRQ_STATUS is cleared, and in the middle of codeword 4
+                         ``sample_rst_n`` falls 7.5 ns before a sample edge, when the FIFO is
+                         empty, and rises 10 ns after the second edge, so four samples are lost.
+                         Within 40 samples STATUS.LOCKED must be 0 and IRQ_STATUS.LOCK and
+                         ``irq_lock`` 1. Lock must be back by the middle of codeword 6. Every
+                         codeword but 4 must leave exactly once, decoded and in order, no frame may
+                         carry PILOT_MISSED, and at the end SAMPLE_DROPS.SAMPLES must be 0 and
+                         FRAME_COUNT.SENT the frames taken.
+sample_reset_loss10      As above at n = 256 with SYNC 0xA219 (LOSS_COUNT 10) and 20 codewords.
+step180_n256             CTRL 0x3, CAPS 0x22, a carrier offset of -1.5e-4 cycle a symbol and a
+                         180° phase step from the first symbol of the second pilot block. Every
+                         codeword from 5 on (the fourth pilot block after the step) must leave
+                         decoded with its bits. STATUS.LOCKED must be 1 and FREQUENCY within a
+                         32nd of a cycle a pilot block of the offset (-1,258 ± 910) in the last
+                         codeword. The bound is wider than the phase detector's dead zone and far
+                         below the whole cycle a block that the detector cannot see.
+step169_n128             As above at n = 128 with CTRL 0x1 and a step of 168.7° (-1,258 ± 1,638).
+=======================  ==========================================================================
+
+Each check was seen to fail once. The status, payload, lock, interrupt, FREQUENCY and decode
+checks fail on a loop that applies its first corrections after the codeword has started, keeps
+its symbol count across a sample reset and takes a half-cycle phase step as frequency. The
+others (frame count, PHASE range, CODE, bit 15, the stream rules, lock before the reset and at
+the end, the IRQ clear, SAMPLES, SENT and the frame order) failed in a throwaway copy of the
+bench with each expectation inverted.
+
 Requests that meet
 ------------------
 

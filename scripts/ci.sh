@@ -35,6 +35,7 @@ for unit in dec seq reest regs packer fifo loop; do
   step "unit_$unit" bash "tests/$unit/run.sh"
 done
 
+step ports bash tests/ports/run.sh
 step xcheck bash tests/xcheck/run.sh
 
 # RTL SIGN-OFF

@@ -36,3 +36,6 @@ class GeneratedFilesTest(unittest.TestCase):
 
     def test_bench_cases(self):
         self.check("make_bench_cases.py", "bench")
+
+    def test_port_cases(self):
+        self.check("make_port_cases.py", "ports")
