@@ -96,8 +96,9 @@ module tb_fifo;
 
   // RESET CROSSINGS
   // The drop counter's enable may change only at sample edges and the output valid only at core
-  // edges, whatever a reset does between them. A change is judged 1 ps later, once the edge
-  // that may have caused it has been recorded.
+  // edges, whatever a reset does between them, except under the reset that also holds their
+  // loads: the counter is cleared by sample_rst_n and the loop by core_rst_n. A change is judged
+  // 1 ps later, once the edge that may have caused it has been recorded.
   realtime sample_edge = -1.0;
   realtime core_edge = -1.0;
   int drop_moves = 0;
@@ -110,7 +111,7 @@ module tb_fifo;
     realtime changed;
     changed = $realtime;
     #0.001;
-    if (changed > 0.0 && changed != sample_edge) begin
+    if (changed > 0.0 && changed != sample_edge && sample_rst_n) begin
       drop_moves++;
       if (drop_moves <= 20) $display("FAIL: drop enable changed at %0.3f ns, last sample edge %0.3f ns", changed, sample_edge);
       failures++;
@@ -121,7 +122,7 @@ module tb_fifo;
     realtime changed;
     changed = $realtime;
     #0.001;
-    if (changed > 0.0 && changed != core_edge) begin
+    if (changed > 0.0 && changed != core_edge && core_rst_n) begin
       valid_moves++;
       if (valid_moves <= 20) $display("FAIL: sample_valid changed at %0.3f ns, last core edge %0.3f ns", changed, core_edge);
       failures++;
@@ -156,8 +157,9 @@ module tb_fifo;
     end
   endtask
 
-  // The core reset holds the write side while samples arrive, until the count reaches the
-  // target. The sample reset first clears the count.
+  // The core reset holds the write side while exactly the target number of samples arrive, and
+  // the count, which lags by two sample edges, is read once the reset is over. The sample reset
+  // first clears the count.
   task automatic count_to(int target);
     settle();
     source_on = 1'b0;
@@ -169,7 +171,7 @@ module tb_fifo;
     core_rst_n = 1'b0;
     @(negedge clk_sample);
     source_on = 1'b1;
-    while (drops() < target - 1) @(negedge clk_sample);
+    repeat (target) @(negedge clk_sample);
     source_on = 1'b0;
     repeat (2) @(negedge clk_sample);
     core_rst_n = 1'b1;

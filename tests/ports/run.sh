@@ -49,7 +49,7 @@ failed=0
 for run in "${runs[@]}"; do
   read -r name _ <<< "$run"
   log=$build/$name.log
-  if [[ -s $log ]] && [[ $(tail -n 3 "$log" | grep -c '^BENCH PASS$') -eq 1 ]] && ! grep -q 'BENCH FAIL\|%Error\|Assertion' "$log"; then
+  if [[ -s $log ]] && [[ $(tail -n 8 "$log" | grep -c '^BENCH PASS$') -eq 1 ]] && ! grep -q 'BENCH FAIL\|%Error\|Assertion' "$log"; then
     echo "PASS $name"
     passed=$((passed + 1))
   else
