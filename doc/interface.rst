@@ -66,7 +66,8 @@ block and codeword) is given in the plan, section *Uplink format*.
 
 The stream must continue for at least one symbol (two samples) after a codeword's last
 symbol, because the interpolator needs the samples on both sides of a symbol centre. When no
-sample arrives for 30 core cycles, the loop treats the stream as lost. It abandons the codeword
+sample leaves the FIFO for 30 core cycles (a sample leaves it three to five core cycles after
+the clk_sample edge that takes it), the loop treats the stream as lost. It abandons the codeword
 in progress, drops lock (STATUS.LOCKED falls and IRQ_STATUS.LOCK is set if it was locked) and
 searches again, keeping its frequency estimate.
 

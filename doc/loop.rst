@@ -192,9 +192,8 @@ n      one cycle a block        fold limit
 512    15,420                   ±7,710
 =====  =======================  ==============
 
-in units of 2^-24 cycle a sample (2^24 / (2(n + 32))). The loop acquires carrier offsets below
-half a cycle a pilot block, 1/(2(n + 32)) cycle a symbol, and the alias one cycle a block
-away can never hold it.
+in units of 2^-24 cycle a sample (2^24 / (2(n + 32))), so the alias one cycle a block away
+from the carrier can never hold the loop.
 
 Acquisition changes the gains twice:
 
@@ -203,6 +202,10 @@ Acquisition changes the gains twice:
 * At the second detection, the carrier phase is corrected in full and the frequency takes a
   fixed gain of 1/4 a block. The timing loop uses its register gains.
 * From the third detection on, all four register gains apply.
+
+The loop acquires carrier offsets below half a cycle a pilot block, 1/(2(n + 32)) cycle a
+symbol (9.2e-4 at n = 512). A larger offset can lock it one cycle a block away, where no
+codeword decodes.
 
 We chose the gain of 1/4 at the second detection from a simulation of the carrier recursion
 (phase and frequency PI on the wrapped phase error, the fold, and the 2n stand-in for the
