@@ -172,8 +172,8 @@ and PHASE are those after all three resets with the core running.
   reset values and units in the loop notes. LOCK_COUNT and LOSS_COUNT of 0 are taken as 1.
   SYNC bits [7:6] read as 0.
 * **IRQ_STATUS**. LOCK is set at every change of STATUS.LOCKED. FRAME is set, and
-  FRAME_COUNT.SENT counts the frame, at the first clk_reg edge after the core edge that
-  accepts the frame's last beat. Writing 1 clears a bit. ``irq_lock`` is LOCK and IRQ_ENABLE.LOCK, ``irq_frame``
+  FRAME_COUNT.SENT counts the frame, at the first clk_reg edge that comes two or more core
+  cycles after the core edge that accepts the frame's last beat. Writing 1 clears a bit. ``irq_lock`` is LOCK and IRQ_ENABLE.LOCK, ``irq_frame``
   likewise, each registered one ``clk_reg`` cycle behind IRQ_STATUS.
 * **STATUS**. LOCKED is the loop's lock state. CORE_RESET is 1 while the core is in reset.
   BUSY is 1 while a completed codeword waits for the decoder or is in it, until its frame is
@@ -266,8 +266,10 @@ reset alone        effect
                    dropped and counted while the core is in reset. The register settings,
                    IRQ_STATUS and the counters keep their values. STATUS reads 0 apart from
                    CORE_RESET, which reads 1, and PHASE reads 0. A COMMAND write answers
-                   SLVERR. No interrupt is raised by the reset itself. After release the
-                   receiver searches for the pilot, and SEQ restarts at 0.
+                   SLVERR. No interrupt is raised by the reset itself, and a lock change or a
+                   dropped codeword in the two core cycles before the assertion can go
+                   unrecorded. After release the receiver searches for the pilot, and SEQ
+                   restarts at 0.
 ``reg_rst_n``      The registers return to their reset values, IRQ_STATUS is cleared and both
                    interrupts are low. STATUS and PHASE keep showing the core's state. The AXI4-Lite ready signals are 0 during the reset, and
                    ``s_axil_bvalid`` and ``s_axil_rvalid`` fall at the assertion, so a response
@@ -363,6 +365,12 @@ Requests that meet
 +------------------------------------------+------------------------------------------------------+
 | ``reg_rst_n`` while a response waits     | the response is withdrawn, and a write already       |
 |                                          | accepted has taken effect until the reset clears it  |
++------------------------------------------+------------------------------------------------------+
+| ``reg_rst_n`` asserted in the ``clk_reg``| the port withdraws the ready signals, so the master  |
+| cycle before the handshake edge of a     | must abandon the write, but the write can still take |
+| write                                    | effect, every field of it, until the reset clears    |
+|                                          | the registers two or three ``clk_reg`` cycles after  |
+|                                          | the assertion                                        |
 +------------------------------------------+------------------------------------------------------+
 | posterior or symbol buffer word read and | never happens: the decoder's scoreboard and the      |
 | written in one cycle                     | sequencer keep them apart                            |

@@ -462,6 +462,14 @@ asserted on its own clock edge, so that a reset of one domain never changes a cr
 between clock edges. Handshake outputs use the asynchronously asserted reset, so no port
 accepts a transfer while the logic behind it is in reset.
 
+A register that an asynchronously asserted reset does not clear must still see its enable and
+data change only at its own clock edges. Where such a register takes a value from registers
+that the reset does clear, the value first passes a single flop that resolves it. An event
+that the reset could raise by clearing two registers at slightly different times passes a
+flop of the reset's own domain first, whose output can then only fall. A multi-bit value that
+the reset can leave mixed is held one more cycle and dropped when a later sample of the reset
+shows it asserted.
+
 Clock trees
 -----------
 

@@ -380,34 +380,56 @@ module tcr_loop (
   end
 
   // REGISTER DOMAIN OUTPUTS
-  // These cross to clk_reg, so they are cleared on a clock edge. lock_event is raised from the
-  // lock state itself, which the core reset clears together with its delayed copy, so a reset
-  // never makes an event.
-  logic lock_seen;
-  logic lock_change;
-  logic event_second;
+  // These cross to clk_reg, so they are cleared on a clock edge. The core reset clears in_lock,
+  // lock_seen and the frequency between edges. lock_step is reset with them, so a reset can make
+  // it fall but never rise, and event_first then resolves it for the event registers. A reset
+  // never raises an event this way, and a lock change in the two cycles before it can be lost.
+  logic        lock_seen;
+  logic        lock_change;
+  logic        lock_step;
+  logic        event_first;
+  logic        event_second;
+  logic        running;
+  logic [15:0] frequency_first;
+  logic [15:0] frequency_second;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lock_seen <= 1'b0;
+      lock_step <= 1'b0;
     end else begin
       lock_seen <= in_lock;
+      lock_step <= lock_change;
     end
   end
 
   assign lock_change = (lock_seen != in_lock);
 
+  // A frequency word taken at the first edge after the assertion can be mixed. It is held one
+  // more cycle and dropped if running, taken at that later edge, shows the reset.
+  always_ff @(posedge clk) begin
+    running <= rst_n;
+  end
+
   always_ff @(posedge clk) begin
     if (!clear_n) begin
-      locked       <= 1'b0;
-      lock_event   <= 1'b0;
-      event_second <= 1'b0;
-      frequency    <= '0;
+      locked           <= 1'b0;
+      event_first      <= 1'b0;
+      event_second     <= 1'b0;
+      lock_event       <= 1'b0;
+      frequency_first  <= '0;
+      frequency_second <= '0;
+      frequency        <= '0;
     end else begin
-      locked       <= in_lock;
-      event_second <= lock_change;
-      lock_event   <= lock_change || event_second;
-      frequency    <= carrier_frequency;
+      locked           <= in_lock;
+      event_first      <= lock_step;
+      event_second     <= event_first;
+      lock_event       <= event_first | event_second;
+      frequency_first  <= carrier_frequency;
+      frequency_second <= frequency_first;
+      if (running) begin
+        frequency <= frequency_second;
+      end
     end
   end
 

@@ -54,7 +54,10 @@ module tcr_packer
   logic              frame_done;
   logic              frame_failed;
   logic              frame_first;
-  logic              failed_first;
+  logic              frame_second;
+  logic              frame_decoded;          // DECODED of the frame on the port
+  logic              decoded_seen;
+  logic              failed_second;
 
   // FRAME STORE
   // Every word has its own clock gate, so a slot idles between frames and a word
@@ -101,9 +104,10 @@ module tcr_packer
   end
 
   // SLOTS
-  assign slot_free  = ~slot_full[write_slot];
-  assign advance    = m_axis_tvalid & m_axis_tready;
-  assign frame_done = advance & m_axis_tlast;
+  assign slot_free    = ~slot_full[write_slot];
+  assign advance      = m_axis_tvalid & m_axis_tready;
+  assign frame_done   = advance & m_axis_tlast;
+  assign frame_failed = frame_first & ~decoded_seen;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -188,9 +192,10 @@ module tcr_packer
   // STREAM DATA
   always_ff @(posedge clk) begin
     if (!m_axis_tvalid) begin
-      m_axis_tdata <= slot_status[read_slot];
-      m_axis_tuser <= 1'b1;
-      m_axis_tlast <= 1'b0;
+      m_axis_tdata  <= slot_status[read_slot];
+      m_axis_tuser  <= 1'b1;
+      m_axis_tlast  <= 1'b0;
+      frame_decoded <= slot_status[read_slot][DECODED_BIT];
     end else if (m_axis_tready) begin
       m_axis_tdata <= next_data;
       m_axis_tuser <= 1'b0;
@@ -199,22 +204,29 @@ module tcr_packer
   end
 
   // EVENTS
-  // Each event is held for exactly two core cycles, so one register clock edge samples it.
-  assign frame_failed = frame_done & ~slot_status[read_slot][DECODED_BIT];
+  // Each event is held for exactly two core cycles, so one register clock edge samples it. The
+  // core reset can only lower frame_done, and frame_first resolves it for the event registers.
+  // The failed flag is taken from frame_first and a copy of DECODED made at the same edge, so
+  // both counts take the same decision.
+  always_ff @(posedge clk) begin
+    decoded_seen <= frame_decoded;
+  end
 
   always_ff @(posedge clk) begin
     if (!clear_n) begin
-      frame_first  <= 1'b0;
-      frame_event  <= 1'b0;
-      failed_first <= 1'b0;
-      failed_event <= 1'b0;
-      pending      <= 1'b0;
+      frame_first   <= 1'b0;
+      frame_second  <= 1'b0;
+      frame_event   <= 1'b0;
+      failed_second <= 1'b0;
+      failed_event  <= 1'b0;
+      pending       <= 1'b0;
     end else begin
-      frame_first  <= frame_done;
-      frame_event  <= frame_done | frame_first;
-      failed_first <= frame_failed;
-      failed_event <= frame_failed | failed_first;
-      pending      <= |slot_full;
+      frame_first   <= frame_done;
+      frame_second  <= frame_first;
+      frame_event   <= frame_first | frame_second;
+      failed_second <= frame_failed;
+      failed_event  <= frame_failed | failed_second;
+      pending       <= |slot_full;
     end
   end
 

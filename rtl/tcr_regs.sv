@@ -82,8 +82,10 @@ module tcr_regs (
   localparam logic [1:0] SLVERR = 2'b10;
 
   logic        write_ready;
+  logic        write_open;
   logic        read_ready;
   logic        write_fire;
+  logic        write_taken;
   logic        read_fire;
   logic [9:0]  write_address;
   logic [9:0]  read_address;
@@ -142,7 +144,8 @@ module tcr_regs (
   assign write_fire     = write_ready & s_axil_awvalid & s_axil_wvalid;
   assign write_address  = s_axil_awaddr[11:2];
   assign write_mapped   = write_address <= PHASE;
-  assign command_write  = write_fire & (write_address == COMMAND) & core_running & s_axil_wstrb[0];
+  assign write_taken    = write_open & s_axil_awvalid & s_axil_wvalid;
+  assign command_write  = write_taken & (write_address == COMMAND) & core_running & s_axil_wstrb[0];
   assign clear_counters = command_write & s_axil_wdata[1];
   assign status_clear   = write_fire & (write_address == IRQ_STATUS) & s_axil_wstrb[0];
 
@@ -152,13 +155,25 @@ module tcr_regs (
       s_axil_bvalid <= 1'b0;
       s_axil_bresp  <= OKAY;
     end else begin
-      write_ready <= s_axil_awvalid & s_axil_wvalid & ~write_ready & ~s_axil_bvalid;
+      write_ready <= s_axil_awvalid & s_axil_wvalid & ~write_ready & ~s_axil_bvalid & clear_n;
       if (write_fire) begin
         s_axil_bvalid <= 1'b1;
         s_axil_bresp  <= (!write_mapped || (write_address == COMMAND && !core_running)) ? SLVERR : OKAY;
       end else if (s_axil_bready) begin
         s_axil_bvalid <= 1'b0;
       end
+    end
+  end
+
+  // The reset clears write_ready between edges, so the registers that the core reads take their
+  // writes from write_open, a copy cleared on an edge. It closes at the first or second edge
+  // after the assertion, and every field of a write takes the same decision. Each copy also
+  // waits for the other's release, which the two synchronizers can give one edge apart.
+  always_ff @(posedge clk) begin
+    if (!clear_n) begin
+      write_open <= 1'b0;
+    end else begin
+      write_open <= s_axil_awvalid & s_axil_wvalid & ~write_ready & ~s_axil_bvalid & rst_n;
     end
   end
 
@@ -222,7 +237,7 @@ module tcr_regs (
       sync_threshold            <= SYNC_RESET[5:0];
       sync_counts               <= SYNC_RESET[15:8];
       loop_setting              <= LOOP_RESET;
-    end else if (write_fire) begin
+    end else if (write_taken) begin
       if (write_address == CTRL && s_axil_wstrb[0]) begin
         {et_enable, code, enable} <= s_axil_wdata[3:0];
       end

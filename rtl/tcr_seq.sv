@@ -126,7 +126,9 @@ module tcr_seq #(
   logic        drop;
   logic        release_buffer;
   logic        dropped;
-  logic        drop_delayed;
+  logic        drop_held;
+  logic        drop_first;
+  logic        drop_second;
 
   // ENGINE
   step_t       step;
@@ -153,6 +155,8 @@ module tcr_seq #(
   logic [2:0]  output_flight;
   logic [7:0]  output_arrivals;
   logic [10:0] pass2_wait;       // for the assertion only
+  logic [15:0] phase_copy;
+  logic        phase_taken;
 
   // CONFIGURATION AT THE CODEWORD START
   assign start_code = (cw_code == 2'd3) ? tcr_pkg::CODE_512 : cw_code;
@@ -264,14 +268,26 @@ module tcr_seq #(
   end
 
   // A drop reaches the register domain as a pulse two core cycles long, so that one register
-  // clock edge sees it exactly once.
+  // clock edge sees it exactly once. The core reset clears the terms of drop between edges and
+  // can glitch it. drop_held is reset with them, so it never passes such a glitch on, and
+  // drop_first resolves it for the event registers.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_held <= 1'b0;
+    end else begin
+      drop_held <= drop;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!clear_n) begin
-      drop_delayed <= 1'b0;
-      drop_event   <= 1'b0;
+      drop_first  <= 1'b0;
+      drop_second <= 1'b0;
+      drop_event  <= 1'b0;
     end else begin
-      drop_delayed <= drop;
-      drop_event   <= drop | drop_delayed;
+      drop_first  <= drop_held;
+      drop_second <= drop_first;
+      drop_event  <= drop_first | drop_second;
     end
   end
 
@@ -437,14 +453,22 @@ module tcr_seq #(
     end
   end
 
+  // The core reset can cut reest_phase_valid between edges, so the phase is copied with its
+  // valid flag and taken a cycle later, whole or not at all.
+  always_ff @(posedge clk) begin
+    phase_copy <= reest_phase;
+  end
+
   always_ff @(posedge clk) begin
     if (!clear_n) begin
-      busy  <= 1'b0;
-      phase <= '0;
+      busy        <= 1'b0;
+      phase_taken <= 1'b0;
+      phase       <= '0;
     end else begin
-      busy <= (step != IDLE) | job_pending;
-      if (reest_phase_valid) begin
-        phase <= reest_phase;
+      busy        <= (step != IDLE) | job_pending;
+      phase_taken <= reest_phase_valid;
+      if (phase_taken) begin
+        phase <= phase_copy;
       end
     end
   end

@@ -130,13 +130,13 @@ plusargs = ["+test=stream +case=codechg", "+test=stream +case=n256", "+test=stre
 scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
-reason = "Asserted asynchronously and released through two flops in the core domain and on both sides of the sample FIFO. The core's synchronous clear, the FIFO's read-side clear and the CORE_RESET status bit take the pin through two-flop synchronizers of their own. Test mode bypasses the chains. Its asynchronous assertion also reaches registers that it does not reset: the FIFO entries' clock gates, whose entries are forgotten with the pointers; the FIFO's sample_i and sample_q, which the loop takes only with sample_valid, itself reset, and which the next read reloads; and the drop decision, which passes u_fifo.u_drop_sync before it enables the drop counter and its Gray copy."
+reason = "Asserted asynchronously and released through two flops in the core domain and on both sides of the sample FIFO. The core's synchronous clear, the FIFO's read-side clear and the CORE_RESET status bit take the pin through two-flop synchronizers of their own. Test mode bypasses the chains. Its asynchronous assertion also reaches registers that it does not reset: the FIFO entries' clock gates, whose entries are forgotten with the pointers; the FIFO's sample_i and sample_q, which the loop takes only with sample_valid, itself reset, and which the next read reloads; the drop decision, which passes u_fifo.u_drop_sync before it enables the drop counter and its Gray copy; and the core registers that cross to clk_reg, which the core's synchronous clear resets. Each of those takes a reset-cleared value through one resolving flop before any register of the register domain sees it. lock_change and the sequencer's drop pass u_loop.lock_step and u_seq.drop_held, reset with their sources, so the reset can lower them but not raise them, and then u_loop.event_first and u_seq.drop_first. frame_done can only be lowered by the reset and passes u_packer.frame_first; the failed flag is built from frame_first and u_packer.decoded_seen, a copy of DECODED taken at the same edge, so FRAME_COUNT.SENT and SAMPLE_DROPS.FAILED take one decision. reest_phase_valid passes u_seq.phase_taken, and the phase is copied beside it from the re-estimator's unreset angle register. The carrier frequency passes u_loop.frequency_first and frequency_second and is taken only while u_loop.running, a sample of the reset one edge later, shows the core running, so a mixed word never reaches PHASE.FREQUENCY. u_loop.locked, u_seq.busy and u_packer.pending are single status bits read only through STATUS, each resolving its value a full core cycle before the next clk_reg edge, and during the first cycles of a reset either value is a correct reading. The remaining unreset core registers hold data (loop histories and derotated symbols, LLR and decoder pipelines, re-estimator datapath, descriptors and status words, SRAM pin and capture registers, the frame store and the stream data): a reset can load them with a mixed word, and an SRAM pin register can write one into a macro, but no such word is used after the reset, since every valid flag, state, pointer and slot flag that selects them is reset and every buffer is written again before it is read."
 
 [[crossing]]
 scheme = "reset"
 from = ["reg_rst_n"]
 modes = ["func"]
-reason = "Asserted asynchronously and released through two flops in the register domain, with a second two-flop chain for the synchronous clear. Test mode bypasses both."
+reason = "Asserted asynchronously and released through two flops in the register domain, with a second two-flop chain for the synchronous clear. Test mode bypasses both. Its asynchronous assertion clears the write and read handshakes, which reach two registers that it does not reset. The configuration registers and the RESYNC command are enabled by u_regs.write_open, a copy of the write handshake cleared on a clk_reg edge, which resolves the reset once, so every field of a write takes the same decision and the core, which reads them, sees them change only at clk_reg edges. s_axil_rdata is loaded on the read handshake and can take a mixed word as the reset falls, but s_axil_rvalid falls with it, and the next read loads s_axil_rdata again before s_axil_rvalid rises."
 
 [[crossing]]
 scheme = "reset"

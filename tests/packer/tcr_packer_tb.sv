@@ -192,8 +192,10 @@ module tcr_packer_tb;
   logic held_user;
   logic done_1 = 1'b0;
   logic done_2 = 1'b0;
+  logic done_3 = 1'b0;
   logic failed_1 = 1'b0;
   logic failed_2 = 1'b0;
+  logic failed_3 = 1'b0;
   logic frame_event_before = 1'b0;
   logic failed_event_before = 1'b0;
   logic pending_expected = 1'b0;
@@ -211,8 +213,8 @@ module tcr_packer_tb;
       end
       check(slot_free == (stored < 2), $sformatf("slot_free %0d with %0d frames stored", slot_free, stored));
       check(pending == pending_expected, "pending does not follow the frame store");
-      check(frame_event == (done_1 | done_2), "frame_event is not two cycles after the last beat");
-      check(failed_event == (failed_1 | failed_2), "failed_event is not two cycles after a failed frame");
+      check(frame_event == (done_2 | done_3), "frame_event is not the second and third cycles after the last beat");
+      check(failed_event == (failed_2 | failed_3), "failed_event is not the second and third cycles after a failed frame");
       if (stored == 2) both_full_cycles++;
       if (tvalid && !tready) stalled_beats++;
 
@@ -256,8 +258,10 @@ module tcr_packer_tb;
     pending_expected = (stored > 0);
     if (frame_end) stored++;
     if (done) stored--;
+    done_3   = done_2;
     done_2   = done_1;
     done_1   = done;
+    failed_3 = failed_2;
     failed_2 = failed_1;
     failed_1 = failed;
   end
@@ -269,8 +273,10 @@ module tcr_packer_tb;
     held             = 1'b0;
     done_1           = 1'b0;
     done_2           = 1'b0;
+    done_3           = 1'b0;
     failed_1         = 1'b0;
     failed_2         = 1'b0;
+    failed_3         = 1'b0;
     pending_expected = 1'b0;
   endtask
 

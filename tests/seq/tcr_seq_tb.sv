@@ -564,7 +564,8 @@ module tcr_seq_tb;
       sym_valid = 1'b0;
     end
     if (counted) begin
-      // A drop shows as drop_event in the cycle after the last symbol.
+      // A drop shows as drop_event three cycles after the last symbol.
+      repeat (2) @(negedge clk);
       was_dropped[seq] = drop_event;
       if (drop_event) begin
         drops_seen++;
@@ -572,8 +573,10 @@ module tcr_seq_tb;
         started.push_back(seq);
       end
       completed++;
+      repeat (32 * SYMBOL_GAP - 2) @(negedge clk);
+    end else begin
+      repeat (32 * SYMBOL_GAP) @(negedge clk);
     end
-    repeat (32 * SYMBOL_GAP) @(negedge clk);
   endtask
 
   task automatic settle();
