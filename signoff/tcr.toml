@@ -125,6 +125,19 @@ top = "tcr_tb"
 files = ["tb/tcr_tb.sv"]
 plusargs = ["+test=stream +case=codechg", "+test=stream +case=n256", "+test=stream +case=carrier"]
 
+# The port bench's directed runs: the first codeword after acquisition at 180 degrees, a sample
+# reset in mid-codeword, and a carrier phase step between the first two pilots.
+[[extra_bench]]
+top = "tb_ports"
+files = ["tests/ports/tb_ports.sv"]
+plusargs = ["+test=first +case=tests/cases/ports/first_n128", "+test=first +case=tests/cases/ports/first_n256",
+            "+test=first +case=tests/cases/ports/first_n512",
+            "+test=sample_reset +case=tests/cases/ports/sample_reset_n128 +reset_codeword=4",
+            "+test=sample_reset +case=tests/cases/ports/sample_reset_n256 +reset_codeword=4",
+            "+test=sample_reset +case=tests/cases/ports/sample_reset_loss10 +reset_codeword=4",
+            "+test=step +case=tests/cases/ports/step180_n256 +decode_from=5",
+            "+test=step +case=tests/cases/ports/step169_n128 +decode_from=5"]
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
