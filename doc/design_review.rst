@@ -655,3 +655,57 @@ repair (0.594 ns). A new enable buffer now takes a source driven by a buffer of 
 (commit 4854313); trial-E5 on back-22's round-1 database ends at +0.0005 ns, with the worst
 endpoint left on another leaf of the loaded net, which is no margin. Q5 stays open until a
 full run shows the enable's budget with room to spare.
+
+Loop review
+-----------
+
+The loop's change that derotates points instead of samples, discards the points in flight at
+an update and waits for its corrections, folds the carrier frequency and takes a frequency
+gain of 1/4 at the second detection (doc/loop.rst) was reviewed by a reviewer who had not
+written it, from the requirements, the plan, the loop notes and the RTL. The reviewer ran the
+loop bench and a bench of their own (deepest history read at every update, samples four
+cycles apart after each update, a resync or lost samples during the wait, code changes while
+locked, streams at ±300 ppm) and found no fault in the discard, wind-back and catch-up logic.
+The deepest history read was 17 of 24 entries. The update engine is busy 41 cycles (38 at a
+first detection), and the first codeword symbol comes 62 to 65 cycles after the decision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - n = 512, Eb/N0 4 dB, sample rate 300 ppm off, reset LOOP 0x4221. A first detection
+       corrects the timing position but not the rate, and the rate integrator gains 1/16 a
+       block, so the sampling point drifts about 0.16 symbol a block. 23 of 56 locked
+       codewords (+300 ppm) and 28 of 47 (-300 ppm) had more than 13% of hard decisions
+       wrong, mostly the first eight after lock, and one run lost lock. With LOOP 0x2221
+       (TIMING_KI 2) 3 of 60 and 2 of 55. At 50 ppm, and at n = 128, none.
+     - high
+     - None yet: the timing loop and its reset gains are those of release 1.2, and a new
+       reset value of LOOP is a change of the register map. The row ``loop_timing_rate`` of
+       signoff/pending holds it.
+     - reviewer's bench only; no project bench runs ±300 ppm
+   * - L2
+     - Locked at n = 128 with a carrier offset of 1.1e-3 cycle a symbol, CTRL.CODE changed to
+       n = 512. The update at the next pilot folds 9,905 into -5,607, one cycle a block away,
+       and the loop stays locked there with 230 to 259 of 512 decisions wrong in every later
+       codeword.
+     - medium
+     - The loop notes state the acquisition range for each code, and that a code change
+       while locked to a code whose range does not hold the offset locks the loop one cycle a
+       block away. Dropping lock there instead is not built. The row ``loop_code_change`` of
+       signoff/pending holds it.
+     - reviewer's bench only
+   * - L3
+     - A flywheel codeword (a miss while locked) with samples four cycles apart raises
+       ``cw_start`` 3 cycles before the first ``sym_valid`` (14 of 300 flywheel starts), where
+       the loop notes said at least four.
+     - low
+     - The loop notes give at least three cycles. The sequencer needs only that ``cw_start``
+       comes first.
+     - reviewer's bench

@@ -205,7 +205,9 @@ Acquisition changes the gains twice:
 
 The loop acquires carrier offsets below half a cycle a pilot block, 1/(2(n + 32)) cycle a
 symbol (9.2e-4 at n = 512). A larger offset can lock it one cycle a block away, where no
-codeword decodes.
+codeword decodes. A code change
+while locked does the same when the new code's range does not hold the offset, since the next
+update folds the frequency for the new code.
 
 We chose the gain of 1/4 at the second detection from a simulation of the carrier recursion
 (phase and frequency PI on the wrapped phase error, the fold, and the 2n stand-in for the
@@ -284,10 +286,11 @@ the correlator's soft history, where it stays, because the next pilot decision i
 160 symbols away and a restart waits for 37 centre points. A flywheel codeword starts no
 update and drops nothing.
 
-``cw_start`` is raised two cycles after the decision, and at least four cycles before the
-first ``sym_valid``. After an update the first ``sym_valid`` comes about 65 cycles after the
-decision, and the symbols then come every eight cycles until the interpolator has caught up. When a codeword is still open at a new start or at a resync, ``cw_abort`` is
-raised for one cycle, one cycle before the ``cw_start`` that replaces it. The codeword length
+``cw_start`` is raised two cycles after the decision, and at least three cycles before the
+first ``sym_valid``. After an update the first ``sym_valid`` comes 62 to 65 cycles after the
+decision, and the symbols then come every eight cycles until the interpolator has caught up.
+When a codeword is still open at a new start or at a resync, ``cw_abort`` is raised for one
+cycle, one cycle before the ``cw_start`` that replaces it. The codeword length
 comes from the code copied at its start. No codeword starts while ``enable`` is 0, and one that
 has started runs to its end.
 
