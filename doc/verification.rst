@@ -315,7 +315,7 @@ Port bench
 ----------
 
 ``tests/ports/run.sh`` builds the whole block with the RTL files of ``design.json`` and the models
-in ``tb/models`` and runs ``tests/ports/tb_ports.sv`` on eight noise-free cases. The cases are in
+in ``tb/models`` and makes ten runs of ``tests/ports/tb_ports.sv`` on eight noise-free cases. The cases are in
 ``tests/cases/ports`` and are written by ``model/make_port_cases.py``. The bench programs the
 case's CTRL, CAPS, LLR and SYNC over the register bus, plays the samples at every ``clk_sample``
 edge with ``m_axis_tready`` held at 1, and matches every frame's data beats against the
@@ -326,8 +326,9 @@ information bits of every codeword sent. The checks below hold in every run:
 * CODE is the code sent and bit 15 is 0, and
 * a frame with DECODED at 1 carries the bits of a codeword that was sent.
 
-No run excuses its first frame. The build and all eight runs take under a minute, four runs at
-a time.
+No run excuses its first frame. The build and all ten runs take about 15 s, four runs at a
+time. The bench can stop ``clk_core`` and ``clk_reg`` together, both low, while the samples
+go on.
 
 =======================  ==========================================================================
 run                      what it sends and checks
@@ -356,6 +357,19 @@ step180_n256             CTRL 0x3, CAPS 0x22, a carrier offset of -1.5e-4 cycle 
                          codeword. The bound is wider than the phase detector's dead zone and far
                          below the whole cycle a block that the detector cannot see.
 step169_n128             As above at n = 128 with CTRL 0x1 and a step of 168.7° (-1,258 ± 1,638).
+pause_n128               The first_n128 case with both core clocks stopped for 8 sample periods from
+                         60 samples after the first pilot symbol, so the first detection falls in
+                         the pause or just after it. The FIFO's backlog then reaches the loop at
+                         four-cycle spacing while the update engine holds the interpolator, which
+                         reads the history's deepest entries. The frames are checked as in
+                         first_n128, and SAMPLE_DROPS.SAMPLES must be 0.
+overflow_n128            The first_n128 case with two overflows in its idle samples. In each, 3
+                         samples are taken with the core running, the FIFO is left to empty, both
+                         core clocks stop, and 24 samples are presented. SAMPLE_DROPS.SAMPLES must
+                         be 8 after the first and 16 after the second. The write pointer is then
+                         3 and 22, where a full FIFO's Gray pointer differs in bit 1 alone from
+                         the pointer three or one writes earlier. The receiver must then acquire
+                         and decode as in first_n128.
 =======================  ==========================================================================
 
 Each check was seen to fail once. The status, payload, lock, interrupt, FREQUENCY and decode
@@ -363,7 +377,10 @@ checks fail on a loop that applies its first corrections after the codeword has 
 its symbol count across a sample reset and takes a half-cycle phase step as frequency. The
 others (frame count, PHASE range, CODE, bit 15, the stream rules, lock before the reset and at
 the end, the IRQ clear, SAMPLES, SENT and the frame order) failed in a throwaway copy of the
-bench with each expectation inverted.
+bench with each expectation inverted. The pause and overflow runs fail on the mutants they
+were written for (see `Mutants`_). A pause of 20 sample periods loses 7 samples and fails
+pause_n128 on SAMPLES and on the frames, and 70 samples a round fail the overflow run's
+check that 37 symbols are left for the refill ahead of the first pilot block.
 
 Requests that meet
 ------------------
@@ -494,34 +511,28 @@ the mutant written in by hand, as listed below.
 Sign-off figures
 ~~~~~~~~~~~~~~~~
 
-The figures come from the sign-off command 1.6d, each run once with the default draw and once
-with ``--seed 2``. ``--only design,bench,coverage`` and ``--only mutants`` on
-``signoff/tcr.toml`` count both bench entries. A release takes the main bench alone and
-accepts no ``--only``, so its mutant figures come from ``--only mutants`` on a copy of
-``signoff/tcr.toml`` without the second entry. The first column is the bench before
-lane_phase and stoprule joined the main bench and before reads were taken in the cycle RVALID
-rises, the second the bench as it is now.
+The figures come from the sign-off command 1.6d on the RTL with the reworked carrier and timing
+loop, sample FIFO and reset crossings, with the default draw. ``--only mutants`` on
+``signoff/tcr.toml`` counts the main bench and both extra bench entries (the second testbench
+entry and the port bench), and the command also reports the share that the main bench alone
+catches, which is what binds at a release. The ``--seed 2`` draw, the coverage and the bench
+check were not run again on this RTL.
 
-=======================================  ==================  ==================  ============
-check                                    before              now                 bar
-=======================================  ==================  ==================  ============
-design                                   pass                pass
-bench                                    12 of 12 runs pass  12 of 12 runs pass
-coverage, lines                          99.3 %              99.3 % (1,771)      90 %
-coverage, branches                       98.5 %              98.5 % (958)        90 %
-mutants, main bench, all modules         26 of 30            26 of 30            26 of 30
-mutants, main bench, control logic       18 of 20            18 of 20            14 of 20
-mutants, main bench, all, seed 2         24 of 30            26 of 30            26 of 30
-mutants, main bench, control, seed 2     20 of 20            20 of 20            14 of 20
-mutants, both entries, all modules       26 of 30            26 of 30
-mutants, both entries, control logic     18 of 20            18 of 20
-mutants, both entries, all, seed 2       26 of 30            26 of 30
-mutants, both entries, control, seed 2   20 of 20            20 of 20
-=======================================  ==================  ==================  ============
+=======================================  ==================  ============
+check                                    result              bar
+=======================================  ==================  ============
+mutants, all benches, all modules        26 of 30 (86.7 %)   26 of 30
+mutants, all benches, control logic      19 of 20 (95 %)     14 of 20
+mutants, main bench, all modules         24 of 30 (80 %)     26 of 30
+mutants, main bench, control logic       19 of 20 (95 %)     14 of 20
+=======================================  ==================  ============
 
-The bar of 26 of 30 is now met by the main bench alone on both draws, with no mutant to
-spare. The coverage figures are the same for the main bench alone. The survivors are those
-of the table below, and the second entry catches none of them.
+Three mutants were proved equivalent and one was set aside as a scan-mode change. With all
+benches the bar is met with no mutant to spare. The main bench alone misses the two mutants
+that only the port bench catches, so a release, which takes the main bench alone, does not
+meet the bar of 26. The one survivor of the control draw is a lane's starting second minimum,
+which matters only when the first edge of a row has a magnitude of 31 or more while the
+previous row's second minimum is smaller.
 
 Mutants
 ~~~~~~~
@@ -552,7 +563,29 @@ change flag of lane position 6 in the      stoprule                   "PASS1_OK 
 stop rule (``--seed 2``)                                              and "ITER1 2, reference 3" on codeword 9
 RDATA loaded at every register cycle       registers                  "read of ID waiting for RREADY: RVALID
 (control draw)                                                        1, RDATA 00000035"
+interpolator history entry 17 loaded       pause_n128 (port bench)    "frame 0: status ff110800, expected SEQ
+from entry 20 (default draw)                                          0, PASS1_OK, PASS2_RUN, DECODED, ITER 1
+                                                                      and 1"
+FIFO Gray write pointer bit 1 stuck at     overflow_n128 (port        "SAMPLE_DROPS.SAMPLES 11 after overflow
+0 (default draw)                           bench)                     1 of 24 samples, 8 expected", and 22
+                                                                      against 16 after the second
 =========================================  =========================  =========================================
+
+The history mutant cuts entries 17 to 20 off the shift into a ring of four that never takes a
+new sample. In every other run the interpolator lags the newest sample by at most 16 entries,
+so it never reads them. The pause run stops the core clocks at the first detection, and the
+FIFO's backlog then arrives at four-cycle spacing while the update engine holds the
+interpolator. The first points of codeword 0 are then made from entries 17 and 18, and the
+first codeword is not decoded. Pauses of 6 to 10 sample periods from 56 to 64 samples after
+the first pilot symbol catch it at all three lengths, and a pause at a tracked pilot does
+not, because the loop's timing correction there is small.
+
+The FIFO mutant makes the read side see the write pointer one or three writes out in some
+states, so it reads a sample a little early or a little late. Reads are at least four core
+cycles apart and samples come every five, so it never reads an entry before it is written,
+and no run at the normal rates sees a difference. The write side compares the same faulty
+pointer with the read pointer to find the FIFO full. From a write pointer that ends in
+binary 11 or 10 it finds it full three or one writes early, which only an overflow shows.
 
 The Booth mutant changes the weights that end in binary 10 by +2 and those that end in 11 by
 -1, so a constant changes only at a mu whose weight set gains in total. The registers case
@@ -568,7 +601,10 @@ The stop-rule codewords were found by a search with the reference model over ran
 inverted symbols at LLRs of ±1 and ±2. About one decode in 20,000 reaches an iteration with
 every parity even and a decision changing, all in one lane position.
 
-Four survivors remain on each draw:
+Four survivors remain on the default draw, the first four rows below. The other three rows
+are survivors of the ``--seed 2`` draw on the RTL before the loop, FIFO and reset rework,
+which was not run again. The pause run now reads the history down to entry 18, which may
+catch the history mutant of that draw.
 
 ==========================================  ==================================================
 survivor                                    why no test sees it
@@ -609,11 +645,6 @@ the wrong neighbour (``--seed 2``)          a large timing step at a first detec
                                             first symbols of the codeword that follows, which
                                             the bench cannot predict
 ==========================================  ==================================================
-
-The two survivors of the control draw are a lane's starting second minimum, which matters
-only when the first edge of a row has a magnitude of 31 or more while the previous row's
-second minimum is smaller, and the carrier frequency shift, which a loop at the dead zone of
-its phase detector hides.
 
 What the bench does not cover
 -----------------------------

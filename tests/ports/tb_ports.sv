@@ -27,14 +27,18 @@ module tb_ports;
   logic clk_core = 1'b0;
   logic clk_reg = 1'b0;
   logic clk_sample = 1'b0;
+  bit core_clocks_on = 1'b1;
   longint core_cycle = 0;
 
+  // clk_core and clk_reg stop together, low, and keep their alignment.
   initial begin
     fork
       forever begin
         #(CORE_PERIOD / 2.0);
-        clk_core = 1'b1;
-        clk_reg = ~clk_reg;
+        if (core_clocks_on) begin
+          clk_core = 1'b1;
+          clk_reg = ~clk_reg;
+        end
         #(CORE_PERIOD / 2.0);
         clk_core = 1'b0;
       end
@@ -197,11 +201,12 @@ module tb_ports;
   // SAMPLE SOURCE
   // The transmitter never stops, so samples presented during a sample reset are lost.
   int sample_index = 0;
+  int sample_limit = SAMPLE_LIMIT;      // samples presented up to this index only
   bit stream_on = 1'b0;
 
   always @(posedge clk_sample) begin
     if (smp_valid) sample_index++;
-    smp_valid <= stream_on && sample_index < sample_count;
+    smp_valid <= stream_on && sample_index < sample_count && sample_index < sample_limit;
     smp_data <= samples[sample_index][23:0];
   end
 
@@ -394,11 +399,15 @@ module tb_ports;
   // Every frame must pass at once and carry the sent bits, the first included. CTRL has ET_EN
   // at 0, so both passes run to the caps.
   task automatic test_first();
-    int cap1;
-    int cap2;
     configure();
     stream_on = 1'b1;
     drain();
+    check_acquired();
+  endtask
+
+  function automatic void check_acquired();
+    int cap1;
+    int cap2;
     check_every_frame();
     cap1 = (case_caps & 15) == 0 ? 1 : case_caps & 15;
     cap2 = (case_caps >> 4 & 15) == 0 ? 1 : case_caps >> 4 & 15;
@@ -417,7 +426,7 @@ module tb_ports;
       if (phase > 32 || phase < -32) fail($sformatf("frame %0d: PHASE %0d beyond 45 degrees", f, phase));
       if (frame_codeword[f] != f) fail($sformatf("frame %0d carries the bits of codeword %0d", f, frame_codeword[f]));
     end
-  endtask
+  endfunction
 
   // SAMPLE RESET IN MID-CODEWORD
   // The reset falls 7.5 ns before a sample edge, when the FIFO is empty, and rises 10 ns after
@@ -499,6 +508,70 @@ module tb_ports;
     for (int k = decode_from; k < codeword_count; k++) expect_decoded(k);
   endtask
 
+  // CORE CLOCK PAUSE
+  task automatic stop_core_clocks();
+    @(negedge clk_reg);
+    core_clocks_on = 1'b0;
+  endtask
+
+  // Both core clocks stop at the first pilot detection while samples keep coming. After the
+  // pause the FIFO's backlog reaches the loop at the closest spacing, four core cycles, while
+  // the loop update holds the interpolator, so its history fills to the deepest entries. A pause
+  // shorter than the FIFO loses no sample, and the run must go on exactly as the first run.
+  task automatic test_pause(input int offset, input int length);
+    logic [31:0] value;
+    configure();
+    stream_on = 1'b1;
+    wait_sample(pilot_sample[0] + offset);
+    stop_core_clocks();
+    repeat (length) @(posedge clk_sample);
+    core_clocks_on = 1'b1;
+    note($sformatf("core clocks stopped for %0d samples from sample %0d", length, pilot_sample[0] + offset));
+    drain();
+    check_acquired();
+    read_register(REG_SAMPLE_DROPS, value);
+    if (value[15:0] != 16'd0) fail($sformatf("SAMPLE_DROPS.SAMPLES %0d after a pause of %0d samples", value[15:0],
+                                             length));
+  endtask
+
+  // FIFO OVERFLOW
+  // With both core clocks stopped and the FIFO empty, the FIFO takes 16 of the samples presented
+  // and drops the rest. The rounds start from write pointers 3 and 22, where the Gray pointer
+  // of a full FIFO differs in bit 1 alone from the one three or one writes earlier. The rounds
+  // use idle samples ahead of the first pilot, and the run then acquires as the first run does.
+  task automatic test_overflow(input int presented);
+    logic [31:0] value;
+    int expected;
+    configure();
+    stream_on = 1'b1;
+    expected = 0;
+    for (int round = 0; round < 2; round++) begin
+      sample_limit = sample_index + 3;
+      wait_sample(sample_limit);
+      repeat (50) @(posedge clk_sample);
+
+      stop_core_clocks();
+      sample_limit = sample_index + presented;
+      wait_sample(sample_limit);
+      repeat (4) @(posedge clk_sample);
+      core_clocks_on = 1'b1;
+      expected = expected + presented - 16;
+
+      repeat (8) @(posedge clk_reg);
+      read_register(REG_SAMPLE_DROPS, value);
+      if (int'(value[15:0]) != expected) begin
+        fail($sformatf("SAMPLE_DROPS.SAMPLES %0d after overflow %0d of %0d samples, %0d expected", value[15:0],
+                       round + 1, presented, expected));
+      end
+    end
+    if (sample_index + 2 * 37 >= pilot_sample[0] + 64) begin
+      fail("no refill of 37 symbols between the overflow and the first pilot");
+    end
+    sample_limit = SAMPLE_LIMIT;
+    drain();
+    check_acquired();
+  endtask
+
   // MAIN
   initial begin
     string test_name;
@@ -521,6 +594,19 @@ module tb_ports;
         value = 5;
         void'($value$plusargs("decode_from=%d", value));
         test_step(value);
+      end
+      "pause": begin
+        int length;
+        value = 60;
+        length = 8;
+        void'($value$plusargs("pause_offset=%d", value));
+        void'($value$plusargs("pause_length=%d", length));
+        test_pause(value, length);
+      end
+      "overflow": begin
+        value = 24;
+        void'($value$plusargs("presented=%d", value));
+        test_overflow(value);
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
