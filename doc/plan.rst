@@ -803,53 +803,55 @@ commit ``b6c233a``) gave 60,427 cells at 16 lanes and 51,547 at 8, so ``LANES`` 
 iteration caps are the halved ones: 4 + 4, 3 + 3 and 2 + 2. The loop was then rebuilt around
 time-shared multipliers.
 
-The RTL frozen at commit ``cef86a0`` synthesizes to 44,938 logic cells at 8 lanes, 28% over the
+The RTL frozen at commit ``cef86a0`` synthesized to 44,938 logic cells at 8 lanes, 28% over the
 estimate. The counts are those of the full design as specified here, and no function has been
 removed to lower them. The first plan's figures were too low, so the planned size of each unit
-is corrected to its synthesized count:
+is corrected to its synthesized count. The mends of four faults at the ports (section `RTL
+freeze`_) brought the design to 47,440 cells in run ``back-23``, mostly in the loop, whose
+interpolator now keeps 24 raw samples. The notes count the cells at the freeze.
 
-========================  ==========  ===========  ============================================
-unit                      first plan  synthesized  what the first figure did not count
-========================  ==========  ===========  ============================================
-input FIFO                1,000       1,267        A clock gate for each of the 16 entries, the
-                                                   16-bit drop counter with its Gray copy, and
-                                                   three reset synchronizers.
-carrier and timing loop   9,000       11,857       The correlator (3,337) holds a 63-point soft
-                                                   history and a timing correlation beside the
-                                                   pilot correlation. The cubic interpolator
-                                                   (3,359) has an 8-sample history, weight
-                                                   tables and the timing NCO. The loop update
-                                                   (2,458) is a serial CORDIC, a divider and
-                                                   both PI filters. The carrier NCO, sine table
-                                                   and derotator take 1,779, and lock, framing
-                                                   and the held settings 924.
-LLR scaling               1,000       2,859        Two lanes, because the pass-1 load takes two
-                                                   symbols a cycle. Each 16 x 8 product is
-                                                   split into two 16 x 4 products and staged
-                                                   three deep for 80 MHz.
-decoder                   13,000      14,116       The first figure was for 16 lanes. Eight
-                          (16 lanes)  (8 lanes)    lanes take 6,592, the write rotator,
-                                                   diagonal hold buffer and clamp 3,061, the
-                                                   scoreboard, stop rule, host and bank ports
-                                                   2,311, the read rotator and both schedules
-                                                   1,106, and the pin and capture registers of
-                                                   PB0 to PB3, CB0 and CB1 1,046.
-re-estimator              5,000       9,019        Six 16 x 7 multipliers, which give four
-                                                   products a cycle in the correlation and
-                                                   I c + Q s in the re-derotation. The 32-bit
-                                                   accumulators and their 32-bit shifters also
-                                                   run both CORDICs. There are 487 operand,
-                                                   product and pipeline registers.
-packer and register file  4,000       3,638        Packer 2,568 and register file 1,070, within
-                                                   the first figure.
-sequencer                 none        1,255        Descriptors, load and output addressing,
-                                                   shared port multiplexers.
-symbol buffers            none        903          Pin and capture registers of SB0 and SB1,
-                                                   port multiplexers.
-reset synchronizers       none        24           Two synchronizers and the top level's
-                                                   command edge detector.
-total                     33,000      44,938
-========================  ==========  ===========  ============================================
+========================  ==========   ======== ===========  ============================================
+unit                      first plan   back-23  at freeze    what the first figure did not count
+========================  ==========   ======== ===========  ============================================
+input FIFO                1,000        1,252    1,267        A clock gate for each of the 16 entries, the
+                                                             16-bit drop counter with its Gray copy, and
+                                                             three reset synchronizers.
+carrier and timing loop   9,000        14,139   11,857       The correlator (3,337) holds a 63-point soft
+                                                             history and a timing correlation beside the
+                                                             pilot correlation. The cubic interpolator
+                                                             (3,359) has an 8-sample history, weight
+                                                             tables and the timing NCO. The loop update
+                                                             (2,458) is a serial CORDIC, a divider and
+                                                             both PI filters. The carrier NCO, sine table
+                                                             and derotator take 1,779, and lock, framing
+                                                             and the held settings 924.
+LLR scaling               1,000        2,870    2,859        Two lanes, because the pass-1 load takes two
+                                                             symbols a cycle. Each 16 x 8 product is
+                                                             split into two 16 x 4 products and staged
+                                                             three deep for 80 MHz.
+decoder                   13,000       14,093   14,116       The first figure was for 16 lanes. Eight
+                          (16 lanes)            (8 lanes)    lanes take 6,592, the write rotator,
+                                                             diagonal hold buffer and clamp 3,061, the
+                                                             scoreboard, stop rule, host and bank ports
+                                                             2,311, the read rotator and both schedules
+                                                             1,106, and the pin and capture registers of
+                                                             PB0 to PB3, CB0 and CB1 1,046.
+re-estimator              5,000        8,987    9,019        Six 16 x 7 multipliers, which give four
+                                                             products a cycle in the correlation and
+                                                             I c + Q s in the re-derotation. The 32-bit
+                                                             accumulators and their 32-bit shifters also
+                                                             run both CORDICs. There are 487 operand,
+                                                             product and pipeline registers.
+packer and register file  4,000        3,874    3,638        Packer 2,568 and register file 1,070, within
+                                                             the first figure.
+sequencer                 none         1,298    1,255        Descriptors, load and output addressing,
+                                                             shared port multiplexers.
+symbol buffers            none         903      903          Pin and capture registers of SB0 and SB1,
+                                                             port multiplexers.
+reset synchronizers       none         24       24           Two synchronizers and the top level's
+                                                             command edge detector.
+total                     33,000       47,440   44,938
+========================  ==========   ======== ===========  ============================================
 
 Three causes run through several units.
 
@@ -893,3 +895,11 @@ core      2,592.10    1,727.20     4,477,075
 The core holds 342,554 um² of cells at synthesis and 1,713,352 um² of macros (45.9%, floorplan
 of run back-2). A later change of the RTL needs a reason from a report, a review finding or a
 failing test, and is recorded in runs/.
+
+The RTL of run ``back-23`` (commit ``796ad2b``) changes the frozen one for four faults that
+failing tests showed at the ports: the first symbols of a codeword took the carrier phase from
+before their pilot's detection, a sample reset left the receiver on a symbol grid slipped by
+the lost samples, a carrier phase step near 180° left the loop locked one cycle a pilot block
+off, and a core reset could corrupt the sample drop count (runs/2026-12-25-port-faults.rst).
+In the same outline its 362,157 um² of cells and the macros fill 46.4% of the core at the
+floorplan.
