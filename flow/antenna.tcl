@@ -71,6 +71,35 @@ while {$antennas && $rounds < 4} {
   puts $report "round $rounds: antenna violations $antennas"
 }
 
+# MARKERS LEFT
+# The last route can end with a marker that its iterations did not clear: a met3 spacing between a signal
+# net and SB1's obstruction in run back-23. The nets that the markers name lose their wires and are routed
+# again, twice at most. A trunk net among them goes to a trunk session of its own, as a repaired one does.
+set tries 0
+while {[drc_marker_count $build_dir/5_route.drc] && !$antennas && $tries < 2} {
+  incr tries
+  set block [ord::get_db_block]
+  set clocks [trunk_net_clocks]
+  set names [drc_nets $build_dir/5_route.drc]
+  set trunk_session 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    if {[dict exists $clocks $name] && [odb::dbBoolProperty_find $net trunk_with_other_nets] eq "NULL"} { set trunk_session 1 }
+  }
+  puts "antenna stage: markers left on [join $names { }], their wires removed"
+  puts $report "markers left on [llength $names] nets, their wires removed and routed again"
+  if {$trunk_session} {
+    close $report
+    write_db $retry_db.next
+    exit 3
+  }
+  route_with_trunks_held $retry_db.next $build_dir/5_route.drc -verbose 1
+  set antennas [check_antennas]
+  puts $report "after the route of those nets: antenna violations $antennas"
+}
+
 set markers [drc_marker_count $build_dir/5_route.drc]
 puts $report "router markers $markers"
 set opens [check_opens $build_dir/5_route.opens]
