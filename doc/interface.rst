@@ -174,8 +174,9 @@ and PHASE are those after all three resets with the core running.
   SYNC bits [7:6] read as 0.
 * **IRQ_STATUS**. LOCK is set at every change of STATUS.LOCKED. FRAME is set, and
   FRAME_COUNT.SENT counts the frame, at the first clk_reg edge that comes two or more core
-  cycles after the core edge that accepts the frame's last beat. Writing 1 clears a bit. ``irq_lock`` is LOCK and IRQ_ENABLE.LOCK, ``irq_frame``
-  likewise, each registered one ``clk_reg`` cycle behind IRQ_STATUS.
+  cycles after the core edge that accepts the frame's last beat. Writing 1 clears a bit.
+  ``irq_lock`` is LOCK and IRQ_ENABLE.LOCK, ``irq_frame`` likewise, each registered one
+  ``clk_reg`` cycle behind IRQ_STATUS.
 * **STATUS**. LOCKED is the loop's lock state. CORE_RESET is 1 while the core is in reset.
   BUSY is 1 while a completed codeword waits for the decoder or is in it, until its frame is
   in the frame store, and FRAME_PENDING while the frame store holds a frame not yet sent in
@@ -272,12 +273,13 @@ reset alone        effect
                    unrecorded. After release the receiver searches for the pilot, and SEQ
                    restarts at 0.
 ``reg_rst_n``      The registers return to their reset values, IRQ_STATUS is cleared and both
-                   interrupts are low. STATUS and PHASE keep showing the core's state. The AXI4-Lite ready signals are 0 during the reset, and
-                   ``s_axil_bvalid`` and ``s_axil_rvalid`` fall at the assertion, so a response
-                   that was waiting is withdrawn and the master must abandon that transfer.
-                   The core keeps running. A codeword that has started keeps its copied
-                   configuration, and the next codeword takes the reset values. Frame, drop
-                   and lock events during the reset are not recorded.
+                   interrupts are low. STATUS and PHASE keep showing the core's state. The
+                   AXI4-Lite ready signals are 0 during the reset, and ``s_axil_bvalid`` and
+                   ``s_axil_rvalid`` fall at the assertion, so a response that was waiting is
+                   withdrawn and the master must abandon that transfer. The core keeps
+                   running. A codeword that has started keeps its copied configuration, and
+                   the next codeword takes the reset values. Frame, drop and lock events
+                   during the reset are not recorded.
 ``sample_rst_n``   The FIFO's pointers are cleared on both sides and SAMPLE_DROPS.SAMPLES is
                    cleared. Samples presented during the reset are neither taken nor counted.
                    The loop abandons the codeword in progress, drops lock (IRQ_STATUS.LOCK is

@@ -83,8 +83,8 @@ it back by one, and each point issued moves it on by one plus the rate word. A p
 when it lies more than one sample in the past, so the four samples around it are in the
 history. Its integer part selects the samples a, b, c, d (b and c either side of the point),
 and the top 6 fraction bits are mu. The sample is registered once before it enters the
-history, so that the history and the NCO count the same samples in the same cycle. The cubic Lagrange interpolator is computed
-as a weighted sum:
+history, so that the history and the NCO count the same samples in the same cycle. The cubic
+Lagrange interpolator is computed as a weighted sum:
 
 .. code-block:: text
 
@@ -146,8 +146,8 @@ which is within 12% of ``|C|`` at any carrier phase. A full pilot block at the n
 gives M of about 125. ``SYNC.THRESHOLD`` is in units of 4, so a point passes when
 M ≥ 4 THRESHOLD.
 
-We chose max + min/2 over the sum of the two magnitudes because the latter reads up to 41% high at 45° and so
-doubles the false alarm rate on data at the same miss rate.
+We chose max + min/2 over the sum of the two magnitudes because the latter reads up to 41% high
+at 45° and so doubles the false alarm rate on data at the same miss rate.
 
 Errors and loop filters
 -----------------------
@@ -343,9 +343,9 @@ Eb/N0 4 dB, resync at sample 4,000  512     2nd block  7.0%         relocked at 
 Every stream has a random carrier phase and a clock offset of 20 to 50 ppm. The limits in the
 bench are 0 errors for the clean stream and 13% (15% at n = 128) for the others. The
 earlier fixed-point design (Farrow interpolator, 12-bit derotated samples) gave 0, 310, 198,
-73 and 164 errors on the same streams, in the order of the table. The FIFO bench checks a steady stream, overflow with a slow core clock, and a core
-reset and a sample reset each alone in mid-stream, with every sample numbered so that a stale
-or repeated entry shows.
+73 and 164 errors on the same streams, in the order of the table. The FIFO bench checks a steady
+stream, overflow with a slow core clock, and a core reset and a sample reset each alone in
+mid-stream, with every sample numbered so that a stale or repeated entry shows.
 
 The FIFO bench also lets ``core_rst_n`` fall 0.3, 0.8, 2.5, 12, 31 and 55 ns before a sample
 edge with SAMPLE_DROPS.SAMPLES at 255 and a sample at every edge. Every sample from that edge
