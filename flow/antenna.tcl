@@ -72,15 +72,24 @@ while {$antennas && $rounds < 4} {
 }
 
 # MARKERS LEFT
-# The last route can end with a marker that its iterations did not clear: a met3 spacing between a signal
-# net and SB1's obstruction in run back-23. The nets that the markers name lose their wires and are routed
-# again, twice at most. A trunk net among them goes to a trunk session of its own, as a repaired one does.
+# The last route can end with a marker that its iterations did not clear: a met3 spacing at SB1's pin
+# addr1[6] between its net and the macro's obstruction in run back-23, which the same net routed alone
+# again met twice. The nets that the markers name lose their wires and are routed again, and at the second
+# try so do the nets with a pin within 10 um of a marker, which give the router other ways into the pins;
+# held trunk nets among those stay. A trunk net that a marker names goes to a trunk session of its own, as a
+# repaired one does.
 set tries 0
 while {[drc_marker_count $build_dir/5_route.drc] && !$antennas && $tries < 2} {
   incr tries
   set block [ord::get_db_block]
   set clocks [trunk_net_clocks]
   set names [drc_nets $build_dir/5_route.drc]
+  if {$tries == 2} {
+    foreach name [nets_near_markers $build_dir/5_route.drc 10.0] {
+      if {[dict exists $clocks $name] && [odb::dbBoolProperty_find [$block findNet $name] trunk_with_other_nets] eq "NULL"} continue
+      if {$name ni $names} { lappend names $name }
+    }
+  }
   set trunk_session 0
   foreach name $names {
     set net [$block findNet $name]
@@ -88,7 +97,7 @@ while {[drc_marker_count $build_dir/5_route.drc] && !$antennas && $tries < 2} {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     if {[dict exists $clocks $name] && [odb::dbBoolProperty_find $net trunk_with_other_nets] eq "NULL"} { set trunk_session 1 }
   }
-  puts "antenna stage: markers left on [join $names { }], their wires removed"
+  puts "antenna stage: try $tries at the markers left, wires removed from [join $names { }]"
   puts $report "markers left on [llength $names] nets, their wires removed and routed again"
   if {$trunk_session} {
     close $report

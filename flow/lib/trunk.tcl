@@ -581,6 +581,38 @@ proc drc_nets {file_name} {
   return $names
 }
 
+# Names of the signal nets with a pin within reach um of a marker's box in a router's marker file
+proc nets_near_markers {file_name reach} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set boxes {}
+  set file [open $file_name]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      lappend boxes [list [expr {($x0 - $reach) * $dbu}] [expr {($y0 - $reach) * $dbu}] [expr {($x1 + $reach) * $dbu}] [expr {($y1 + $reach) * $dbu}]]
+    }
+  }
+  close $file
+  set names {}
+  if {![llength $boxes]} { return $names }
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} continue
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+          if {[$net getName] ni $names} { lappend names [$net getName] }
+          break
+        }
+      }
+    }
+  }
+  return $names
+}
+
 # Names of the nets that share a marker with the given net in a router's marker file
 proc marker_partners {file_name name} {
   set partners {}
