@@ -62,9 +62,10 @@ Checks on every frame
 * **Noise-free cases.** A run given ``+clean`` declares that no channel decision is wrong.
   The first iteration then satisfies every check and changes no decision, so with
   ``ET_EN`` at 1 every frame must show ITER1 = 1, PASS1_OK, DECODED and no pass 2. Any
-  corrupted sample or symbol on the way to the decoder breaks this. The first frame of a
-  run is excused, because the loop's serial engine works out the first carrier correction
-  while the first symbols of that codeword already leave the loop.
+  corrupted sample or symbol on the way to the decoder breaks this. This bench excuses the
+  first frame of a run, which the loop's first carrier correction reached too late before the
+  loop waited for its corrections. The port bench checks the first frames (section *Port
+  bench*).
 * **Reference decoder.** A run given ``+flips`` sends chosen codeword symbols inverted, by
   negating their symbol-centre samples, in a noise-free case. The bench turns each
   codeword's symbol-centre samples by the phase of its own pilot block, as the loop does, and
@@ -76,8 +77,8 @@ Checks on every frame
   LLRs. PASS2_RUN, ITER2, DECODED and every payload bit of the last pass therefore follow too,
   whether or not the passes converge. The share of inverted symbols is 12 to 28 in 512,
   mostly near the largest that still converges at the 8-lane caps, where a small arithmetic
-  slip changes the iteration count or the outcome. The first frame is not compared, for the
-  reason given above. A run given ``+reference`` compares its frames the same way with the
+  slip changes the iteration count or the outcome. The first frame is not compared, as
+  above. A run given ``+reference`` compares its frames the same way with the
   case as sent, with no symbols inverted by the bench, and turns ``ET_EN`` on after the first
   frame has given the lane count.
 * **Lane count.** The bench reads the lane count from the first frame at the caps with
