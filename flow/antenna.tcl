@@ -73,11 +73,13 @@ while {$antennas && $rounds < 4} {
 
 # MARKERS LEFT
 # The last route can end with a marker that its iterations did not clear: a met3 spacing at SB1's pin
-# addr1[6] between its net and the macro's obstruction in run back-23, which the same net routed alone
-# again met twice. The nets that the markers name lose their wires and are routed again, and at the second
-# try so do the nets with a pin within 10 um of a marker, which give the router other ways into the pins;
-# held trunk nets among those stay. A trunk net that a marker names goes to a trunk session of its own, as a
-# repaired one does.
+# addr1[6] between its net and the macro's obstruction in runs back-23 and back-24, which the same net
+# routed alone again met twice, and again with its signal neighbours. The held trunk wire of a tap beside
+# the pin left the router no other way in: with that trunk net routed with the other nets, the marker went.
+# So the nets that the markers name lose their wires and are routed again, and at the second try so do the
+# nets with a pin within 10 um of a marker, a held trunk net among them going to the route of the other
+# nets, as one that the trunk route could not finish does. A trunk net that a marker names goes to a trunk
+# session of its own, as a repaired one does.
 set tries 0
 while {[drc_marker_count $build_dir/5_route.drc] && !$antennas && $tries < 2} {
   incr tries
@@ -86,7 +88,10 @@ while {[drc_marker_count $build_dir/5_route.drc] && !$antennas && $tries < 2} {
   set names [drc_nets $build_dir/5_route.drc]
   if {$tries == 2} {
     foreach name [nets_near_markers $build_dir/5_route.drc 10.0] {
-      if {[dict exists $clocks $name] && [odb::dbBoolProperty_find [$block findNet $name] trunk_with_other_nets] eq "NULL"} continue
+      set net [$block findNet $name]
+      if {[dict exists $clocks $name] && [odb::dbBoolProperty_find $net trunk_with_other_nets] eq "NULL"} {
+        odb::dbBoolProperty_create $net trunk_with_other_nets 1
+      }
       if {$name ni $names} { lappend names $name }
     }
   }
