@@ -6,194 +6,211 @@ One row a run of the flow on the full design. WNS and TNS are setup at the slow 
 corner, with ideal clocks up to scan stitching and propagated clocks after. Area is the standard-cell area without
 the macros. A dash means the stage did not produce the figure.
 
-=======  ===================  ===============  ========  ========  =========  ========  ===  ======  ==========
-run      RTL commit           stage            WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC  cells   area (um²)
-=======  ===================  ===============  ========  ========  =========  ========  ===  ======  ==========
-synth-1  b6c233a, 16 lanes    synthesis        -         -         -          -         -    60,427  450,822
-synth-1  b6c233a, 8 lanes     synthesis        -         -         -          -         -    51,547  381,528
-place-1  a8d379b, loop edits  placement        -0.317    -1.671    +0.075     -         -    46,738  431,062
-place-2  2846ac0              placement        +1.286    0         +0.038     -         -    45,027  420,822
-back-1   5374188              scan             +1.255    0         +0.075     -         -    44,940  -
-back-1   5374188              clock tree       -0.335    -276      +0.080     -         -    -       -
-back-1   5374188              global route     -1.118    -1,120    -0.075     49        -    -       -
-back-1   5374188              detailed route   -         -         -          -         0    -       -
-back-2   cef86a0              placement        +1.522    0         +0.035     -         -    44,938  420,457
-back-2   cef86a0              scan             +1.454    0         +0.063     -         -    -       -
-back-2   cef86a0              clock tree       +0.107    0         +0.092     -         -    -       -
-back-2   cef86a0              global route     -0.654    -66.7     -0.062     75        -    -       -
-back-2   cef86a0              detailed route   +0.474    0         -0.045     -         0    -       -
-back-3   cef86a0              placement        +0.908    0         +0.042     -         -    44,938  419,601
-back-3   cef86a0              scan             +0.740    0         +0.057     -         -    -       -
-back-3   cef86a0              clock tree       -0.024    -0.227    +0.091     -         -    -       -
-back-3   cef86a0              global route,    -         -         -          -         -    -       -
-                              rule first
-back-3   cef86a0              global route     -1.373    -206.8    +0.073     0         -    -       -
-back-3   cef86a0              detailed route   +0.158    0         +0.051     -         0    -       -
-back-3   cef86a0              ECO round 1      -4.957    -6.717    +0.050     -         0    -       -
-back-3   cef86a0              ECO round 2      -2.070    -4.357    +0.050     -         0    -       -
-trial    cef86a0              global route,    -1.454    -         -0.045     101       -    -       -
-                              all pin cells
-                              released
-trial    cef86a0              global route,    -1.369    -202.6    -0.005     113       -    -       -
-                              resized ones
-                              released
-trial    cef86a0              global route,    -1.372    -229.8    -0.285     32        -    -       -
-                              no rows cut
-trial    cef86a0              global route,    -1.369    -193.4    -0.142     108       -    -       -
-                              pin nets held
-back-4   cef86a0              placement        +1.024    0         +0.068     -         -    44,938  419,690
-back-4   cef86a0              scan             +0.840    0         +0.057     -         -    -       -
-back-4   cef86a0              clock tree       +0.064    0         +0.089     -         -    -       -
-back-4   cef86a0              global route     -1.710    -42.2     -0.143     135       -    -       -
-back-4   cef86a0              detailed route   +0.360    0         +0.043     -         0    -       -
-back-4   cef86a0              final, after     +0.367    0         +0.041     -         0    -       476,760
-                              ECO
-back-5   cef86a0              global route     -1.614    -56.5     -0.138     126       -    -       -
-back-5   cef86a0              detailed route   -         -         -          -         2    -       -
-back-5   cef86a0              antenna stage,   -         -         -          -         -    -       -
-                              stopped
-back-6   cef86a0              global route     -1.704    -46.2     -0.143     135       -    -       -
-back-6   cef86a0              detailed route   -         -         -          -         0    -       -
-back-6   cef86a0              final, after     +0.351    0         +0.075     -         0    -       -
-                              ECO
-back-7   cef86a0              placement        +1.024    0         +0.068     -         -    44,938  -
-back-7   cef86a0              clock tree       +0.064    0         +0.089     -         -    -       -
-back-7   cef86a0              global route     -1.705    -44.4     -0.143     133       -    -       -
-back-7   cef86a0              detailed route   -         -         -          -         0    -       -
-back-7   cef86a0              final, after     +0.385    0         +0.111     -         0    -       -
-                              two ECO rounds
-trial C  cef86a0              final, band      -         -         -          -         0    -       -
-                              clock buffers
-back-8   cef86a0              global route     -1.705    -44.4     -0.143     133       -    -       -
-back-8   cef86a0              detailed route   -         -         -          -         0    -       -
-back-8   cef86a0              final, after     +0.390    0         +0.111     -         0    -       -
-                              three ECO
-                              rounds
-trial    cef86a0              final, band      +0.250    0         +0.005     -         0    -       -
-                              twins (back-7's
-                              routed
-                              database)
-back-9   cef86a0              final, band      +0.256    0         +0.015     -         0    -       -
-                              twins
-back-10  cef86a0              final, band      -         -         -          -         0    -       -
-                              twins, SRAM
-                              pin nets locked
-trial D  cef86a0              final,           +0.274    0         +0.111     -         0    -       478,486
-                              repeaters, no
-                              band twins
-trial E  cef86a0              final, band      +0.256    0         +0.025     -         0    -       479,052
-                              twins and
-                              repeaters
-trial F  cef86a0              ECO round 0,     -         -         -          -         0    -       -
-                              twin copies
-                              beside their
-                              cells
-trial G  cef86a0              ECO round 0,     -         -         -          -         0    -       -
-                              twin copies out
-                              of the SRAM pin
-                              rows
-trial H  cef86a0              ECO round 0,     -         -         -          -         0    -       -
-                              clkbuf_16 feed
-                              for each twin
-back-11  cef86a0              final, band      +0.256    0         +0.025     -         0    -       479,052
-                              twins and
-                              repeaters
-back-12  cef86a0              final, band      +0.256    0         +0.025     -         0    -       479,052
-                              twins and
-                              repeaters
-trial    cef86a0              global route,    -1.677    -39.25    +0.033     0         -    -       -
-                              macros 0.3 um
-                              lower
-trial    cef86a0              global route,    -1.728    -39.88    -          0         -    -       -
-                              lower, rule
-                              first
-tree-1   cef86a0              clock tree,      -         -         -          -         -    -       -
-                              design 1
-back-13  cef86a0              global route,    -1.454    -60.73    -0.343     396       -    -       -
-                              rule first,
-                              clocks repaired
-back-13  cef86a0              global route,    -         -         -          0         -    -       -
-                              rule first,
-                              clocks held
-back-13  cef86a0              global route     -1.521    -114.0    +0.048     0         -    -       -
-back-13  cef86a0              detailed route   -         -         -          -         0    -       -
-back-13  cef86a0              ECO round 0      +0.155    0         +0.039     -         -    -       -
-back-13  cef86a0              final, sign-off  +0.157    0         +0.016     -         0    -       -
-                              FAIL (clocks,
-                              record)
-tree-2   cef86a0              clock tree,      -         -         -          -         -    -       -
-                              design 2
-tree-3   cef86a0              clock tree,      -         -         -          -         -    -       -
-                              design 3 (s1
-                              to s4)
-r1c      cef86a0              global route,    -1.462    -1111.5   +0.086     0         -    -       -
-                              design 1c
-back-14  cef86a0              global route,    -1.566    -1193.5   +0.086     0         -    -       -
-                              design 3
-back-14  cef86a0              detailed route   -         -         -          -         0    -       -
-back-14  cef86a0              ECO round 3      -0.641    -116.0    +0.074     -         0    -       -
-back-14  cef86a0              final, sign-off  -0.632    -110.7    +0.113     -         0    -       -
-                              FAIL (slack,
-                              clocks, record)
-back-15  cef86a0              global route     -1.552    -92.4     +0.058     0         -    -       -
-back-15  cef86a0              detailed route   -         -         -          -         0    -       -
-back-15  cef86a0              ECO round 3      +0.197    0         +0.055     -         0    -       -
-back-15  cef86a0              final, sign-off  +0.197    0         +0.105     -         0    56,753  486,829
-                              all but record
-back-16  cef86a0              clock tree       -         -         -          -         -    -       -
-back-16  cef86a0              global route     -1.552    -92.4     +0.058     0         -    -       -
-back-16  cef86a0              detailed route   +0.206    0         -0.090     -         0    -       -
-tree-4   cef86a0              clock tree       -         -         -          -         -    -       -
-rt-t6    cef86a0              global route     -1.768    -562.7    +0.062     0         -    -       -
-rt-t6    cef86a0              detailed route   -0.126    -3.5      -0.056     -         0    -       -
-pin-2    cef86a0              detailed route   -         -         -          -         0    -       -
-pin-3    cef86a0              global route     -         -         -          0         -    -       -
-back-17  cef86a0              clock tree       -         -         -          -         -    -       -
-back-17  cef86a0              global route     -1.593    -72.6     -          0         -    -       -
-back-18  cef86a0              clock tree       -         -         -          -         -    -       -
-back-18  cef86a0              global route     -1.768    -562.7    +0.062     0         -    -       -
-back-18  cef86a0              detailed route   -         -         -          -         0    -       -
-back-18  cef86a0              ECO round 3      +0.077    0         +0.052     -         0    -       -
-back-18  cef86a0              final, sign-off  +0.081    0         +0.106     -         0    56,388  484,656
-                              FAIL (clocks)
-back-20  cef86a0              ECO round 3      +0.077    0         +0.062     -         0    -       -
-back-20  cef86a0              final, sign-off  +0.081    0         +0.106     -         0    56,388  484,679
-                              (release 1.2)
-trial-A  cef86a0              clock tree,      -         -         -          -         -    -       -
-                              sinks apart
-trial-A  cef86a0              global route     -1.741    -255.4    +0.055     0         -    -       -
-tA-rt    cef86a0              detailed route   -         -         -          -         0    -       -
-trial-B1 cef86a0              trunk route      -         -         -          -         0    -       -
-trial-B2 cef86a0              detailed route   -         -         -          -         -    -       -
-                              (stopped)
-trial-B3 cef86a0              trunk route      -         -         -          -         0    -       -
-trial-AB cef86a0              trunk route      -         -         -          -         0    -       -
-trial-B4 cef86a0              trunk route      -         -         -          -         7    -       -
-                              (stopped)
-back-21  cef86a0              global route     -1.768    -562.7    +0.062     0         -    -       -
-back-21  cef86a0              trunk route      -         -         -          -         33   -       -
-back-21  cef86a0              detailed route   -         -         -          -         0    -       -
-back-21  cef86a0              final, sign-off  -0.099    -         +0.116     -         14   -       -
-                              FAIL (routing,
-                              drc, slack)
-back-21b cef86a0              ECO round 2      -         -         -          -         2    -       -
-                              (stopped)
-trial-C1 cef86a0              trunk route,     -         -         -          -         50   -       -
-                              SRAM pin nets
-                              first (stopped)
-trial-E1 cef86a0              ECO round 1      -         -         -          -         0    -       -
-trial-E2 cef86a0              ECO rounds 2-3   -0.007    -0.034    +0.051     -         0    -       -
-trial-E3 cef86a0              ECO rounds 2-3   -0.050    -0.443    +0.051     -         0    -       -
-trial-E4 cef86a0              ECO round 3      +0.023    0         +0.051     -         0    -       -
-trial-E5 cef86a0              ECO rounds 2-3   +0.0005   0         +0.051     -         0    -       -
-back-22  cef86a0              global route     -1.768    -562.7    +0.062     0         -    -       -
-back-22  cef86a0              trunk route      -         -         -          -         33   -       -
-back-22  cef86a0              detailed route   -         -         -          -         0    -       -
-back-22  cef86a0              final, sign-off  -0.035    -0.305    +0.105     -         0    56,477  485,094
-                              FAIL (slack;
-                              stale pending
-                              rows, record)
-=======  ===================  ===============  ========  ========  =========  ========  ===  ======  ==========
+========  ===================  ===============  ========  ========  =========  ========  ===  ======  ==========
+run       RTL commit           stage            WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC  cells   area (um²)
+========  ===================  ===============  ========  ========  =========  ========  ===  ======  ==========
+synth-1   b6c233a, 16 lanes    synthesis        -         -         -          -         -    60,427  450,822
+synth-1   b6c233a, 8 lanes     synthesis        -         -         -          -         -    51,547  381,528
+place-1   a8d379b, loop edits  placement        -0.317    -1.671    +0.075     -         -    46,738  431,062
+place-2   2846ac0              placement        +1.286    0         +0.038     -         -    45,027  420,822
+back-1    5374188              scan             +1.255    0         +0.075     -         -    44,940  -
+back-1    5374188              clock tree       -0.335    -276      +0.080     -         -    -       -
+back-1    5374188              global route     -1.118    -1,120    -0.075     49        -    -       -
+back-1    5374188              detailed route   -         -         -          -         0    -       -
+back-2    cef86a0              placement        +1.522    0         +0.035     -         -    44,938  420,457
+back-2    cef86a0              scan             +1.454    0         +0.063     -         -    -       -
+back-2    cef86a0              clock tree       +0.107    0         +0.092     -         -    -       -
+back-2    cef86a0              global route     -0.654    -66.7     -0.062     75        -    -       -
+back-2    cef86a0              detailed route   +0.474    0         -0.045     -         0    -       -
+back-3    cef86a0              placement        +0.908    0         +0.042     -         -    44,938  419,601
+back-3    cef86a0              scan             +0.740    0         +0.057     -         -    -       -
+back-3    cef86a0              clock tree       -0.024    -0.227    +0.091     -         -    -       -
+back-3    cef86a0              global route,    -         -         -          -         -    -       -
+                               rule first
+back-3    cef86a0              global route     -1.373    -206.8    +0.073     0         -    -       -
+back-3    cef86a0              detailed route   +0.158    0         +0.051     -         0    -       -
+back-3    cef86a0              ECO round 1      -4.957    -6.717    +0.050     -         0    -       -
+back-3    cef86a0              ECO round 2      -2.070    -4.357    +0.050     -         0    -       -
+trial     cef86a0              global route,    -1.454    -         -0.045     101       -    -       -
+                               all pin cells
+                               released
+trial     cef86a0              global route,    -1.369    -202.6    -0.005     113       -    -       -
+                               resized ones
+                               released
+trial     cef86a0              global route,    -1.372    -229.8    -0.285     32        -    -       -
+                               no rows cut
+trial     cef86a0              global route,    -1.369    -193.4    -0.142     108       -    -       -
+                               pin nets held
+back-4    cef86a0              placement        +1.024    0         +0.068     -         -    44,938  419,690
+back-4    cef86a0              scan             +0.840    0         +0.057     -         -    -       -
+back-4    cef86a0              clock tree       +0.064    0         +0.089     -         -    -       -
+back-4    cef86a0              global route     -1.710    -42.2     -0.143     135       -    -       -
+back-4    cef86a0              detailed route   +0.360    0         +0.043     -         0    -       -
+back-4    cef86a0              final, after     +0.367    0         +0.041     -         0    -       476,760
+                               ECO
+back-5    cef86a0              global route     -1.614    -56.5     -0.138     126       -    -       -
+back-5    cef86a0              detailed route   -         -         -          -         2    -       -
+back-5    cef86a0              antenna stage,   -         -         -          -         -    -       -
+                               stopped
+back-6    cef86a0              global route     -1.704    -46.2     -0.143     135       -    -       -
+back-6    cef86a0              detailed route   -         -         -          -         0    -       -
+back-6    cef86a0              final, after     +0.351    0         +0.075     -         0    -       -
+                               ECO
+back-7    cef86a0              placement        +1.024    0         +0.068     -         -    44,938  -
+back-7    cef86a0              clock tree       +0.064    0         +0.089     -         -    -       -
+back-7    cef86a0              global route     -1.705    -44.4     -0.143     133       -    -       -
+back-7    cef86a0              detailed route   -         -         -          -         0    -       -
+back-7    cef86a0              final, after     +0.385    0         +0.111     -         0    -       -
+                               two ECO rounds
+trial C   cef86a0              final, band      -         -         -          -         0    -       -
+                               clock buffers
+back-8    cef86a0              global route     -1.705    -44.4     -0.143     133       -    -       -
+back-8    cef86a0              detailed route   -         -         -          -         0    -       -
+back-8    cef86a0              final, after     +0.390    0         +0.111     -         0    -       -
+                               three ECO
+                               rounds
+trial     cef86a0              final, band      +0.250    0         +0.005     -         0    -       -
+                               twins (back-7's
+                               routed
+                               database)
+back-9    cef86a0              final, band      +0.256    0         +0.015     -         0    -       -
+                               twins
+back-10   cef86a0              final, band      -         -         -          -         0    -       -
+                               twins, SRAM
+                               pin nets locked
+trial D   cef86a0              final,           +0.274    0         +0.111     -         0    -       478,486
+                               repeaters, no
+                               band twins
+trial E   cef86a0              final, band      +0.256    0         +0.025     -         0    -       479,052
+                               twins and
+                               repeaters
+trial F   cef86a0              ECO round 0,     -         -         -          -         0    -       -
+                               twin copies
+                               beside their
+                               cells
+trial G   cef86a0              ECO round 0,     -         -         -          -         0    -       -
+                               twin copies out
+                               of the SRAM pin
+                               rows
+trial H   cef86a0              ECO round 0,     -         -         -          -         0    -       -
+                               clkbuf_16 feed
+                               for each twin
+back-11   cef86a0              final, band      +0.256    0         +0.025     -         0    -       479,052
+                               twins and
+                               repeaters
+back-12   cef86a0              final, band      +0.256    0         +0.025     -         0    -       479,052
+                               twins and
+                               repeaters
+trial     cef86a0              global route,    -1.677    -39.25    +0.033     0         -    -       -
+                               macros 0.3 um
+                               lower
+trial     cef86a0              global route,    -1.728    -39.88    -          0         -    -       -
+                               lower, rule
+                               first
+tree-1    cef86a0              clock tree,      -         -         -          -         -    -       -
+                               design 1
+back-13   cef86a0              global route,    -1.454    -60.73    -0.343     396       -    -       -
+                               rule first,
+                               clocks repaired
+back-13   cef86a0              global route,    -         -         -          0         -    -       -
+                               rule first,
+                               clocks held
+back-13   cef86a0              global route     -1.521    -114.0    +0.048     0         -    -       -
+back-13   cef86a0              detailed route   -         -         -          -         0    -       -
+back-13   cef86a0              ECO round 0      +0.155    0         +0.039     -         -    -       -
+back-13   cef86a0              final, sign-off  +0.157    0         +0.016     -         0    -       -
+                               FAIL (clocks,
+                               record)
+tree-2    cef86a0              clock tree,      -         -         -          -         -    -       -
+                               design 2
+tree-3    cef86a0              clock tree,      -         -         -          -         -    -       -
+                               design 3 (s1
+                               to s4)
+r1c       cef86a0              global route,    -1.462    -1111.5   +0.086     0         -    -       -
+                               design 1c
+back-14   cef86a0              global route,    -1.566    -1193.5   +0.086     0         -    -       -
+                               design 3
+back-14   cef86a0              detailed route   -         -         -          -         0    -       -
+back-14   cef86a0              ECO round 3      -0.641    -116.0    +0.074     -         0    -       -
+back-14   cef86a0              final, sign-off  -0.632    -110.7    +0.113     -         0    -       -
+                               FAIL (slack,
+                               clocks, record)
+back-15   cef86a0              global route     -1.552    -92.4     +0.058     0         -    -       -
+back-15   cef86a0              detailed route   -         -         -          -         0    -       -
+back-15   cef86a0              ECO round 3      +0.197    0         +0.055     -         0    -       -
+back-15   cef86a0              final, sign-off  +0.197    0         +0.105     -         0    56,753  486,829
+                               all but record
+back-16   cef86a0              clock tree       -         -         -          -         -    -       -
+back-16   cef86a0              global route     -1.552    -92.4     +0.058     0         -    -       -
+back-16   cef86a0              detailed route   +0.206    0         -0.090     -         0    -       -
+tree-4    cef86a0              clock tree       -         -         -          -         -    -       -
+rt-t6     cef86a0              global route     -1.768    -562.7    +0.062     0         -    -       -
+rt-t6     cef86a0              detailed route   -0.126    -3.5      -0.056     -         0    -       -
+pin-2     cef86a0              detailed route   -         -         -          -         0    -       -
+pin-3     cef86a0              global route     -         -         -          0         -    -       -
+back-17   cef86a0              clock tree       -         -         -          -         -    -       -
+back-17   cef86a0              global route     -1.593    -72.6     -          0         -    -       -
+back-18   cef86a0              clock tree       -         -         -          -         -    -       -
+back-18   cef86a0              global route     -1.768    -562.7    +0.062     0         -    -       -
+back-18   cef86a0              detailed route   -         -         -          -         0    -       -
+back-18   cef86a0              ECO round 3      +0.077    0         +0.052     -         0    -       -
+back-18   cef86a0              final, sign-off  +0.081    0         +0.106     -         0    56,388  484,656
+                               FAIL (clocks)
+back-20   cef86a0              ECO round 3      +0.077    0         +0.062     -         0    -       -
+back-20   cef86a0              final, sign-off  +0.081    0         +0.106     -         0    56,388  484,679
+                               (release 1.2)
+trial-A   cef86a0              clock tree,      -         -         -          -         -    -       -
+                               sinks apart
+trial-A   cef86a0              global route     -1.741    -255.4    +0.055     0         -    -       -
+tA-rt     cef86a0              detailed route   -         -         -          -         0    -       -
+trial-B1  cef86a0              trunk route      -         -         -          -         0    -       -
+trial-B2  cef86a0              detailed route   -         -         -          -         -    -       -
+                               (stopped)
+trial-B3  cef86a0              trunk route      -         -         -          -         0    -       -
+trial-AB  cef86a0              trunk route      -         -         -          -         0    -       -
+trial-B4  cef86a0              trunk route      -         -         -          -         7    -       -
+                               (stopped)
+back-21   cef86a0              global route     -1.768    -562.7    +0.062     0         -    -       -
+back-21   cef86a0              trunk route      -         -         -          -         33   -       -
+back-21   cef86a0              detailed route   -         -         -          -         0    -       -
+back-21   cef86a0              final, sign-off  -0.099    -         +0.116     -         14   -       -
+                               FAIL (routing,
+                               drc, slack)
+back-21b  cef86a0              ECO round 2      -         -         -          -         2    -       -
+                               (stopped)
+trial-C1  cef86a0              trunk route,     -         -         -          -         50   -       -
+                               SRAM pin nets
+                               first (stopped)
+trial-E1  cef86a0              ECO round 1      -         -         -          -         0    -       -
+trial-E2  cef86a0              ECO rounds 2-3   -0.007    -0.034    +0.051     -         0    -       -
+trial-E3  cef86a0              ECO rounds 2-3   -0.050    -0.443    +0.051     -         0    -       -
+trial-E4  cef86a0              ECO round 3      +0.023    0         +0.051     -         0    -       -
+trial-E5  cef86a0              ECO rounds 2-3   +0.0005   0         +0.051     -         0    -       -
+back-22   cef86a0              global route     -1.768    -562.7    +0.062     0         -    -       -
+back-22   cef86a0              trunk route      -         -         -          -         33   -       -
+back-22   cef86a0              detailed route   -         -         -          -         0    -       -
+back-22   cef86a0              final, sign-off  -0.035    -0.305    +0.105     -         0    56,477  485,094
+                               FAIL (slack;
+                               stale pending
+                               rows, record)
+back-23   796ad2b              synthesis        -         -         -          -         -    47,440  362,157
+back-23   796ad2b              placement        +0.702    0         +0.038     -         -    -       443,932
+back-23   796ad2b              scan             +0.589    0         +0.061     -         -    -       -
+back-23   796ad2b              clock tree       +0.039    0         +0.091     -         -    -       -
+back-23   796ad2b              global route     -1.340    -194.8    +0.018     0         -    -       -
+back-23   796ad2b              trunk route      -         -         -          -         19   -       -
+back-23   796ad2b              detailed route   -         -         -          -         2    -       -
+back-23   796ad2b              antenna rounds,  -         -         -          -         4    -       -
+                               FAIL (router
+                               markers)
+back-24   3a68028, 269b106     antenna rounds,  -         -         -          -         8    -       -
+                               FAIL (router
+                               markers)
+exp1      3a68028              antenna stage's  -         -         -          -         0    -       -
+                               marked net and
+                               tap 137 routed
+                               with the others
+========  ===================  ===============  ========  ========  =========  ========  ===  ======  ==========
 
 The trial-E rows after round 3 are read on wires that the flow extracted from the round's database; trial-E1's
 round ran on back-21's routed database, trial-E5's on back-22's round-1 database. A trunk route's DRC column counts the markers left on the trunk nets, whose nets then go to the
@@ -261,6 +278,13 @@ reading, and its final row the sign-off command's figures (hold at the fast corn
 the command failed only the pending row for the clock-pin slew, which b32f74f removes. All of
 them are in ``2026-12-24-tree4.rst``.
 
+Back-23 is ``make signoff`` at 12 threads from an empty build folder on a clean checkout of
+commit 796ad2b (the mended RTL); back-24 is the same at 6 threads on 3a68028, moved to 269b106
+during global routing, and its rows up to the antenna stage equal back-23's, which the table
+gives once. Back-23 was also continued from its global route at 8 threads on 269b106 and ended
+the same way. Exp1 rerouted one marked net and one trunk net on back-24's failed database
+(``2026-12-25-port-faults.rst``).
+
 Records
 -------
 
@@ -295,3 +319,5 @@ Records
   back-21.
 * ``2026-12-25-eco-trunks.rst``: the ECO rounds' trunk session, the scan-enable moves (trials
   E1 to E5) and run back-22.
+* ``2026-12-25-port-faults.rst``: the four faults at the ports and their mends, the tests, the
+  loop review, and runs back-23 and back-24, which stopped in the antenna stage.

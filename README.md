@@ -16,43 +16,56 @@ larger picture of release 1.0's layout (run back-11) is doc/images/routed.png.
 
 ## State
 
-Release 1.2 (commit `b32f74f`, records at `3ee3aa0`) is the latest release: it passes the sign-off command, and the
-block is not signed off by the project's own definition, since the trunk report fails.
-Releases 1.0 (commit `96c53ef`) and 1.1 (commit `59b694d`) stay buildable from their own
-commits. Releases are named by commit, since a clone carries no tags.
+Release 1.2 (commit `b32f74f`, records at `3ee3aa0`) is the latest release: it passes the
+sign-off command, and the block is not signed off by the project's own definition, since the
+trunk report fails. Releases 1.0 (commit `96c53ef`) and 1.1 (commit `59b694d`) stay buildable
+from their own commits. Releases are named by commit, since a clone carries no tags.
+
+The RTL of release 1.2 (frozen at commit `cef86a0`) had four faults that directed tests showed
+at the ports: the first symbols of a codeword took the carrier phase from before their pilot's
+detection, a sample reset left the receiver on a slipped symbol grid, a carrier phase step near
+180° left the loop locked one cycle a pilot block off, and a core reset between clk_sample
+edges could split the sample drop count. Commit `796ad2b` mends them and the same reset
+crossing at the loop's, sequencer's, packer's and register file's outputs (runs/2026-12-25-port-faults.rst,
+doc/loop.rst). The loop now interpolates raw samples and derotates points, waits for its
+pilot's corrections before the codeword's first point, and folds its carrier frequency into
+half a cycle a pilot block; the FIFO restarts the loop when samples are lost. The port bench
+(tests/ports) holds the tests, each of which fails on release 1.2's RTL. The mended RTL has
+47,440 logic cells at `LANES` = 8 in the outline fixed at RTL freeze, 2,622.46 x 1,748.96 um
+(core 2,592.10 x 1,727.20 um, 46.4% at the floorplan).
+
+The mended RTL has not yet been laid out to the end. Runs back-23 and back-24 (`make signoff`
+from an empty build folder on clean checkouts of `796ad2b` and `3a68028`) came to the same
+figures at every stage and stopped in the antenna stage on one router marker pair, a met3
+spacing at SB1's read address pin addr1[6], where the held trunk wire of a neighbouring tap left
+the pin's net no clean way in. The antenna stage now routes such a tap with the other nets
+(commit `dd59b20`, which cleared the markers on back-24's failed database), and that fix has not
+yet been through a full run. Up to the antenna stage the mended RTL's layout has +0.039 ns of
+setup after the tree stage, no global-route overflow, and 31 wrong trunk segments after detailed
+routing against back-22's 67 on its final layout (runs/2026-12-25-port-faults.rst). The sign-off
+command's function checks pass on the mended RTL: 17 of 17 bench runs, coverage 98.9% of lines
+and 97.7% of branches, mutants 26 of 30 and 19 of 20, of which the main bench alone catches 24
+of 30, under the 26 that a release needs.
+
+Before the mends, since commit `505f131` the flow routes the trunk nets first, alone on met3 and
+met4, and holds their wiring while the other nets are routed (doc/plan.rst, "Trunk pin access"),
+and since commit `865f807` an ECO round that resizes a clock leaf routes that leaf's trunk net
+alone again in a trunk session of its own. Run back-22, `make signoff` from an empty build folder
+on a clean checkout of commit `666a504` at 8 threads on release 1.2's RTL, ended with 67 wrong
+trunk segments on its final layout against release 1.2's 2,044 (runs/2026-12-25-eco-trunks.rst),
+clean routing and DRC, and every check of the sign-off command passing but the setup of the
+scan-enable input in the functional mode (-0.035 ns at 9 endpoints). The fix of that miss
+(commit `4854313`) gave +0.0005 ns in a trial of ECO rounds 2 and 3 and has not yet been through
+a full run either.
 
 Release 1.2 carries design 4 of the core clock tree (doc/plan.rst, "Clock trees"): the centre
 split in two with one branch per region, taps of gate copies apart from taps of free leaves,
 and each cell balanced against its siblings from the leaves up before each level is balanced
-against the whole level, so a delay cell stands at the highest cell whose subtree is early. It
-has 93 delay cells against release 1.1's 533, and the first ECO round sizes up every core
-clock leaf whose pins see more than 0.215 ns at the slow corner on extracted wires. Run
-back-20, `make signoff` from an empty build folder on a clean checkout of commit `828ff75` at
-8 threads, passes every check of the sign-off command; its verdict was `SIGNOFF FAIL` only on
-the pending row for the clock-pin slew, under which nothing failed any more. Commit `b32f74f`
-removes that row and changes nothing else, and `signoff run signoff/tcr.toml --release` on
-back-20's build at that commit ends as stated under "Release notes". On its routed layout the
-core skew is 0.560 ns and the insertion delay 2.974 ns (`scripts/clock_report.tcl`), the worst
-register clock pin 137.75 ps, setup +0.081 ns and fast hold +0.106 ns; every own check passes
-but the trunk report (2,044 wrong segments on 369 trunk nets, against 2,466 on 786 for release
-1.1).
-
-Since commit `505f131` the flow routes the trunk nets first, alone on met3 and met4, and holds
-their wiring while the other nets are routed (doc/plan.rst, "Trunk pin access"), and since
-commit `865f807` an ECO round that resizes a clock leaf routes that leaf's trunk net alone again
-in a trunk session of its own. Run back-22, `make signoff` from an empty build folder on a clean
-checkout of commit `666a504` at 8 threads, ends with 67 wrong trunk segments on its final layout
-against release 1.2's 2,044, all on 10 of the 11 trunk nets that the trunk route could not
-finish (runs/2026-12-25-eco-trunks.rst). Its routing and DRC are clean, and every check of the
-sign-off command passes but the setup of the scan-enable input in the functional mode
-(-0.035 ns at 9 endpoints, behind a buf_2 of repair that the second ECO round fed new enable
-buffers from; the fix, commit `4854313`, gave +0.0005 ns in a trial of rounds 2 and 3 and is not yet in a full run). Its own checks pass but the
-trunk report, the same enable miss in the derated report, and one arc of the fast timing model
-(2.6 ps off the flat timing against a 2 ps bound). Core skew is 0.583 ns, insertion delay
-3.044 ns. Back-22 is not a release, and release 1.2 stays the latest release.
-
-The RTL is frozen at commit `cef86a0`: 44,938 logic cells at `LANES` = 8 in the fixed outline
-of 2,622.46 x 1,748.96 um (core 2,592.10 x 1,727.20 um, 45.9% at the floorplan).
+against the whole level. Its run of record, back-20 (`make signoff` on a clean checkout of
+commit `828ff75` at 8 threads), passed every check of the sign-off command once the pending
+row for the clock-pin slew was removed in `b32f74f`; core skew 0.560 ns, insertion delay
+2.974 ns, setup +0.081 ns, fast hold +0.106 ns, and every own check passes but the trunk report
+(2,044 wrong segments on 369 trunk nets).
 
 ![Core clock tree](doc/images/clock_tree.png)
 
@@ -63,36 +76,36 @@ and leaves, over the SRAMs (grey).
 
 ## Targets and results
 
-| target (specification) | release 1.0 (run back-11) | release 1.1, design 3 (run back-15) | release 1.2, design 4 (run back-20) | source |
-|---|---|---|---|---|
-| core clock 80 MHz, slow corner, 5% OCV, 8% aging derate, 0.4 ns uncertainty | setup WNS +0.256 ns, both modes | setup WNS +0.197 ns, both modes | setup WNS +0.081 ns, both modes | signoff slack |
-| hold, at every corner | worst +0.025 ns (slow corner, an SRAM data input: estimate), +0.047 ns at the fast corner | +0.282 ns at the slow corner, +0.105 ns at the fast corner | +0.231 ns at the slow corner, +0.106 ns at the fast corner | signoff slack |
-| derated end-of-life slack, per path group | every group passes; register to register +0.256 ns aged, +1.223 ns fresh | every group passes; register to register +0.197 ns aged, +1.145 ns fresh | every group passes; register to register +0.136 ns aged, +1.117 ns fresh | scripts/derated_slack.tcl |
-| core skew 0.6 ns | 0.749 ns (open) | 0.544 ns | 0.560 ns | scripts/clock_report.tcl |
-| core insertion delay 3.5 ns | 3.860 ns (open) | 3.021 ns, mean 2.737 ns | 2.974 ns, mean 2.708 ns | scripts/clock_report.tcl |
-| register tree built to the core tree | clk_reg 3.291 to 3.361 ns inside 3.110 to 3.860 ns | clk_reg 2.609 to 2.779 ns inside 2.477 to 3.021 ns | clk_reg 2.619 to 2.791 ns inside 2.414 to 2.974 ns; fast corner 0.907 to 0.970 ns inside 0.881 to 1.085 ns | scripts/clock_report.tcl |
-| trunks on met3 and met4 at double width and spacing | 920 trunk nets; 1,653 long stubs and 170 segments off any pin below met3 (open) | 786 trunk nets; 2,466 wrong nets or segments, 46 of them off any pin (open) | 369 trunk nets; 2,044 wrong nets or segments, 42 of them off any pin (open) | scripts/trunk_report.tcl |
-| data and clock transition 0.75 ns and 0.4 ns | no pin over at any corner | no pin over at any corner | no pin over at any corner | signoff electrical |
-| clock-pin slew 150 ps at typical | worst 146.75 ps | no pin over, worst 139.31 ps | no pin over, worst 137.75 ps | signoff clocks |
-| port skew of clk_core 0.5 ns | 0.413 ns at the slow corner | 0.262 ns at the slow corner | 0.269 ns at the slow corner | signoff clocks |
-| clock cells added after routing | band twins (ECO round 0) | none | none | flow |
-| routing on met1 to met4, DRC, LVS | no open net, no DRC marker, LVS clean | the same | no open net, no DRC marker, LVS clean | signoff routing, drc, lvs |
-| equivalence and gate-level simulation of the final netlist | pass, 24 of 24 gate-level runs | pass, 24 of 24, the gate copies included | pass, 24 of 24 | signoff equiv, rtl, gatesim |
-| antennas, placement, power grid | pass | pass | pass | signoff antenna, placement, grid |
-| static IR drop 2% per rail | VPWR 0.19%, VGND 0.10% (estimates) | VPWR 0.054%, VGND 0.049% (estimates) | VPWR 0.054%, VGND 0.042% (estimates) | signoff ir |
-| power (estimate: SRAMs' typical-only views) | 61.898 mW, 12.97 mW clock | 65.467 mW, 16.57 mW clock | 64.614 mW, 15.67 mW clock | signoff power |
-| clock-domain crossings, constraints, exceptions | pass | pass | pass | signoff crossings, constrained, exceptions, sdc |
-| decode budget, 5,120 cycles at n = 512 | 3,273 cycles, caps reached | the same (RTL unchanged) | the same (RTL unchanged) | signoff bench, workload |
-| decode budget, 1,280 cycles at n = 128 | 754 cycles, back to back at the caps | the same | the same | signoff bench, n128_caps |
-| about 35,000 cells (estimate) | 44,938 logic cells at 8 lanes; the planned size is corrected unit by unit in doc/plan.rst | the same | the same | synthesis |
-| starting utilization 46% in a 1.5:1 rectangle, outline fixed at RTL freeze | 45.9%, die aspect 1.499, die 4,586,578 um² | the same | the same | scripts/check_floorplan.tcl |
-| SRAM read captured in half a cycle | +2.855 ns with the derate (estimate) | +2.835 ns (estimate) | +2.808 ns (estimate) | scripts/derated_slack.tcl |
-| hand-off views | each read back in a fresh session, all pass | all pass | all pass | make check-views |
-| testbench | 17 of 17 runs pass | 17 of 17 | 17 of 17 | signoff bench |
-| coverage 90% of lines and branches | 99.3% and 98.5% | the same | the same | signoff coverage |
-| mutants 85% of 30, 70% of 20 in control | 26 of 30 (86.7%) and 18 of 20 (90.0%) | pass | pass | signoff mutants |
-| scan shift through 8 chains | 7,037 flops, 4,408 shift cycles, no miss | the same, no miss | the same, no miss | tests/scan |
-| no control output unknown after reset | passes on the RTL and the final netlist | passes | passes | tests/xcheck |
+| target (specification) | release 1.0 (run back-11) | release 1.1, design 3 (run back-15) | release 1.2, design 4 (run back-20) | mended RTL, runs back-23 and back-24 (to the antenna stage) | source |
+|---|---|---|---|---|---|
+| core clock 80 MHz, slow corner, 5% OCV, 8% aging derate, 0.4 ns uncertainty | setup WNS +0.256 ns, both modes | setup WNS +0.197 ns, both modes | setup WNS +0.081 ns, both modes | not reached (+0.039 ns after the tree stage) | signoff slack |
+| hold, at every corner | worst +0.025 ns (slow corner, an SRAM data input: estimate), +0.047 ns at the fast corner | +0.282 ns at the slow corner, +0.105 ns at the fast corner | +0.231 ns at the slow corner, +0.106 ns at the fast corner | not reached | signoff slack |
+| derated end-of-life slack, per path group | every group passes; register to register +0.256 ns aged, +1.223 ns fresh | every group passes; register to register +0.197 ns aged, +1.145 ns fresh | every group passes; register to register +0.136 ns aged, +1.117 ns fresh | not reached | scripts/derated_slack.tcl |
+| core skew 0.6 ns | 0.749 ns (open) | 0.544 ns | 0.560 ns | not reached | scripts/clock_report.tcl |
+| core insertion delay 3.5 ns | 3.860 ns (open) | 3.021 ns, mean 2.737 ns | 2.974 ns, mean 2.708 ns | not reached | scripts/clock_report.tcl |
+| register tree built to the core tree | clk_reg 3.291 to 3.361 ns inside 3.110 to 3.860 ns | clk_reg 2.609 to 2.779 ns inside 2.477 to 3.021 ns | clk_reg 2.619 to 2.791 ns inside 2.414 to 2.974 ns; fast corner 0.907 to 0.970 ns inside 0.881 to 1.085 ns | not reached | scripts/clock_report.tcl |
+| trunks on met3 and met4 at double width and spacing | 920 trunk nets; 1,653 long stubs and 170 segments off any pin below met3 (open) | 786 trunk nets; 2,466 wrong nets or segments, 46 of them off any pin (open) | 369 trunk nets; 2,044 wrong nets or segments, 42 of them off any pin (open) | 374 trunk nets; 31 wrong nets or segments after detailed routing (final layout not reached) | scripts/trunk_report.tcl |
+| data and clock transition 0.75 ns and 0.4 ns | no pin over at any corner | no pin over at any corner | no pin over at any corner | not reached | signoff electrical |
+| clock-pin slew 150 ps at typical | worst 146.75 ps | no pin over, worst 139.31 ps | no pin over, worst 137.75 ps | not reached | signoff clocks |
+| port skew of clk_core 0.5 ns | 0.413 ns at the slow corner | 0.262 ns at the slow corner | 0.269 ns at the slow corner | not reached | signoff clocks |
+| clock cells added after routing | band twins (ECO round 0) | none | none | not reached | flow |
+| routing on met1 to met4, DRC, LVS | no open net, no DRC marker, LVS clean | the same | no open net, no DRC marker, LVS clean | one router marker pair left after the antenna rounds (open; fix in `dd59b20`) | signoff routing, drc, lvs |
+| equivalence and gate-level simulation of the final netlist | pass, 24 of 24 gate-level runs | pass, 24 of 24, the gate copies included | pass, 24 of 24 | not run | signoff equiv, rtl, gatesim |
+| antennas, placement, power grid | pass | pass | pass | not run | signoff antenna, placement, grid |
+| static IR drop 2% per rail | VPWR 0.19%, VGND 0.10% (estimates) | VPWR 0.054%, VGND 0.049% (estimates) | VPWR 0.054%, VGND 0.042% (estimates) | not run | signoff ir |
+| power (estimate: SRAMs' typical-only views) | 61.898 mW, 12.97 mW clock | 65.467 mW, 16.57 mW clock | 64.614 mW, 15.67 mW clock | not run | signoff power |
+| clock-domain crossings, constraints, exceptions | pass | pass | pass | not run | signoff crossings, constrained, exceptions, sdc |
+| decode budget, 5,120 cycles at n = 512 | 3,273 cycles, caps reached | the same (RTL unchanged) | the same (RTL unchanged) | 3,275 cycles, caps reached | signoff bench, workload |
+| decode budget, 1,280 cycles at n = 128 | 754 cycles, back to back at the caps | the same | the same | 756 cycles, back to back at the caps | signoff bench, n128_caps |
+| about 35,000 cells (estimate) | 44,938 logic cells at 8 lanes; the planned size is corrected unit by unit in doc/plan.rst | the same | the same | 47,440 logic cells at 8 lanes | synthesis |
+| starting utilization 46% in a 1.5:1 rectangle, outline fixed at RTL freeze | 45.9%, die aspect 1.499, die 4,586,578 um² | the same | the same | 46.4% in the same outline | scripts/check_floorplan.tcl |
+| SRAM read captured in half a cycle | +2.855 ns with the derate (estimate) | +2.835 ns (estimate) | +2.808 ns (estimate) | not reached | scripts/derated_slack.tcl |
+| hand-off views | each read back in a fresh session, all pass | all pass | all pass | not reached | make check-views |
+| testbench | 17 of 17 runs pass | 17 of 17 | 17 of 17 | 17 of 17 runs pass; port bench 10 of 10 | signoff bench |
+| coverage 90% of lines and branches | 99.3% and 98.5% | the same | the same | 98.9% and 97.7% | signoff coverage |
+| mutants 85% of 30, 70% of 20 in control | 26 of 30 (86.7%) and 18 of 20 (90.0%) | pass | pass | 26 of 30 and 19 of 20; the main bench alone 24 of 30 (a release needs 26) | signoff mutants |
+| scan shift through 8 chains | 7,037 flops, 4,408 shift cycles, no miss | the same, no miss | the same, no miss | not run (7,502 scan flops) | tests/scan |
+| no control output unknown after reset | passes on the RTL and the final netlist | passes | passes | passes on the RTL | tests/xcheck |
 
 The release 1.0 column comes from run back-11 (commit `130042d`, runs/2026-12-23-back11.rst)
 and `signoff run signoff/tcr.toml --record` on its build (runs/signoff.csv); run back-12 on the
@@ -101,12 +114,23 @@ on a clean checkout of commit `59b694d`, its own checks and the sign-off command
 its build (runs/2026-12-23-tree2.rst, runs/signoff.csv). The release 1.2 column comes from run
 back-20, `make signoff` on a clean checkout of commit `828ff75` (runs/2026-12-24-tree4.rst), its
 own checks and the sign-off command's figures on its build (runs/signoff.csv). Clock power is the sign-off command's
-figure (release 1.0's from run back-12, which gave the same total). The SRAM figures are estimates, since the SRAMs have a typical-only timing view.
+figure (release 1.0's from run back-12, which gave the same total). The SRAM figures are estimates, since the SRAMs have a typical-only timing view. The mended-RTL column comes from runs
+back-23 and back-24 up to their antenna stage (runs/2026-12-25-port-faults.rst), from
+`signoff run signoff/tcr.toml --only lock,design,bench,coverage,mutants` on commit `ba86ac3`
+(the landing test's run) and from `make test` (the port bench).
 
 ## Open items
 
 Every open item stands in signoff/pending with its figure; the tree aims are the row clock_tree_aims.
 
+- The mended RTL's layout: runs back-23 and back-24 stopped in the antenna stage on one router
+  marker pair at SB1's addr1[6]; the antenna stage's fix (commit `dd59b20`) has not yet been
+  through a full run, so no figure of the final layout, the sign-off command's layout and
+  timing checks or the own checks stands for the mended RTL yet.
+- Mutants at a release: the main bench, whose file is locked, catches 24 of 30 of the mended
+  RTL's draw, and a release counts it alone (26 needed). The port bench catches the two new
+  survivors, so the check passes outside a release. No release can be made from the mended
+  RTL until the main bench catches them too.
 - Trunk wires: release 1.2's final layout has 2,044 wrong segments on its 369 trunk nets,
   2,002 stubs below met3 past pin access (1,366 of them joining two or more pins of their net)
   and 42 segments that touch no pin. Attempt A (sinks of a trunk net at least two gcells
@@ -126,9 +150,9 @@ Every open item stands in signoff/pending with its figure; the tree aims are the
   release 1.1).
 - Review findings still open (doc/design_review.rst): E1 (the SRAM port-0 clock pins on side
   taps), E3 and E4 (trunk delay steps, gate-leaf load), E5 (the north row's east channel mouth),
-  D3, D7 and D8, and Q5 (the scan-enable moves of the ECO rounds).
-- The loop and register weaknesses (loop_acquisition, loop_dead_zone, settings_margin,
-  drop_count_read), each with its figure.
+  D3, D7 and D8, Q5 (the scan-enable moves of the ECO rounds), and L1 and L2 of the loop review.
+- The loop and register weaknesses (loop_timing_rate and loop_code_change from the loop
+  review, loop_dead_zone, settings_margin, drop_count_read), each with its figure.
 
 ## Release notes
 
@@ -182,8 +206,8 @@ Python 3 with NumPy, and the sky130A PDK with sky130_fd_sc_hd and sky130_sram_ma
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing test (run by `.ci/run`): model tests, unit benches, the four-state reset check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with the floorplan target check, and `signoff run --early` on the placed database; it ends with a line `ci: N passed, N failed`, and took about 16 minutes on a fresh checkout at 8 threads |
-| `make test` | model tests and unit benches only |
+| `make ci` | the landing test (run by `.ci/run`): model tests, unit benches, the port bench, the four-state reset check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with the floorplan target check, and `signoff run --early` on the placed database; it ends with a line `ci: N passed, N failed`, and took about 16 minutes on a fresh checkout at 8 threads |
+| `make test` | model tests, unit benches and the port bench only |
 | `make place` | synthesis, floorplan with power grid, placement |
 | `make route` | every stage to the routed database with its antenna rounds; the trunk nets are routed first, alone on met3 and met4 (`5_2_trunks.odb`), and held while the other nets are routed |
 | `make eco` | ECO rounds on the routed database, each on a new extraction: rounds 1 and 2 move scan-enable endpoints with less than 0.05 ns of setup to a new buffer ahead of their leaf, round 1 sizes up core clock leaves over 0.215 ns of transition; rounds 1 to 3 (round 0, the band twins of release 1.0, runs only with `BAND_TWINS=1`) size the drivers of transition misses, put a `buf_16` after a driver with no size left and a repeater halfway into each long net (rounds 1 and 2), repair slew and load (round 1) and hold (rounds 1 and 2), then reroute with antenna rounds; the final stage takes the last round |
