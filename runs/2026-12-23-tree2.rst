@@ -67,7 +67,7 @@ gives. The leaves stop downsizing at 0.23 ns of transition (review finding C3).
 
 ============================================  =====  ======  ======  ======  =====  ==========
 build                                         skew   latest  p50     delay   worst  note
-                                                                     cells   trans.
+                                                                     cells   slew
 ============================================  =====  ======  ======  ======  =====  ==========
 s1: clkbuf_16 at the pin, 4 branches,         0.794  3.185   2.861   0       0.559  pin net
 8 regions, balanced by size on loads

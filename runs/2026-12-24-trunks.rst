@@ -158,21 +158,21 @@ flow); release 1.2's are back-20's. Joins and sink spacing were not measured bef
 record, so release 1.1 has none. Routing time is the wall time of detailed routing at 8
 threads, the trunk route included.
 
-==================================  ============  ============  ============  ==============
-figure                              release 1.1   release 1.2   trial-A-route back-21
-==================================  ============  ============  ============  ==============
-trunk nets                          786           369           333           369
-wrong segments after detailed       2,582         2,077         1,868         70
+==================================  ============  ============  =============  ==============
+figure                              release 1.1   release 1.2   trial-A-route  back-21
+==================================  ============  ============  =============  ==============
+trunk nets                          786           369           333            369
+wrong segments after detailed       2,582         2,077         1,868          70
 routing
-long stubs after detailed routing   2,570         2,046         1,842         63
-of them joining two or more pins    -             1,460         1,185         37
-segments off any pin, detailed      12            31            26            7
+long stubs after detailed routing   2,570         2,046         1,842          63
+of them joining two or more pins    -             1,460         1,185          37
+segments off any pin, detailed      12            31            26             7
 routing
-wrong segments, final layout        2,466         2,044         -             see below
-sinks sharing a gcell / abutting    -             151 / 459     0 / 41        151 / 459
-DRC markers after detailed routing  0             0             0             0
-detailed routing time (minutes)     -             19            28 (4 thr.)   40
-==================================  ============  ============  ============  ==============
+wrong segments, final layout        2,466         2,044         -              see below
+sinks sharing a gcell / abutting    -             151 / 459     0 / 41         151 / 459
+DRC markers after detailed routing  0             0             0              0
+detailed routing time (minutes)     -             19            28 (4 thr.)    40
+==================================  ============  ============  =============  ==============
 
 Final figures, from the own checks and the sign-off command on back-21's build (back-21 fails
 sign-off, see below):
@@ -189,7 +189,7 @@ latest insertion delay (ns)         3.021         2.974         3.048
 mean insertion delay (ns)           2.737         2.708         2.752
 total power (mW, estimate)          65.467        64.614        64.822
 setup, slow corner (ns)             +0.197        +0.081        -0.099
-register to register, aged (ns)    +0.197        +0.136        +0.279
+register to register, aged (ns)     +0.197        +0.136        +0.279
 hold, slow corner (ns)              +0.282        +0.231        +0.316
 hold, fast corner (ns)              +0.105        +0.106        +0.116
 ==================================  ============  ============  ==============
