@@ -214,8 +214,9 @@ core insertion, latest (ns)       3.860           3.740           3.037         
 core insertion, mean (ns)         3.417           3.426           2.740           2.737
 earliest sink                     u_dec.u_pb2.    u_dec.u_pb1.    u_dec.u_cb0.    u_dec.u_cb0.
                                   din0_q[20]      csb0_q          addr1_q[0]      addr1_q[0]
-latest sink                       u_symbuf.u_sb0  u_loop.u_inter  u_dec.u_pb3.    u_dec.u_pb3.
-                                  .rdata1[31]     polator.y_q[15] read1_due       read1_due
+latest sink                       u_symbuf.u_sb0  u_loop.         u_dec.u_pb3.    u_dec.u_pb3.
+                                  .rdata1[31]     u_interpolator  read1_due       read1_due
+                                                  .y_q[15]
 clock cells, all clocks           1,734           -               2,553           2,547
 delay cells in the core tree      -               -               532 (228 ns     533
                                                                   at the tree
