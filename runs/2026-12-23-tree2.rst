@@ -226,7 +226,8 @@ clock power (mW)                  12.97           -               16.50         
 total power (mW)                  61.898          -               65.407          65.467
 setup, slow corner (ns)           +0.256          +0.157          -0.632          +0.197
 sign-off command                  PASS            FAIL (clocks,   FAIL (slack,    FAIL (record)
-                                                  record)         clocks, record)
+                                                  record)         clocks,
+                                                                  record)
 ================================  ==============  ==============  ==============  ==============
 
 The clock cells are counted over the clkbuf, clkinv, clkdlybuf and sdlclkp masters in the
