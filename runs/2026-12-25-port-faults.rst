@@ -118,5 +118,7 @@ The held trunk wire of tap 137 (``clk_core_tap_137_net``), one of the pin's neig
 10 um, was the cause: on back-24's failed database, net11423 and that trunk net routed with the
 other nets left no marker (experiment exp1, 6 threads, ``EXP markers 0``). At the second try the
 antenna stage now sends a held trunk net with a pin within 10 um of a marker to the route of the
-other nets, as the trunk route does with a net it cannot finish (commit dd59b20). Run back-25
+other nets, as the trunk route does with a net it cannot finish (commit dd59b20). That try as
+committed, with the marked net, its ten neighbours and tap 137's trunk net routed again, left no
+marker and no antenna violation on the same database (exp2, 3 threads). Run back-25
 is ``make signoff`` at 12 threads from an empty build folder on a clean checkout of dd59b20.
