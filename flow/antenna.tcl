@@ -78,24 +78,27 @@ while {$antennas && $rounds < 4} {
 # the pin left the router no other way in: with that trunk net routed with the other nets, the marker went.
 # So the nets that the markers name lose their wires and are routed again, and at the second try so do the
 # nets with a pin within 10 um of a marker, a held trunk net among them going to the route of the other
-# nets, as one that the trunk route could not finish does. A trunk net that a marker names goes to a trunk
-# session of its own, as a repaired one does.
+# nets, as one that the trunk route could not finish does. Such a net is routed in a new session: routed
+# in the session that had held it, tap 137's net stopped the router on DRT-0218 (guide not connected) in
+# run back-25, and it routed clean from the database written by that session (exp2). A trunk net that a
+# marker names goes to a trunk session of its own, as a repaired one does.
 set tries 0
 while {[drc_marker_count $build_dir/5_route.drc] && !$antennas && $tries < 2} {
   incr tries
   set block [ord::get_db_block]
   set clocks [trunk_net_clocks]
   set names [drc_nets $build_dir/5_route.drc]
+  set trunk_session 0
   if {$tries == 2} {
     foreach name [nets_near_markers $build_dir/5_route.drc 10.0] {
       set net [$block findNet $name]
       if {[dict exists $clocks $name] && [odb::dbBoolProperty_find $net trunk_with_other_nets] eq "NULL"} {
         odb::dbBoolProperty_create $net trunk_with_other_nets 1
+        set trunk_session 1
       }
       if {$name ni $names} { lappend names $name }
     }
   }
-  set trunk_session 0
   foreach name $names {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
