@@ -120,5 +120,18 @@ other nets left no marker (experiment exp1, 6 threads, ``EXP markers 0``). At th
 antenna stage now sends a held trunk net with a pin within 10 um of a marker to the route of the
 other nets, as the trunk route does with a net it cannot finish (commit dd59b20). That try as
 committed, with the marked net, its ten neighbours and tap 137's trunk net routed again, left no
-marker and no antenna violation on the same database (exp2, 3 threads). Run back-25
-is ``make signoff`` at 12 threads from an empty build folder on a clean checkout of dd59b20.
+marker and no antenna violation on the same database (exp2, 3 threads). Run back-25,
+``make signoff`` at 12 threads from an empty build folder on a clean checkout of dd59b20, came to
+the same figures up to the antenna stage, where the second try stopped the router:
+
+.. code-block:: text
+
+   [ERROR DRT-0218] Guide is not connected to design for net clk_core_tap_137_net
+   FLOW-ERROR: detailed_route: DRT-0218
+
+The session that routed tap 137's net with the other nets had held it in its earlier routes,
+while exp2 had read the database afresh. A held trunk net sent to the other nets at the second
+try is now routed in a new session, from the database that the try writes (commit f321eec).
+Back-25 was continued from its antenna stage on f321eec; no run has yet passed the antenna
+stage on the mended RTL, so the final layout, the sign-off command's layout and timing checks
+and the own checks of the mended RTL are still to come.

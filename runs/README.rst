@@ -212,6 +212,8 @@ exp1      3a68028              antenna stage's  -         -         -          -
                                with the others
 exp2      dd59b20              antenna stage's  -         -         -          -         0    -       -
                                second try
+back-25   dd59b20              antenna rounds,  -         -         -          -         -    -       -
+                               FAIL (DRT-0218)
 ========  ===================  ===============  ========  ========  =========  ========  ===  ======  ==========
 
 The trial-E rows after round 3 are read on wires that the flow extracted from the round's database; trial-E1's
@@ -285,7 +287,9 @@ commit 796ad2b (the mended RTL); back-24 is the same at 6 threads on 3a68028, mo
 during global routing, and its rows up to the antenna stage equal back-23's, which the table
 gives once. Back-23 was also continued from its global route at 8 threads on 269b106 and ended
 the same way. Exp1 rerouted one marked net and one trunk net, and exp2 ran the antenna stage's second try of
-commit dd59b20, on back-24's failed database
+commit dd59b20, on back-24's failed database. Back-25 is ``make signoff`` at 12 threads from an
+empty build folder on a clean checkout of dd59b20, with back-23's figures up to its antenna stage,
+which stopped on DRT-0218
 (``2026-12-25-port-faults.rst``).
 
 Records

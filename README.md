@@ -39,8 +39,9 @@ from an empty build folder on clean checkouts of `796ad2b` and `3a68028`) came t
 figures at every stage and stopped in the antenna stage on one router marker pair, a met3
 spacing at SB1's read address pin addr1[6], where the held trunk wire of a neighbouring tap left
 the pin's net no clean way in. The antenna stage now routes such a tap with the other nets
-(commit `dd59b20`, which cleared the markers on back-24's failed database), and that fix has not
-yet been through a full run. Up to the antenna stage the mended RTL's layout has +0.039 ns of
+(commit `dd59b20`, which cleared the markers on back-24's failed database), in a session of its
+own (commit `f321eec`, after run back-25 on `dd59b20` stopped the router on DRT-0218 where the
+tap's net had been held in the same session); that last fix has not yet been through a run. Up to the antenna stage the mended RTL's layout has +0.039 ns of
 setup after the tree stage, no global-route overflow, and 31 wrong trunk segments after detailed
 routing against back-22's 67 on its final layout (runs/2026-12-25-port-faults.rst). The sign-off
 command's function checks pass on the mended RTL: 17 of 17 bench runs, coverage 98.9% of lines
@@ -76,7 +77,7 @@ and leaves, over the SRAMs (grey).
 
 ## Targets and results
 
-| target (specification) | release 1.0 (run back-11) | release 1.1, design 3 (run back-15) | release 1.2, design 4 (run back-20) | mended RTL, runs back-23 and back-24 (to the antenna stage) | source |
+| target (specification) | release 1.0 (run back-11) | release 1.1, design 3 (run back-15) | release 1.2, design 4 (run back-20) | mended RTL, runs back-23 to back-25 (to the antenna stage) | source |
 |---|---|---|---|---|---|
 | core clock 80 MHz, slow corner, 5% OCV, 8% aging derate, 0.4 ns uncertainty | setup WNS +0.256 ns, both modes | setup WNS +0.197 ns, both modes | setup WNS +0.081 ns, both modes | not reached (+0.039 ns after the tree stage) | signoff slack |
 | hold, at every corner | worst +0.025 ns (slow corner, an SRAM data input: estimate), +0.047 ns at the fast corner | +0.282 ns at the slow corner, +0.105 ns at the fast corner | +0.231 ns at the slow corner, +0.106 ns at the fast corner | not reached | signoff slack |
@@ -89,7 +90,7 @@ and leaves, over the SRAMs (grey).
 | clock-pin slew 150 ps at typical | worst 146.75 ps | no pin over, worst 139.31 ps | no pin over, worst 137.75 ps | not reached | signoff clocks |
 | port skew of clk_core 0.5 ns | 0.413 ns at the slow corner | 0.262 ns at the slow corner | 0.269 ns at the slow corner | not reached | signoff clocks |
 | clock cells added after routing | band twins (ECO round 0) | none | none | not reached | flow |
-| routing on met1 to met4, DRC, LVS | no open net, no DRC marker, LVS clean | the same | no open net, no DRC marker, LVS clean | one router marker pair left after the antenna rounds (open; fix in `dd59b20`) | signoff routing, drc, lvs |
+| routing on met1 to met4, DRC, LVS | no open net, no DRC marker, LVS clean | the same | no open net, no DRC marker, LVS clean | one router marker pair left after the antenna rounds (open; fix in `f321eec`) | signoff routing, drc, lvs |
 | equivalence and gate-level simulation of the final netlist | pass, 24 of 24 gate-level runs | pass, 24 of 24, the gate copies included | pass, 24 of 24 | not run | signoff equiv, rtl, gatesim |
 | antennas, placement, power grid | pass | pass | pass | not run | signoff antenna, placement, grid |
 | static IR drop 2% per rail | VPWR 0.19%, VGND 0.10% (estimates) | VPWR 0.054%, VGND 0.049% (estimates) | VPWR 0.054%, VGND 0.042% (estimates) | not run | signoff ir |
@@ -115,7 +116,7 @@ its build (runs/2026-12-23-tree2.rst, runs/signoff.csv). The release 1.2 column 
 back-20, `make signoff` on a clean checkout of commit `828ff75` (runs/2026-12-24-tree4.rst), its
 own checks and the sign-off command's figures on its build (runs/signoff.csv). Clock power is the sign-off command's
 figure (release 1.0's from run back-12, which gave the same total). The SRAM figures are estimates, since the SRAMs have a typical-only timing view. The mended-RTL column comes from runs
-back-23 and back-24 up to their antenna stage (runs/2026-12-25-port-faults.rst), from
+back-23 to back-25 up to their antenna stage (runs/2026-12-25-port-faults.rst), from
 `signoff run signoff/tcr.toml --only lock,design,bench,coverage,mutants` on commit `ba86ac3`
 (the landing test's run) and from `make test` (the port bench).
 
@@ -124,9 +125,10 @@ back-23 and back-24 up to their antenna stage (runs/2026-12-25-port-faults.rst),
 Every open item stands in signoff/pending with its figure; the tree aims are the row clock_tree_aims.
 
 - The mended RTL's layout: runs back-23 and back-24 stopped in the antenna stage on one router
-  marker pair at SB1's addr1[6]; the antenna stage's fix (commit `dd59b20`) has not yet been
-  through a full run, so no figure of the final layout, the sign-off command's layout and
-  timing checks or the own checks stands for the mended RTL yet.
+  marker pair at SB1's addr1[6], and back-25 on DRT-0218 in the fix's first form; the antenna
+  stage's fix as it now stands (commit `f321eec`) has not yet been through a run, so no figure
+  of the final layout, the sign-off command's layout and timing checks or the own checks stands
+  for the mended RTL yet.
 - Mutants at a release: the main bench, whose file is locked, catches 24 of 30 of the mended
   RTL's draw, and a release counts it alone (26 needed). The port bench catches the two new
   survivors, so the check passes outside a release. No release can be made from the mended
