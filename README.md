@@ -26,11 +26,12 @@ at the ports: the first symbols of a codeword took the carrier phase from before
 detection, a sample reset left the receiver on a slipped symbol grid, a carrier phase step near
 180° left the loop locked one cycle a pilot block off, and a core reset between clk_sample
 edges could split the sample drop count. Commit `796ad2b` mends them and the same reset
-crossing at the loop's, sequencer's, packer's and register file's outputs (runs/2026-12-25-port-faults.rst,
-doc/loop.rst). The loop now interpolates raw samples and derotates points, waits for its
+crossing at the loop's, sequencer's, packer's and register file's outputs
+(runs/2026-12-25-port-faults.rst, doc/loop.rst). The loop now interpolates raw samples and derotates points, waits for its
 pilot's corrections before the codeword's first point, and folds its carrier frequency into
 half a cycle a pilot block; the FIFO restarts the loop when samples are lost. The port bench
-(tests/ports) holds the tests, each of which fails on release 1.2's RTL. The mended RTL has
+(tests/ports) and the FIFO bench hold the tests, and each run for a fault fails on release
+1.2's RTL. The mended RTL has
 47,440 logic cells at `LANES` = 8 in the outline fixed at RTL freeze, 2,622.46 x 1,748.96 um
 (core 2,592.10 x 1,727.20 um, 46.4% at the floorplan).
 
@@ -41,9 +42,10 @@ spacing at SB1's read address pin addr1[6], where the held trunk wire of a neigh
 the pin's net no clean way in. The antenna stage now routes such a tap with the other nets
 (commit `dd59b20`, which cleared the markers on back-24's failed database), in a session of its
 own (commit `f321eec`, after run back-25 on `dd59b20` stopped the router on DRT-0218 where the
-tap's net had been held in the same session); that last fix has not yet been through a run. Up to the antenna stage the mended RTL's layout has +0.039 ns of
-setup after the tree stage, no global-route overflow, and 31 wrong trunk segments after detailed
-routing against back-22's 67 on its final layout (runs/2026-12-25-port-faults.rst). The sign-off
+tap's net had been held in the same session); that last fix has not yet been through a run.
+Up to the antenna stage the mended RTL's layout has +0.039 ns of setup after the tree stage, no
+global-route overflow, and 31 wrong trunk segments after detailed routing against back-22's 67
+on its final layout (runs/2026-12-25-port-faults.rst). The sign-off
 command's function checks pass on the mended RTL: 17 of 17 bench runs, coverage 98.9% of lines
 and 97.7% of branches, mutants 26 of 30 and 19 of 20, of which the main bench alone catches 24
 of 30, under the 26 that a release needs.
