@@ -132,6 +132,28 @@ the same figures up to the antenna stage, where the second try stopped the route
 The session that routed tap 137's net with the other nets had held it in its earlier routes,
 while exp2 had read the database afresh. A held trunk net sent to the other nets at the second
 try is now routed in a new session, from the database that the try writes (commit f321eec).
-Back-25 was continued from its antenna stage on f321eec; no run has yet passed the antenna
-stage on the mended RTL, so the final layout, the sign-off command's layout and timing checks
-and the own checks of the mended RTL are still to come.
+Back-25 was continued from its antenna stage on f321eec at 12 threads. The second try then sent
+tap 137's net to a new session, and the stage ended clean:
+
+.. code-block:: text
+
+   antenna violations after detailed routing 0
+   router markers 0
+   open nets 0
+   trunk segments after the antenna rounds: 374 nets, 10288 segments, ... 38 wrong nets or segments
+
+ECO round 1 then stopped on its legalization check:
+
+.. code-block:: text
+
+   [WARNING DPL-0005] Overlap check failed (1).
+    u_dec.u_writeback.g_hold\[1\].u_gate.u_cell_copy526 (sky130_fd_sc_hd__sdlclkp_4) overlaps
+    TAP_TAPCELL_ROW_368_20572 (sky130_fd_sc_hd__tapvpwrvgnd_1)
+   FLOW-ERROR: check_placement: 2 placement errors
+
+The round sized that gate copy up to sdlclkp_4 for transition and kept it in place, as it keeps
+every cell on a held trunk net (flow/eco_edit.tcl), and the wider cell covers the tap beside it.
+The mend, a size-up only where the larger cell fits in place, or a resized trunk-net cell left
+free to move since its trunk net is routed again in the round's trunk session, is not made yet.
+So the final layout, the sign-off command's layout and timing checks and the own checks of the
+mended RTL are still to come.

@@ -214,6 +214,10 @@ exp2      dd59b20              antenna stage's  -         -         -          -
                                second try
 back-25   dd59b20              antenna rounds,  -         -         -          -         -    -       -
                                FAIL (DRT-0218)
+back-25   f321eec              antenna rounds   -         -         -          -         0    -       -
+back-25   f321eec              ECO round 1,     -         -         -          -         -    -       -
+                               FAIL (overlap
+                               after a resize)
 ========  ===================  ===============  ========  ========  =========  ========  ===  ======  ==========
 
 The trial-E rows after round 3 are read on wires that the flow extracted from the round's database; trial-E1's
@@ -289,7 +293,8 @@ gives once. Back-23 was also continued from its global route at 8 threads on 269
 the same way. Exp1 rerouted one marked net and one trunk net, and exp2 ran the antenna stage's second try of
 commit dd59b20, on back-24's failed database. Back-25 is ``make signoff`` at 12 threads from an
 empty build folder on a clean checkout of dd59b20, with back-23's figures up to its antenna stage,
-which stopped on DRT-0218
+which stopped on DRT-0218; continued from its antenna stage on f321eec, it passed that stage
+and stopped in ECO round 1
 (``2026-12-25-port-faults.rst``).
 
 Records

@@ -42,7 +42,9 @@ spacing at SB1's read address pin addr1[6], where the held trunk wire of a neigh
 the pin's net no clean way in. The antenna stage now routes such a tap with the other nets
 (commit `dd59b20`, which cleared the markers on back-24's failed database), in a session of its
 own (commit `f321eec`, after run back-25 on `dd59b20` stopped the router on DRT-0218 where the
-tap's net had been held in the same session); that last fix has not yet been through a run.
+tap's net had been held in the same session). Continued on `f321eec`, back-25 passed its antenna
+stage with no marker, no open net and 38 wrong trunk segments, and stopped in ECO round 1,
+where a gate copy sized up to sdlclkp_4 in place covered the tap cell beside it.
 Up to the antenna stage the mended RTL's layout has +0.039 ns of setup after the tree stage, no
 global-route overflow, and 31 wrong trunk segments after detailed routing against back-22's 67
 on its final layout (runs/2026-12-25-port-faults.rst). The sign-off
@@ -87,12 +89,12 @@ and leaves, over the SRAMs (grey).
 | core skew 0.6 ns | 0.749 ns (open) | 0.544 ns | 0.560 ns | not reached | scripts/clock_report.tcl |
 | core insertion delay 3.5 ns | 3.860 ns (open) | 3.021 ns, mean 2.737 ns | 2.974 ns, mean 2.708 ns | not reached | scripts/clock_report.tcl |
 | register tree built to the core tree | clk_reg 3.291 to 3.361 ns inside 3.110 to 3.860 ns | clk_reg 2.609 to 2.779 ns inside 2.477 to 3.021 ns | clk_reg 2.619 to 2.791 ns inside 2.414 to 2.974 ns; fast corner 0.907 to 0.970 ns inside 0.881 to 1.085 ns | not reached | scripts/clock_report.tcl |
-| trunks on met3 and met4 at double width and spacing | 920 trunk nets; 1,653 long stubs and 170 segments off any pin below met3 (open) | 786 trunk nets; 2,466 wrong nets or segments, 46 of them off any pin (open) | 369 trunk nets; 2,044 wrong nets or segments, 42 of them off any pin (open) | 374 trunk nets; 31 wrong nets or segments after detailed routing (final layout not reached) | scripts/trunk_report.tcl |
+| trunks on met3 and met4 at double width and spacing | 920 trunk nets; 1,653 long stubs and 170 segments off any pin below met3 (open) | 786 trunk nets; 2,466 wrong nets or segments, 46 of them off any pin (open) | 369 trunk nets; 2,044 wrong nets or segments, 42 of them off any pin (open) | 374 trunk nets; 38 wrong nets or segments after the antenna rounds (final layout not reached) | scripts/trunk_report.tcl |
 | data and clock transition 0.75 ns and 0.4 ns | no pin over at any corner | no pin over at any corner | no pin over at any corner | not reached | signoff electrical |
 | clock-pin slew 150 ps at typical | worst 146.75 ps | no pin over, worst 139.31 ps | no pin over, worst 137.75 ps | not reached | signoff clocks |
 | port skew of clk_core 0.5 ns | 0.413 ns at the slow corner | 0.262 ns at the slow corner | 0.269 ns at the slow corner | not reached | signoff clocks |
 | clock cells added after routing | band twins (ECO round 0) | none | none | not reached | flow |
-| routing on met1 to met4, DRC, LVS | no open net, no DRC marker, LVS clean | the same | no open net, no DRC marker, LVS clean | one router marker pair left after the antenna rounds (open; fix in `f321eec`) | signoff routing, drc, lvs |
+| routing on met1 to met4, DRC, LVS | no open net, no DRC marker, LVS clean | the same | no open net, no DRC marker, LVS clean | back-25 on `f321eec`: no marker and no open net after the antenna rounds; ECO round 1 stopped (open) | signoff routing, drc, lvs |
 | equivalence and gate-level simulation of the final netlist | pass, 24 of 24 gate-level runs | pass, 24 of 24, the gate copies included | pass, 24 of 24 | not run | signoff equiv, rtl, gatesim |
 | antennas, placement, power grid | pass | pass | pass | not run | signoff antenna, placement, grid |
 | static IR drop 2% per rail | VPWR 0.19%, VGND 0.10% (estimates) | VPWR 0.054%, VGND 0.049% (estimates) | VPWR 0.054%, VGND 0.042% (estimates) | not run | signoff ir |
@@ -127,10 +129,10 @@ back-23 to back-25 up to their antenna stage (runs/2026-12-25-port-faults.rst), 
 Every open item stands in signoff/pending with its figure; the tree aims are the row clock_tree_aims.
 
 - The mended RTL's layout: runs back-23 and back-24 stopped in the antenna stage on one router
-  marker pair at SB1's addr1[6], and back-25 on DRT-0218 in the fix's first form; the antenna
-  stage's fix as it now stands (commit `f321eec`) has not yet been through a run, so no figure
-  of the final layout, the sign-off command's layout and timing checks or the own checks stands
-  for the mended RTL yet.
+  marker pair at SB1's addr1[6], and back-25 on DRT-0218 in the fix's first form; continued on
+  `f321eec`, back-25 passed the antenna stage and stopped in ECO round 1 on a gate copy sized up
+  in place over a tap cell, which is not mended yet. No figure of the final layout, the sign-off
+  command's layout and timing checks or the own checks stands for the mended RTL yet.
 - Mutants at a release: the main bench, whose file is locked, catches 24 of 30 of the mended
   RTL's draw, and a release counts it alone (26 needed). The port bench catches the two new
   survivors, so the check passes outside a release. No release can be made from the mended
