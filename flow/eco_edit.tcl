@@ -415,6 +415,54 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
+
+# TRUNK CELLS SIZED IN PLACE
+# A locked cell that repair made wider can cover a fixed or locked neighbour, which legalization leaves as
+# it is: in ECO round 1 of run back-25 a gate copy sized up to sdlclkp_4 covered the tap cell beside it.
+# Such a cell takes the largest size of its family up to the new one that covers nothing, else its former
+# master, and the report lists it.
+set core [$block getCoreArea]
+set held_boxes {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {FIXED FIRM LOCKED COVER}} { lappend held_boxes $inst [$inst getBBox] }
+}
+proc covers_held_cell {inst held_boxes core} {
+  set box [$inst getBBox]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+  if {$x0 < [$core xMin] || $y0 < [$core yMin] || $x1 > [$core xMax] || $y1 > [$core yMax]} { return 1 }
+  foreach {other other_box} $held_boxes {
+    if {$other eq $inst} continue
+    if {$x0 < [$other_box xMax] && [$other_box xMin] < $x1 && $y0 < [$other_box yMax] && [$other_box yMin] < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+set resized_in_place 0
+foreach inst $changed {
+  set name [$inst getName]
+  if {![dict exists $trunk_cells $name] || ![dict exists $masters $name]} continue
+  if {![covers_held_cell $inst $held_boxes $core]} continue
+  set former [dict get $masters $name]
+  set resized [[$inst getMaster] getName]
+  set sizes {}
+  if {[regexp {^(.*)_([0-9]+)$} $resized -> family top] && [regexp {^(.*)_([0-9]+)$} $former -> former_family bottom]
+      && $family eq $former_family} {
+    for {set size [expr {$top - 1}]} {$size > $bottom} {incr size -1} {
+      if {[[ord::get_db] findMaster ${family}_$size] ne "NULL"} { lappend sizes ${family}_$size }
+    }
+  }
+  lappend sizes $former
+  foreach master $sizes {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    if {![covers_held_cell $inst $held_boxes $core]} break
+  }
+  fail_if {[covers_held_cell $inst $held_boxes $core]} "$name covers a held cell with its former master $former"
+  puts $report "trunk cell kept in place: $name $former to $resized, now [[$inst getMaster] getName]"
+  incr resized_in_place
+}
+puts $report "trunk cells sized down again to fit in place: $resized_in_place"
+
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # A hold buffer amid the SRAM pin cells of the second round of the trial found no site within 100 um, so a
 # last try searches 500 um and 100 rows.
