@@ -56,6 +56,8 @@ module tcr_reest #(
   logic                 datapath_clock;
   logic [7:0]           issue_address;
   logic [3:0]           issue_position;
+  logic [4:0]           host_word;       // host_addr without its zero high bits
+  logic [7:0]           llr_pair;        // llr_tag without its zero high bits
 
   logic signed [6:0]    soft0;           // clamped posteriors
   logic signed [6:0]    soft1;
@@ -195,8 +197,10 @@ module tcr_reest #(
   always_ff @(posedge datapath_clock) begin
     read0_addr <= tcr_pkg::pb_index(code, LANES, issue_address, issue_position);
     read1_addr <= tcr_pkg::pb_index(code, LANES, issue_address, issue_position | 4'd1);
-    host_addr  <= issue_address;
+    host_word  <= issue_address[4:0];
   end
+
+  assign host_addr = 8'(host_word);
 
   // ARRIVING DATA
   // data_count numbers the arriving pairs in correlation and the leaving symbols in re-derotation.
@@ -282,9 +286,11 @@ module tcr_reest #(
   end
 
   always_ff @(posedge datapath_clock) begin
-    llr_x   <= saturate(total);
-    llr_tag <= {8'(data_count[8:4]), data_count[3:1]};
+    llr_x    <= saturate(total);
+    llr_pair <= data_count[8:1];
   end
+
+  assign llr_tag = 11'(llr_pair);
 
   function automatic logic signed [15:0] saturate(input logic signed [35:0] value);
     logic signed [21:0] shifted;

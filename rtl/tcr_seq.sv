@@ -156,6 +156,7 @@ module tcr_seq #(
   logic [7:0]  output_arrivals;
   logic [10:0] pass2_wait;       // for the assertion only
   logic [15:0] phase_copy;
+  logic [30:0] status_fields;    // status without its reserved bit 15
   logic        phase_taken;
 
   // CONFIGURATION AT THE CODEWORD START
@@ -437,11 +438,10 @@ module tcr_seq #(
   // STATUS AND REGISTER-DOMAIN OUTPUTS
   always_ff @(posedge clk) begin
     if (output_begin) begin
-      status <= {
+      status_fields <= {
         pass2_run ? phase[15:8] : 8'd0,
         iterations2,
         iterations1,
-        1'b0,
         work_descriptor.pilot_missed,
         dropped,
         pass2_run ? pass2_ok : pass1_ok,
@@ -452,6 +452,10 @@ module tcr_seq #(
       };
     end
   end
+
+  // Bit 15 is reserved and tied low outside the register. A register that holds a constant is
+  // removed by synthesis, and its start state then differs between the RTL and the netlist.
+  assign status = {status_fields[30:15], 1'b0, status_fields[14:0]};
 
   // The core reset can cut reest_phase_valid between edges, so the phase is copied with its
   // valid flag and taken a cycle later, whole or not at all.
