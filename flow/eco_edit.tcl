@@ -139,6 +139,7 @@ if {$eco_round == 1 || $eco_round == 2} {
 # 0.215 ns at the slow corner on the extracted wires takes the next size of its family.
 if {$eco_round == 1} {
   set leaves_sized {}
+  set leaves_largest {}
   dict for {name kind} [clock_tree_nets clk_core] {
     if {$kind ne "leaf"} continue
     set net [$block findNet $name]
@@ -153,12 +154,17 @@ if {$eco_round == 1} {
     set master [[$driver getMaster] getName]
     set sizes [family_sizes $master]
     set next [lindex $sizes [expr {[lsearch $sizes $master] + 1}]]
-    if {$next eq ""} continue
+    if {$next eq ""} {
+      lappend leaves_largest "[$driver getName] $master ([format %.3f $worst] ns)"
+      continue
+    }
     $driver swapMaster [[ord::get_db] findMaster $next]
     lappend leaves_sized "[$driver getName] $master > $next ([format %.3f $worst] ns)"
   }
   puts $report "clock leaves sized up for transition: [llength $leaves_sized]"
   foreach line $leaves_sized { puts $report "  $line" }
+  puts $report "clock leaves over the trigger at their largest size: [llength $leaves_largest]"
+  foreach line $leaves_largest { puts $report "  $line" }
 }
 
 # REPAIR

@@ -72,15 +72,17 @@ module tcr_packer
       .gclk    (status_clock)
     );
 
-    logic [31:0] status_word;
+    logic [30:0] status_word;              // status without its reserved bit 15
     logic [1:0]  code_word;
 
     always_ff @(posedge status_clock) begin
-      status_word <= status;
+      status_word <= {status[31:16], status[14:0]};
       code_word   <= code;
     end
 
-    assign slot_status[slot] = status_word;
+    // Bit 15 is reserved and stored nowhere. As a register it held a constant that a flat read of
+    // the RTL removes and this block's synthesis, which maps each module on its own, keeps.
+    assign slot_status[slot] = {status_word[30:15], 1'b0, status_word[14:0]};
     assign slot_code[slot]   = code_word;
 
     for (genvar address = 0; address < WORDS; address++) begin : g_word

@@ -77,8 +77,9 @@ proc iterm_boxes {iterm} {
 # Shapes of a routed wire, as a list of pieces, each a list of boxes {layer xmin ymin xmax ymax}: one
 # piece per segment, per via and per patch. Segment widths follow the path's rule, and ends extend by half
 # the width unless the point gives its own extension. A branch, a short or a virtual wire only starts a new
-# path at its first point and adds no metal, so whether it connects is left to the shapes.
-proc wire_pieces {wire} {
+# path at its first point and adds no metal, so whether it connects is left to the shapes. With
+# only_patches, the patches alone.
+proc wire_pieces {wire {only_patches 0}} {
   set pieces {}
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
@@ -107,15 +108,15 @@ proc wire_pieces {wire} {
           set half [expr {$width / 2}]
           if {$px == $x && $py == $y} {
             set extension [expr {max($extension, $pext)}]
-            lappend pieces [list [list [$layer getName] [expr {$x - $extension}] [expr {$y - $extension}] [expr {$x + $extension}] [expr {$y + $extension}]]]
+            if {!$only_patches} { lappend pieces [list [list [$layer getName] [expr {$x - $extension}] [expr {$y - $extension}] [expr {$x + $extension}] [expr {$y + $extension}]]] }
           } elseif {$py == $y} {
             if {$px < $x} { set box [list [expr {$px - $pext}] [expr {$y - $half}] [expr {$x + $extension}] [expr {$y + $half}]] } \
             else { set box [list [expr {$x - $extension}] [expr {$y - $half}] [expr {$px + $pext}] [expr {$y + $half}]] }
-            lappend pieces [list [list [$layer getName] {*}$box]]
+            if {!$only_patches} { lappend pieces [list [list [$layer getName] {*}$box]] }
           } elseif {$px == $x} {
             if {$py < $y} { set box [list [expr {$x - $half}] [expr {$py - $pext}] [expr {$x + $half}] [expr {$y + $extension}]] } \
             else { set box [list [expr {$x - $half}] [expr {$y - $extension}] [expr {$x + $half}] [expr {$py + $pext}]] }
-            lappend pieces [list [list [$layer getName] {*}$box]]
+            if {!$only_patches} { lappend pieces [list [list [$layer getName] {*}$box]] }
           } else {
             error "diagonal segment on [$layer getName] from $px $py to $x $y"
           }
@@ -126,7 +127,7 @@ proc wire_pieces {wire} {
         if {![llength $point]} { error "via without a point" }
         set via [expr {$op == 6 ? [$decoder getVia] : [$decoder getTechVia]}]
         lassign $point x y
-        lappend pieces [via_boxes $via $x $y]
+        if {!$only_patches} { lappend pieces [via_boxes $via $x $y] }
 
         # The path goes on in the via's other layer, with the rule's width there.
         set bottom [$via getBottomLayer]

@@ -415,6 +415,16 @@ proc hold_nets {nets {grow_trunks 0}} {
           }
         }
       }
+      # The path iterator skips the router's patches. Left out, a patch of a held trunk net on met3 stood
+      # 0.155 um from a scan-enable wire that was routed beside it, with no router marker (run back-27).
+      foreach piece [wire_pieces $wire 1] {
+        foreach box $piece {
+          lassign $box layer_name x0 y0 x1 y1
+          set margin [expr {[dict exists $grow $layer_name] ? [dict get $grow $layer_name] : 0}]
+          odb::dbSBox_create $swire [$tech findLayer $layer_name] [expr {$x0 - $margin}] [expr {$y0 - $margin}] \
+            [expr {$x1 + $margin}] [expr {$y1 + $margin}] NONE
+        }
+      }
       $wire detach
     }
     # The router does not compute access points for special pins, and on a pin that kept one from an

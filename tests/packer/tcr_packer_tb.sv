@@ -120,6 +120,7 @@ module tcr_packer_tb;
       info       = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
       entry.status = $urandom;
       entry.status[9:8] = layout;
+      entry.status[15]  = 1'b0;           // reserved, zero in every status beat
       entry.data  = info;
       entry.beats = 4'(2 << layout);
 
