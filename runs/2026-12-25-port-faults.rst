@@ -156,4 +156,4 @@ every cell on a held trunk net (flow/eco_edit.tcl), and the wider cell covers th
 The mend, a size-up only where the larger cell fits in place, or a resized trunk-net cell left
 free to move since its trunk net is routed again in the round's trunk session, is not made yet.
 So the final layout, the sign-off command's layout and timing checks and the own checks of the
-mended RTL are still to come.
+mended RTL are still to come. The mend and the runs after it are in ``2026-12-25-mended-layout.rst``.

@@ -218,6 +218,29 @@ back-25   f321eec              antenna rounds   -         -         -          -
 back-25   f321eec              ECO round 1,     -         -         -          -         -    -       -
                                FAIL (overlap
                                after a resize)
+back-25   fcf88a0              ECO rounds       +0.169    0         +0.062     -         0    -       -
+back-25   fcf88a0              final, sign-off  +0.155    0         +0.116     -         0    58,897  507,729
+                               FAIL (rtl;
+                               stale pending
+                               row, record)
+back-26   fcf88a0              antenna rounds,  -         -         -          -         -    -       -
+                               stopped by hand
+back-27   243db0c              synthesis        -         -         -          -         -    47,412  362,414
+back-27   243db0c              placement        +0.731    0         +0.038     -         -    -       444,415
+back-27   243db0c              scan             +0.572    0         +0.055     -         -    -       -
+back-27   243db0c              clock tree       -0.132    -9.011    +0.093     -         -    -       -
+back-27   243db0c              global route     -1.427    -244.0    +0.078     0         -    -       -
+back-27   243db0c              trunk route      -         -         -          -         50   -       -
+back-27   243db0c              detailed route   -         -         -          -         0    -       -
+back-27   243db0c              antenna rounds   -         -         -          -         0    -       -
+back-27   243db0c              ECO rounds       +0.198    0         +0.068     -         0    -       -
+back-27   243db0c              final, sign-off  +0.213    0         +0.114     -         1    59,024  508,931
+                               FAIL (rtl,
+                               routing, drc,
+                               clocks, record)
+back-28   2d45176              started, not     -         -         -          -         -    -       -
+                               ended when
+                               written
 ========  ===================  ===============  ========  ========  =========  ========  ===  ======  ==========
 
 The trial-E rows after round 3 are read on wires that the flow extracted from the round's database; trial-E1's
@@ -295,7 +318,13 @@ commit dd59b20, on back-24's failed database. Back-25 is ``make signoff`` at 12 
 empty build folder on a clean checkout of dd59b20, with back-23's figures up to its antenna stage,
 which stopped on DRT-0218; continued from its antenna stage on f321eec, it passed that stage
 and stopped in ECO round 1
-(``2026-12-25-port-faults.rst``).
+(``2026-12-25-port-faults.rst``). Continued from its routed database at 6 threads on fcf88a0, it
+ran to the end (its ECO row is the flow's reading after round 3, its final row the sign-off
+command's figures with hold at the fast corner). Back-26 is ``make signoff`` at 8 threads on a
+clean checkout of fcf88a0, stopped by hand when the RTL changed. Back-27 is ``make signoff`` at
+12 threads from an empty build folder on a clean checkout of 243db0c; its ECO row is the flow's
+reading after round 3 and its final row the sign-off command's figures (hold at the fast corner,
+DRC the deck's one marker). Back-28 is the same on 2d45176 (``2026-12-25-mended-layout.rst``).
 
 Records
 -------
@@ -333,3 +362,6 @@ Records
   E1 to E5) and run back-22.
 * ``2026-12-25-port-faults.rst``: the four faults at the ports and their mends, the tests, the
   loop review, and runs back-23 and back-24, which stopped in the antenna stage.
+* ``2026-12-25-mended-layout.rst``: the ECO round's resize over a tap cell, back-25 to the end,
+  the constant registers behind the rtl check's random difference, the unheld router patches,
+  and run back-27, the mended RTL's first complete layout.
