@@ -114,9 +114,13 @@ back, 4,716 scan shift cycles with no miss and the four-state check.
   reported no marker. Commit 2d45176 adds the patches, grown like the other trunk shapes; on
   back-27's final database the held tap 130 net then carries the patch as a special box of
   2124.07 to 2125.27 um by 1694.62 to 1695.52 um. Not yet through a run.
-* **clocks.** The worst pin's leaf, clock_leaf_135, is a clkdlybuf4s18_2, for which ECO round 1
-  has no larger size. Whether it was over the round's 0.215 ns trigger at the slow corner was
-  not read; the round now lists such leaves.
+* **clocks.** The worst pin's leaf, clock_leaf_135, is a clkdlybuf4s18_2 with 7 clock pins. Read
+  on back-27's final database with the flow's slow SPEF, it gives 0.228 ns at the slow corner,
+  over ECO round 1's 0.215 ns trigger, but the round has no larger size of that cell and left
+  it. Three more leaves stand over the trigger at their largest size (clock_leaf_354 and
+  clock_leaf_415, 0.218 and 0.217 ns; a sdlclkp_4 gate copy in the correlator, 0.219 ns). The
+  round now lists such leaves; a stronger cell for them, which changes their delay against a
+  routed skew of 0.580 ns, is not built.
 * **record.** runs/signoff.csv holds release 1.2's figures, and the mended RTL's area, power,
   endpoints and wire length lie beyond 2% of them.
 

@@ -48,8 +48,8 @@ each a row of signoff/pending (runs/2026-12-25-mended-layout.rst):
   module-by-module synthesis keeps without a reset.
 - routing and drc: one met3 spacing between a held trunk net's router patch and a scan-enable
   wire, since the hold of trunk nets left the router's patches out.
-- clocks: 151.34 ps against 150 ps at 7 clock pins at the typical corner, the worst on a leaf
-  that ECO round 1 cannot size up.
+- clocks: 151.34 ps against 150 ps at 7 clock pins at the typical corner, the worst on a delay
+  cell leaf (0.228 ns at the slow corner) that ECO round 1 cannot size up.
 - record: runs/signoff.csv still holds release 1.2's figures.
 
 Commit `2d45176` mends the first two causes (the packer stores no bit 15; held nets keep their
