@@ -83,7 +83,9 @@ endpoints behind a chain of repair buffers, which ECO rounds 1 and 2 move to new
 designed; global routing had no overflow and -1.427 ns on placement estimates. The trunk route
 left 13 trunk nets to the other nets (50 markers in its last pass, against 19 on 7 nets in
 back-23), and the trunk report counted 97 wrong segments after detailed routing, 102 after
-the antenna rounds and 119 on the final layout (back-25: 38, 62 and 62). The antenna stage
+the antenna rounds and 119 on the final layout (back-25: 38, 62 and 62), all long stubs below
+met3 on 12 of the 14 trunk nets that the trunk route and the ECO trunk sessions left to the
+other nets. The antenna stage
 passed at its first try and every ECO round ran through.
 
 .. code-block:: text
