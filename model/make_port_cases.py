@@ -45,6 +45,10 @@ DEFAULT_CASES = {
     "sample_reset_loss10": "--code 256 --codewords 20 --ctrl 0xb --sync 0xa219",
     "step180_n256": "--code 256 --codewords 20 --ctrl 0x3 --caps 0x22 --frequency=-1.5e-4 --step 1:180",
     "step169_n128": "--code 128 --codewords 20 --ctrl 0x1 --caps 0x22 --frequency=-1.5e-4 --step 1:168.7",
+    "edge_step177_n256": "--code 256 --codewords 30 --idle 70 --ctrl 0xb --caps 0x22 --frequency=-1.61e-3 --step 1:177",
+    "edge_step175_n512": "--code 512 --codewords 28 --idle 70 --ctrl 0xd --caps 0x22 --frequency=-8.27e-4 --step 1:175",
+    "edge_step170_n128": "--code 128 --codewords 30 --idle 70 --ctrl 0x9 --caps 0x22 --frequency=2.85e-3 --step 1:170",
+    "edge_n128": "--code 128 --codewords 30 --idle 70 --ctrl 0x9 --frequency=-3.05e-3",
 }
 
 

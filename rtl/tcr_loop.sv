@@ -302,6 +302,7 @@ module tcr_loop (
     .loop_setting         (active_loop),
     .code                 (active_code),
     .clear                (resync),
+    .missed               (miss),
     .busy                 (updating),
     .carrier_adjust_valid (carrier_adjust_valid),
     .carrier_adjust       (carrier_adjust),

@@ -12,6 +12,7 @@ module tcr_loop_update (
   input  logic        [15:0] loop_setting,
   input  logic        [1:0]  code,
   input  logic               clear,            // drop any update and zero both frequency terms
+  input  logic               missed,           // pilot missed at its expected position
   output logic               busy,
   output logic               carrier_adjust_valid,
   output logic signed [23:0] carrier_adjust,   // 2^-24 cycles
@@ -122,10 +123,25 @@ module tcr_loop_update (
 
   assign term_sum = 29'(job[0] ? timing_rate : carrier_frequency) + 29'(shifter);
 
+  // HALF-CYCLE STEP
+  // Phase errors beyond a quarter cycle and of opposite signs at two register-gain updates in a
+  // row mean that the frequency is about half a cycle a block from the carrier, where the errors
+  // alternate near 180 degrees and give the loop no direction. The frequency is then moved by
+  // half a cycle a block towards zero, and two more such updates are needed for another step.
+  logic error_held;                            // last update's error usable for the step
+  logic error_wide;
+  logic error_negative;
+  logic wide;
+  logic half_step;
+
+  assign wide      = angle[15] != angle[14];
+  assign half_step = error_held && error_wide && wide && (error_negative != angle[15]);
+
   // FREQUENCY FOLD
   // The pilot phase cannot tell frequencies a whole cycle a block apart, so the carrier
   // frequency is kept within half a cycle a block of zero. Without the fold, a phase step
   // near 180 degrees could leave the loop locked one cycle a block off the carrier.
+  logic signed [18:0] fold_term;
   logic signed [18:0] fold_sum;
   logic signed [18:0] fold_cycle;
   logic signed [18:0] fold_half;
@@ -133,9 +149,19 @@ module tcr_loop_update (
   logic signed [18:0] fold_below;
   logic signed [15:0] folded;
 
-  assign fold_sum   = 19'(shifter);
+  assign fold_term  = 19'(shifter);
   assign fold_cycle = $signed({2'b00, block_cycle});
   assign fold_half  = $signed({3'b000, block_cycle[16:1]});
+
+  always_comb begin
+    if (!half_step) begin
+      fold_sum = fold_term;
+    end else if (fold_term[18]) begin
+      fold_sum = fold_term + fold_half;
+    end else begin
+      fold_sum = fold_term - fold_half;
+    end
+  end
   assign fold_above = fold_sum - fold_cycle;
   assign fold_below = fold_sum + fold_cycle;
 
@@ -166,6 +192,9 @@ module tcr_loop_update (
       job                  <= '0;
       first_held           <= 1'b0;
       second_held          <= 1'b0;
+      error_held           <= 1'b0;
+      error_wide           <= 1'b0;
+      error_negative       <= 1'b0;
       gains                <= '0;
       block_shift          <= '0;
       carrier_frequency    <= '0;
@@ -174,6 +203,7 @@ module tcr_loop_update (
       timing_adjust_valid  <= 1'b0;
     end else if (clear) begin
       state                <= IDLE;
+      error_held           <= 1'b0;
       carrier_frequency    <= '0;
       timing_rate          <= '0;
       carrier_adjust_valid <= 1'b0;
@@ -189,6 +219,9 @@ module tcr_loop_update (
             first_held  <= first;
             second_held <= second;
             gains       <= loop_setting;
+            if (first) begin
+              error_held <= 1'b0;
+            end
             block_shift <= (code == 2'd0) ? 4'd8 : (code == 2'd1) ? 4'd9 : 4'd10;
             block_cycle <= (code == 2'd0) ? 17'd52429 : (code == 2'd1) ? 17'd29127 : 17'd15420;
           end
@@ -232,10 +265,16 @@ module tcr_loop_update (
         end
         FOLD: begin
           carrier_frequency <= folded;
+          error_held        <= !second_held && !half_step;
+          error_wide        <= wide;
+          error_negative    <= angle[15];
           state             <= SHIFT;
         end
         default: state <= IDLE;
       endcase
+      if (missed) begin
+        error_held <= 1'b0;
+      end
     end
   end
 

@@ -29,6 +29,10 @@ runs=(
   "sample_reset_loss10 sample_reset sample_reset_loss10 +reset_codeword=4"
   "step180_n256        step         step180_n256        +decode_from=5"
   "step169_n128        step         step169_n128        +decode_from=5"
+  "edge_step177_n256   edge         edge_step177_n256   +decode_from=8"
+  "edge_step175_n512   edge         edge_step175_n512   +decode_from=8"
+  "edge_step170_n128   edge         edge_step170_n128   +decode_from=8"
+  "edge_n128           edge         edge_n128           +decode_from=22"
   "pause_n128          pause        first_n128          +pause_offset=60 +pause_length=8"
   "overflow_n128       overflow     first_n128          +presented=24"
 )

@@ -336,12 +336,15 @@ module tb_ports;
   endfunction
 
   // Checks that hold in every run: the code, bit 15, and no decoded frame with bits never sent.
-  function automatic void check_every_frame();
+  // Only the carrier runs near the edge of the loop's range start the last check at a later
+  // frame, because two pilots cannot tell a phase step of 180 degrees from an offset of half a
+  // cycle a block, and a codeword derotated 180 degrees off decodes to its complement.
+  function automatic void check_every_frame(input int sent_from = 0);
     for (int f = 0; f < frames_received && f < FRAME_LIMIT; f++) begin
       if (int'(frame_status[f][9:8]) != code_field) fail($sformatf("frame %0d: CODE %0d, %0d sent", f,
                                                                    frame_status[f][9:8], code_field));
       if (frame_status[f][15]) fail($sformatf("frame %0d: status bit 15 set", f));
-      if (decoded(f) && frame_codeword[f] < 0) begin
+      if (decoded(f) && frame_codeword[f] < 0 && f >= sent_from) begin
         fail($sformatf("frame %0d: DECODED 1 with information bits never sent (status %08h)", f, frame_status[f]));
       end
     end
@@ -508,6 +511,33 @@ module tb_ports;
     for (int k = decode_from; k < codeword_count; k++) expect_decoded(k);
   endtask
 
+  // CARRIER NEAR THE EDGE OF THE RANGE
+  // Offsets of 0.43 to 0.49 cycle a pilot block, with or without a phase step between the first
+  // two pilots. Every codeword from decode_from on must decode with its own bits, and no frame
+  // from decode_from on may carry bits never sent. The FREQUENCY word is held as in the step run.
+  task automatic test_edge(input int decode_from);
+    logic [31:0] value;
+    int frequency;
+    int tolerance;
+    configure();
+    stream_on = 1'b1;
+
+    wait_sample(codeword_middle(codeword_count - 1));
+    read_register(REG_STATUS, value);
+    if (!value[0]) fail("not locked in the last codeword");
+    read_register(REG_PHASE, value);
+    frequency = int'($signed(value[31:16]));
+    tolerance = (1 << 24) / 32 / (2 * (32 + code_length));
+    note($sformatf("FREQUENCY %0d, carrier %0d, %0d allowed", frequency, case_frequency, tolerance));
+    if (frequency > case_frequency + tolerance || frequency < case_frequency - tolerance) begin
+      fail($sformatf("FREQUENCY %0d, the carrier's offset is %0d", frequency, case_frequency));
+    end
+
+    drain();
+    check_every_frame(decode_from);
+    for (int k = decode_from; k < codeword_count; k++) expect_decoded(k);
+  endtask
+
   // CORE CLOCK PAUSE
   task automatic stop_core_clocks();
     @(negedge clk_reg);
@@ -594,6 +624,11 @@ module tb_ports;
         value = 5;
         void'($value$plusargs("decode_from=%d", value));
         test_step(value);
+      end
+      "edge": begin
+        value = 9;
+        void'($value$plusargs("decode_from=%d", value));
+        test_edge(value);
       end
       "pause": begin
         int length;
