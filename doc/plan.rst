@@ -80,7 +80,7 @@ most significant bit first. A bit of value 0 is sent as the symbol +1 and a bit 
 -1, for pilots and code bits alike. The codeword's bits are sent in index order, bit 0 first.
 
 Samples arrive at two a symbol (16 Msample/s at 8 Msym/s). The sample rate is within
-±300 ppm of twice the symbol rate. Each sample is a 12-bit two's-complement I and Q pair. The
+±100 ppm of twice the symbol rate. Each sample is a 12-bit two's-complement I and Q pair. The
 nominal symbol amplitude after the matched filter is about 1,000 LSB.
 
 Carrier and timing loop
