@@ -195,13 +195,24 @@ n      one cycle a block        fold limit
 in units of 2^-24 cycle a sample (2^24 / (2(n + 32))), so the alias one cycle a block away
 from the carrier can never hold the loop.
 
+Half a cycle a block from the carrier, the pilot phase errors alternate near ±180° and give the
+loop no direction, and the register-gain loop can stay there with every other codeword
+derotated 180° off. Such a codeword decodes to its complement with DECODED at 1. The engine
+therefore keeps the sign of its last register-gain phase error and whether it was beyond a
+quarter cycle. When the next error is also beyond a quarter cycle and of the other sign, the
+frequency is moved by half a cycle a block towards zero before the fold. Another step needs two
+more such updates, and a missed pilot or a new track clears the held error. With 7° of phase
+noise a block an error beyond a quarter cycle is far out in the tail, so tracking never takes
+the step.
+
 Acquisition changes the gains twice:
 
 * At the first detection of a track, phase and timing are corrected in full and the
   frequency terms are left alone.
 * At the second detection, the carrier phase is corrected in full and the frequency takes a
   fixed gain of 1/4 a block. The timing loop uses its register gains.
-* From the third detection on, all four register gains apply.
+* From the third detection on, all four register gains apply, and from the fourth on the
+  half-cycle step can act.
 
 The loop acquires carrier offsets below half a cycle a pilot block, 1/(2(n + 32)) cycle a
 symbol (9.2e-4 at n = 512). A larger offset can lock it one cycle a block away, where no
@@ -209,25 +220,43 @@ codeword decodes. A code change
 while locked does the same when the new code's range does not hold the offset, since the next
 update folds the frequency for the new code.
 
-We chose the gain of 1/4 at the second detection from a simulation of the carrier recursion
-(phase and frequency PI on the wrapped phase error, the fold, and the 2n stand-in for the
-block length). A full frequency step there takes the whole phase difference between the first
-two pilots as frequency, so a phase step near 180° sets the frequency near half a cycle a
-block, where the loop can cycle for tens of blocks at n = 256 and 512 even with the fold.
-With 1/4, steps of 150° to 180° with an offset of ±1.5e-4 cycle a symbol leave at most two
-bad codewords (noise-free, error above 80°) at every n, and offsets up to 0.49 cycle a block
-settle within nine codewords. A gain of 1/2 recovered within four codewords but cycled for
-some offsets above 0.2 cycle a block combined with a phase step. With 7° of pilot phase
-noise a block the frequency error after the second detection falls to a quarter of that of
-the full step (447 against 1,789 rms at n = 128), and the 99.9% phase error in the next three
-blocks from 56° to 29°. The price is a slower start on a large offset. An offset of
-2e-4 cycle a symbol at n = 512 leaves up to 35° of phase error in the first codewords after
-lock, against 3° with the full step. A phase step near 180° together with an offset above
-0.3 cycle a block can still leave the register-gain loop cycling.
+We chose the gain of 1/4 at the second detection from the carrier recursion in
+``model/carrier_recursion.py`` (phase and frequency PI on the wrapped phase error, the half-cycle
+step, the fold and the 2n stand-in for the block length, one step a pilot block). A full
+frequency step there takes the whole phase difference between the first two pilots as
+frequency, so a phase step near 180° sets the frequency near half a cycle a block. With 7° of
+pilot phase noise a block at n = 128, the frequency error after the second detection is 449
+rms with 1/4 against 1,787 with the full step, and the 99.9% pilot phase error in the next three
+blocks 36° against 60°. The price is a slower start on a large offset. An offset of 2e-4 cycle
+a symbol at n = 512 leaves up to 34° of phase error in the first four codewords, against 3° with
+the full step.
+
+The same recursion, noise-free, gives at most two bad codewords (error above 80°) after steps of
+150° to 180° with an offset of ±1.5e-4 cycle a symbol, at every n. The port bench's noise-free
+runs near the edge of the range (``tests/ports/edge_sweep.py``, 96 runs at n = 128, 256 and 512,
+offsets of ±0.43 to ±0.49 cycle a block, no step or a step of 165° to 180° between the first two
+pilots) give these results on the RTL:
+
+=============================  ====  ===========================  ===========================
+offset, cycle a block          runs  last codeword lost, 0-based  complements from codeword 4
+=============================  ====  ===========================  ===========================
+0.43 to 0.47, no step          18    7                            0
+0.43 to 0.47, step             54    6                            0
+0.49, no step                  6     18                           0
+0.49, step                     18    21                           0
+=============================  ====  ===========================  ===========================
+
+Codewords 2 and 3 (0-based) can decode to their complement. Near the edge of the range the phase error
+across them can pass 180° before the frequency has settled, and two pilots cannot tell a step
+near 180° from an offset of half a cycle a block, so only later pilots resolve it. At 0.49 cycle a block the frequency settles within the phase detector's dead zone of the fold,
+crosses it now and then while it settles, and each crossing loses a codeword, so the losses go
+on longest at n = 128 (to codeword 18 without a step and 21 with one). At n = 256 and 512 the
+last codeword lost is codeword 12 or earlier.
 
 With the reset gains (phase 1/2, frequency 1/4 a block) the carrier loop poles are at a radius
-of 0.71 a block. A Monte Carlo run of this recursion with 7° of phase noise a block (32 pilot
-symbols at Es/N0 = 0 dB) gave 7.4° rms of phase error in tracking.
+of 0.71 a block. With 7° of phase noise a block (32 pilot symbols at Es/N0 = 0 dB) the recursion
+gives 4.8° rms of carrier phase error at the codeword starts in tracking, and no half-cycle
+step in 660,000 blocks.
 
 Search and lock
 ---------------

@@ -325,10 +325,11 @@ information bits of every codeword sent. The checks below hold in every run:
 * a frame is a status beat and n/64 data beats, ``m_axis_tlast`` on the last only, with an idle
   cycle after it,
 * CODE is the code sent and bit 15 is 0, and
-* a frame with DECODED at 1 carries the bits of a codeword that was sent.
+* a frame with DECODED at 1 carries the bits of a codeword that was sent (in the edge runs,
+  from frame decode_from on).
 
-No run excuses its first frame. The build and all ten runs take about 15 s, four runs at a
-time. The bench can stop ``clk_core`` and ``clk_reg`` together, both low, while the samples
+No run excuses its first frame. The build and all fourteen runs take about 20 s, four runs at
+a time. The bench can stop ``clk_core`` and ``clk_reg`` together, both low, while the samples
 go on.
 
 =======================  ==========================================================================
@@ -358,6 +359,16 @@ step180_n256             CTRL 0x3, CAPS 0x22, a carrier offset of -1.5e-4 cycle 
                          codeword. The bound is wider than the phase detector's dead zone and far
                          below the whole cycle a block that the detector cannot see.
 step169_n128             As above at n = 128 with CTRL 0x1 and a step of 168.7° (-1,258 ± 1,638).
+edge_step177_n256        CTRL 0xB, CAPS 0x22, 70 idle symbols and 30 codewords with a carrier offset
+                         of -1.61e-3 cycle a symbol (0.464 cycle a pilot block) and a 177° step from
+                         the first symbol of the second pilot block. Every codeword from 8 on must
+                         leave decoded with its bits, no frame from 8 on may carry bits never sent,
+                         and LOCKED and FREQUENCY are checked as in step180_n256.
+edge_step175_n512,       As above at n = 512 (CTRL 0xD, 28 codewords, -8.27e-4 cycle a symbol, 0.450
+edge_step170_n128        a block, 175°) and at n = 128 (CTRL 0x9, 2.85e-3, 0.456 a block, 170°).
+edge_n128                As above at n = 128 with CTRL 0x9 and -3.05e-3 cycle a symbol (0.488 a
+                         block) with no step, from codeword 22 on. The bounds are the loop notes'
+                         figures for offsets up to 0.47 and at 0.49 cycle a block.
 pause_n128               The first_n128 case with both core clocks stopped for 8 sample periods from
                          60 samples after the first pilot symbol, so the first detection falls in
                          the pause or just after it. The FIFO's backlog then reaches the loop at
@@ -376,6 +387,10 @@ overflow_n128            The first_n128 case with two overflows in its idle samp
 Each check was seen to fail once. The status, payload, lock, interrupt, FREQUENCY and decode
 checks fail on a loop that applies its first corrections after the codeword has started, keeps
 its symbol count across a sample reset and takes a half-cycle phase step as frequency. The
+three edge runs with a step fail on a loop without the half-cycle frequency step, which ends
+with FREQUENCY about half a cycle a block from the offset and delivers every other codeword
+as its complement with DECODED at 1 (from frame 8 on in all three). edge_n128 passes on that
+loop too. The
 others (frame count, PHASE range, CODE, bit 15, the stream rules, lock before the reset and at
 the end, the IRQ clear, SAMPLES, SENT and the frame order) failed in a throwaway copy of the
 bench with each expectation inverted. The pause and overflow runs fail on the mutants they
