@@ -126,8 +126,9 @@ files = ["tb/tcr_tb.sv"]
 plusargs = ["+test=stream +case=codechg", "+test=stream +case=n256", "+test=stream +case=carrier"]
 
 # The port bench's directed runs: the first codeword after acquisition at 180 degrees, a sample
-# reset in mid-codeword, a carrier phase step between the first two pilots, the core clocks
-# stopped at the first detection, and the FIFO overflowing with the core clocks stopped.
+# reset in mid-codeword, a carrier phase step between the first two pilots, carrier offsets near
+# the edge of the loop's range, the core clocks stopped at the first detection, and the FIFO
+# overflowing with the core clocks stopped.
 [[extra_bench]]
 top = "tb_ports"
 files = ["tests/ports/tb_ports.sv"]
@@ -138,6 +139,10 @@ plusargs = ["+test=first +case=tests/cases/ports/first_n128", "+test=first +case
             "+test=sample_reset +case=tests/cases/ports/sample_reset_loss10 +reset_codeword=4",
             "+test=step +case=tests/cases/ports/step180_n256 +decode_from=5",
             "+test=step +case=tests/cases/ports/step169_n128 +decode_from=5",
+            "+test=edge +case=tests/cases/ports/edge_step177_n256 +decode_from=8",
+            "+test=edge +case=tests/cases/ports/edge_step175_n512 +decode_from=8",
+            "+test=edge +case=tests/cases/ports/edge_step170_n128 +decode_from=8",
+            "+test=edge +case=tests/cases/ports/edge_n128 +decode_from=22",
             "+test=pause +case=tests/cases/ports/first_n128 +pause_offset=60 +pause_length=8",
             "+test=overflow +case=tests/cases/ports/first_n128 +presented=24"]
 
