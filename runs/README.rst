@@ -238,9 +238,17 @@ back-27   243db0c              final, sign-off  +0.213    0         +0.114     -
                                FAIL (rtl,
                                routing, drc,
                                clocks, record)
-back-28   2d45176              started, not     -         -         -          -         -    -       -
-                               ended when
-                               written
+back-28   2d45176              synthesis        -         -         -          -         -    47,191  -
+back-28   2d45176              placement        +0.653    0         +0.036     -         -    -       444,118
+back-28   2d45176              scan             +0.304    0         +0.063     -         -    -       -
+back-28   2d45176              clock tree       -0.497    -233.6    +0.092     -         -    -       -
+back-28   2d45176              global route     -1.635    -487.8    +0.039     0         -    -       -
+back-28   2d45176              trunk route      -         -         -          -         50   -       -
+back-28   2d45176              detailed route   -         -         -          -         0    -       -
+back-28   2d45176              antenna rounds   -         -         -          -         0    -       -
+back-28   2d45176              ECO rounds       +0.054    0         +0.053     -         0    -       -
+back-28   2d45176              final, sign-off  +0.054    0         +0.100     -         0    58,878  508,353
+                               PASS
 ========  ===================  ===============  ========  ========  =========  ========  ===  ======  ==========
 
 The trial-E rows after round 3 are read on wires that the flow extracted from the round's database; trial-E1's
@@ -365,3 +373,7 @@ Records
 * ``2026-12-25-mended-layout.rst``: the ECO round's resize over a tap cell, back-25 to the end,
   the constant registers behind the rtl check's random difference, the unheld router patches,
   and run back-27, the mended RTL's first complete layout.
+* ``2026-12-26-loop-edge.rst``: the carrier loop's limit cycle near the edge of its range and
+  the half-cycle frequency step.
+* ``2026-12-26-signoff.rst``: run back-28, the mended RTL's first layout that the sign-off
+  command passes.
