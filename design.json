@@ -76,7 +76,7 @@
       "+test=workload +case=workload_caps",
       "+test=stream +case=n128_caps",
       "+test=stream +case=timing +test_mode",
-      "+test=stream +case=fullscale_mixed +flips +threshold=32",
+      "+test=stream +case=fullscale_mixed +flips +threshold=32 +clock_stops",
       "+test=stream +case=stoprule +reference",
       "+test=stream +case=lane_phase",
       "+test=lock +case=lock",
