@@ -19,6 +19,8 @@ Clocks and stimulus
   at twice that period, with rising edges aligned.
 * ``clk_sample`` runs at five core periods plus 480 ppm and starts 0.37 period late, so its
   edges drift across the core edges during a run.
+* The clock stop step can hold ``clk_core`` and ``clk_reg`` low together for a number of sample
+  periods while ``clk_sample`` runs on.
 * The cases live in ``tests/cases/bench/<case>/`` and are written by the reference model's
   channel generator (``model/make_bench_cases.py``). The first line of every file records
   the command that wrote it. ``samples.hex`` holds one ``smp_data`` word a sample,
@@ -133,7 +135,7 @@ run (plusargs)                                  what it does
                                                 pointer sets at once, so no sample may be
                                                 counted as dropped afterwards.
 ``+test=stream +case=fullscale_mixed +flips``   21 noise-free codewords of all three lengths at
-``+threshold=32``                               1,024 LSB, with symbols inverted on purpose. The
+``+threshold=32 +clock_stops``                  1,024 LSB, with symbols inverted on purpose. The
                                                 first seven run with ``LLR.SCALE`` at 255 (LLRs
                                                 of ±31) and ``ET_EN`` at 0, so the saturated
                                                 posteriors go through every iteration. The next
@@ -143,7 +145,8 @@ run (plusargs)                                  what it does
                                                 and THRESHOLD 32 asks for M = 128, which a pilot
                                                 block of soft values of exactly 4 just reaches
                                                 on Q alone. Every frame but the first is
-                                                compared with the reference decoder.
+                                                compared with the reference decoder. The clock
+                                                stop step described below follows.
 ``+test=stream +case=stoprule +reference``      A plain n = 128 codeword, then eight n = 128
                                                 codewords and one n = 512 codeword of all-zero
                                                 information with chosen symbols inverted, at
@@ -290,6 +293,20 @@ the timing loop left. They are at most 16 x 892 = 14,272, which is a soft value 
 stays at 96 and nothing may be detected. No frame may follow within 5,120 cycles of the last
 sample. The carrier must lie on an axis, where the derotator's table entry is 128 and the
 other part of the block stays in the loop's dead zone.
+
+The clock stop step (``+clock_stops``) follows the checks of the fullscale_mixed run and needs
+a noise-free case. With the stream stopped, a core reset starts both FIFO pointers at 0. Both
+core clocks are then stopped twice with the FIFO empty while 24 zero samples are presented.
+The FIFO must take 16 of them each time, so SAMPLE_DROPS.SAMPLES must rise by 8 and then by
+16. The two rounds start from write pointers 3 and 22, as in the port bench's overflow run.
+The case is then sent again from its first sample with ``ET_EN`` at 1, and both core clocks
+stop for 8 sample periods from 60 samples after the first pilot symbol, just before the first
+detection. SAMPLES must not rise again, FRAME_COUNT.SENT must rise by two with DROPPED
+unchanged, and no other frame may follow within one n = 512 frame time. The two n = 512
+codewords that open the case must give frames with SEQ 0 and 1, PASS1_OK, DECODED, ITER1 of
+1, no pass 2, PHASE 0 and the sent payload. No symbol is inverted in the replay, so any
+symbol corrupted on its way to the decoder shows as a second iteration. ``+stop_offset=``,
+``+stop_length=`` and ``+presented=`` change the 60, the 8 and the 24.
 
 Second bench entry
 ~~~~~~~~~~~~~~~~~~
@@ -462,9 +479,10 @@ Results
 
 All twelve runs of the main bench and the three of the second entry pass on the RTL with
 ``LANES`` at 8, built with Verilator 5.046 and ``--assert``. The sign-off command's bench check
-gives 12.1 s of simulation for the twelve runs (``rtl_simulation_s``), the reference decoder
-run 2.1 s of it and no other run more than 1.5 s, on a machine shared with other jobs. The
-three runs of the second entry took 1.9 s more when run by hand.
+gives 11.1 s of simulation for the twelve runs (``rtl_simulation_s``), clock stop step
+included, on a machine shared with other jobs. Run by hand, the fullscale_mixed run takes
+1.4 s without the step and 1.7 s with it. The three runs of the second entry took 1.9 s more
+when run by hand.
 
 =====================  =====================  ==========  =========
 figure                 run                    value       limit
@@ -500,6 +518,15 @@ fails on the back-to-back reads alone ("read 1 back to back, 008: 54435201, resp
 expected 00000035"), and with ARREADY held back for one cycle after RVALID falls it fails
 there with "read 1 back to back took 4 clk_reg edges, not 3".
 
+The clock stop step was checked in the same way. A stop of 20 sample periods in the replay
+loses 7 samples and fails with "SAMPLE_DROPS.SAMPLES up by 23 after the clock stop in the
+replay, 16 expected", "1 frames for 2 replayed codewords" and on FRAME_COUNT. A copy of the
+``fullscale_mixed`` frames with one information bit of codeword 1 inverted, passed with
+``+frames=``, fails with "replayed frame 1: data beat 2 is 016a9168, sent 016a9148". A
+scratch copy of the bench that expects one replayed codeword and sends two fails with
+"replayed frame 1, only 1 codewords replayed". The status and overflow checks fail on the
+mutants they were written for (see `Mutants`_).
+
 The checks of requests that meet were seen to fail in the same way, each on a scratch copy of
 the register file with one change, built with the bench:
 
@@ -527,28 +554,34 @@ the mutant written in by hand, as listed below.
 Sign-off figures
 ~~~~~~~~~~~~~~~~
 
-The figures come from the sign-off command 1.6d on the RTL with the reworked carrier and timing
-loop, sample FIFO and reset crossings, with the default draw. ``--only mutants`` on
-``signoff/tcr.toml`` counts the main bench and both extra bench entries (the second testbench
-entry and the port bench), and the command also reports the share that the main bench alone
-catches, which is what binds at a release. The ``--seed 2`` draw, the coverage and the bench
-check were not run again on this RTL.
+The figures come from the sign-off command 1.6d on the RTL with the half-cycle frequency step
+in the loop, with the default draw (``--only lock,design,bench,coverage,mutants`` on
+``signoff/tcr.toml``). The mutant check counts the main bench and both extra bench entries
+(the second testbench entry and the port bench), and the command also reports the share that
+the main bench alone catches, which is what binds at a release. The ``--seed 2`` draw was not
+run again on this RTL.
 
 =======================================  ==================  ============
 check                                    result              bar
 =======================================  ==================  ============
 mutants, all benches, all modules        26 of 30 (86.7 %)   26 of 30
-mutants, all benches, control logic      19 of 20 (95 %)     14 of 20
-mutants, main bench, all modules         24 of 30 (80 %)     26 of 30
-mutants, main bench, control logic       19 of 20 (95 %)     14 of 20
+mutants, all benches, control logic      18 of 20 (90 %)     14 of 20
+mutants, main bench, all modules         26 of 30 (86.7 %)   26 of 30
+mutants, main bench, control logic       18 of 20 (90 %)     14 of 20
+line coverage, main bench                98.7 %              90 %
+branch coverage, main bench              97.6 %              90 %
 =======================================  ==================  ============
 
-Three mutants were proved equivalent and one was set aside as a scan-mode change. With all
-benches the bar is met with no mutant to spare. The main bench alone misses the two mutants
-that only the port bench catches, so a release, which takes the main bench alone, does not
-meet the bar of 26. The one survivor of the control draw is a lane's starting second minimum,
-which matters only when the first edge of a row has a magnitude of 31 or more while the
-previous row's second minimum is smaller.
+Three mutants were proved equivalent and one was set aside as a scan-mode change. The bar of
+26 is met with no mutant to spare, by the main bench alone as well, since the clock stop step
+now catches the two mutants that only the port bench caught before. The control draw has two
+survivors. One is a lane's starting second minimum, which matters only when the first edge of
+a row has a magnitude of 31 or more while the previous row's second minimum is smaller. The
+other came with the half-cycle frequency step. In it the FOLD state does not load the loop
+update's ``error_held``, so the step is never armed. A scratch copy of the RTL with that change
+written in by hand fails the port bench's three edge runs with a step (FREQUENCY about half a
+cycle a block off, and frames from 8 on that carry bits never sent), but those runs are not
+among the port bench runs in ``signoff/tcr.toml``, and no run of the main bench sees it.
 
 Mutants
 ~~~~~~~
@@ -579,12 +612,15 @@ change flag of lane position 6 in the      stoprule                   "PASS1_OK 
 stop rule (``--seed 2``)                                              and "ITER1 2, reference 3" on codeword 9
 RDATA loaded at every register cycle       registers                  "read of ID waiting for RREADY: RVALID
 (control draw)                                                        1, RDATA 00000035"
-interpolator history entry 17 loaded       pause_n128 (port bench)    "frame 0: status ff110800, expected SEQ
-from entry 20 (default draw)                                          0, PASS1_OK, PASS2_RUN, DECODED, ITER 1
-                                                                      and 1"
-FIFO Gray write pointer bit 1 stuck at     overflow_n128 (port        "SAMPLE_DROPS.SAMPLES 11 after overflow
-0 (default draw)                           bench)                     1 of 24 samples, 8 expected", and 22
-                                                                      against 16 after the second
+interpolator history entry 17 loaded       fullscale_mixed (clock     "replayed frame 0: status 00021600,
+from entry 20 (default draw)               stops), and pause_n128     expected 00011600", ITER1 of 2. In the
+                                           (port bench)               port bench "frame 0: status ff110800,
+                                                                      expected SEQ 0, PASS1_OK, PASS2_RUN,
+                                                                      DECODED, ITER 1 and 1"
+FIFO Gray write pointer bit 1 stuck at     fullscale_mixed (clock     "SAMPLE_DROPS.SAMPLES up by 11 after
+0 (default draw)                           stops), and overflow_n128  overflow 1 of 24 samples, 8 expected",
+                                           (port bench)               and 22 against 16 after the second, as
+                                                                      in the port bench
 =========================================  =========================  =========================================
 
 The history mutant cuts entries 17 to 20 off the shift into a ring of four that never takes a
@@ -595,6 +631,13 @@ interpolator. The first points of codeword 0 are then made from entries 17 and 1
 first codeword is not decoded. Pauses of 6 to 10 sample periods from 56 to 64 samples after
 the first pilot symbol catch it at all three lengths, and a pause at a tracked pilot does
 not, because the loop's timing correction there is small.
+
+The clock stop step of the main bench makes the same stop on the replayed fullscale_mixed
+case. The first codeword is still decoded there at LLRs of ±31, but pass 1 needs a second
+iteration. Stops of 6 to 10 sample periods from 56 to 64 samples after the first pilot symbol
+catch the mutant, from 52 samples only those of 8 and 10 do, and from 68 samples none does.
+All 21 of these stops pass on the RTL. The lane_phase and settings cases, with 0.05 and 0.04
+symbol of delay, did not catch it at any of these stops, so the step runs on fullscale_mixed.
 
 The FIFO mutant makes the read side see the write pointer one or three writes out in some
 states, so it reads a sample a little early or a little late. Reads are at least four core
@@ -676,8 +719,9 @@ What the bench does not cover
 * A stale or repeated FIFO entry is mostly not visible at the ports, because the loop
   resynchronizes after any gap longer than thirty core cycles. The FIFO unit bench numbers
   its samples for that. The bench checks the outcome (counts, lock and whole frames
-  afterwards) and that no sample is dropped around a stream pause or a short sample reset in
-  test mode, which is where a wrong pointer comparison makes the FIFO look full.
+  afterwards), that no sample is dropped around a stream pause or a short sample reset in
+  test mode, which is where a wrong pointer comparison makes the FIFO look full, and the drop
+  count of two overflows with the core clocks stopped.
 * A CTRL, CAPS or LLR write is never placed in the ``clk_reg`` cycle of a codeword start on
   purpose. The ports show that cycle only to within the jitter of the sample FIFO crossing,
   and a CODE change that the loop takes at the wrong start breaks the stream. The settings
