@@ -479,7 +479,7 @@ Results
 
 All twelve runs of the main bench and the three of the second entry pass on the RTL with
 ``LANES`` at 8, built with Verilator 5.046 and ``--assert``. The sign-off command's bench check
-gives 11.1 s of simulation for the twelve runs (``rtl_simulation_s``), clock stop step
+gives 11.6 s of simulation for the twelve runs (``rtl_simulation_s``), clock stop step
 included, on a machine shared with other jobs. Run by hand, the fullscale_mixed run takes
 1.4 s without the step and 1.7 s with it. The three runs of the second entry took 1.9 s more
 when run by hand.
