@@ -565,7 +565,7 @@ run again on this RTL.
 check                                    result              bar
 =======================================  ==================  ============
 mutants, all benches, all modules        26 of 30 (86.7 %)   26 of 30
-mutants, all benches, control logic      18 of 20 (90 %)     14 of 20
+mutants, all benches, control logic      19 of 20 (95 %)     14 of 20
 mutants, main bench, all modules         26 of 30 (86.7 %)   26 of 30
 mutants, main bench, control logic       18 of 20 (90 %)     14 of 20
 line coverage, main bench                98.7 %              90 %
@@ -574,14 +574,14 @@ branch coverage, main bench              97.6 %              90 %
 
 Three mutants were proved equivalent and one was set aside as a scan-mode change. The bar of
 26 is met with no mutant to spare, by the main bench alone as well, since the clock stop step
-now catches the two mutants that only the port bench caught before. The control draw has two
-survivors. One is a lane's starting second minimum, which matters only when the first edge of
-a row has a magnitude of 31 or more while the previous row's second minimum is smaller. The
-other came with the half-cycle frequency step. In it the FOLD state does not load the loop
-update's ``error_held``, so the step is never armed. A scratch copy of the RTL with that change
-written in by hand fails the port bench's three edge runs with a step (FREQUENCY about half a
-cycle a block off, and frames from 8 on that carry bits never sent), but those runs are not
-among the port bench runs in ``signoff/tcr.toml``, and no run of the main bench sees it.
+now catches the two mutants that only the port bench caught before. The one survivor of the
+control draw is a lane's starting second minimum, which matters only when the first edge of a
+row has a magnitude of 31 or more while the previous row's second minimum is smaller. The main
+bench alone also misses a second one, which came with the half-cycle frequency step. In it the
+FOLD state does not load the loop update's ``error_held``, so the step is never armed. The port
+bench's edge run edge_step170_n128 catches it (FREQUENCY about half a cycle a block off, and
+frames from 8 on that carry bits never sent), and no run of the main bench reaches a carrier
+offset near the edge of the loop's range.
 
 Mutants
 ~~~~~~~

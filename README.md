@@ -36,7 +36,9 @@ out of registers. Commit `ce8fcc3` adds a half-cycle frequency step to the carri
 an offset near half a cycle a pilot block with a phase step near 180° no longer leaves it in a
 limit cycle that delivers every other codeword as its complement with DECODED at 1
 (runs/2026-12-26-loop-edge.rst). The port bench (tests/ports) and the FIFO bench hold the
-tests, and each run for a fault fails on the RTL before its mend.
+tests, and each run for a fault fails on the RTL before its mend. The main testbench now also stops the
+core clocks for two FIFO overflows and at a first detection, so on the RTL of main it catches
+26 of 30 mutants of the sign-off draw by itself, as a release requires (doc/verification.rst).
 
 Run back-28 (`make signoff` at 12 threads from an empty build folder on a clean checkout of
 commit `2d45176`) is the mended RTL's layout of record. The sign-off command passes it:
@@ -124,11 +126,6 @@ Every open item stands in signoff/pending with its figure; the tree aims are the
 - The register tree at the fast corner (row register_tree_fast): back-28's register tree starts
   0.021 ns before the core tree's earliest latency at the fast corner, and the project's clock
   report fails there. The tree is balanced only at the slow corner.
-- Mutants at a release: the main bench catches 24 of 30 of the mended RTL's draw, and a release
-  counts it alone (26 needed). The port bench catches the two survivors (a sample history entry
-  loaded from the wrong neighbour, a Gray bit of the FIFO's write pointer stuck at 0), so the
-  check passes outside a release. No release can be made from the mended RTL until the main
-  bench catches them too.
 - Trunk wires (row trunk_segments): release 1.2's final layout has 2,044 wrong segments on its
   369 trunk nets, most of them stubs below met3 past pin access. Attempt A (sinks of a trunk net
   at least two gcells apart) left 1,868 after detailed routing and cost 0.034 ns of tree-stage
