@@ -1,5 +1,5 @@
-Sign-off of the mended RTL, run back-28
-=======================================
+Sign-off of the mended RTL, runs back-28 and back-29
+====================================================
 
 Run back-28 is ``make signoff`` at 12 threads from an empty build folder on a clean checkout of
 commit 2d45176, the first run with the packer's reserved status bit out of its registers and
@@ -62,6 +62,69 @@ check pass. Two own checks fail:
   inside it (2.592 to 2.659 ns against 2.545 to 3.114 ns). Back-27 passed both corners. No
   register path fails hold at either corner.
 
-The block is therefore not signed off by the project's own definition. The RTL of main has
-moved on since (the carrier loop's half-cycle frequency step, commit ce8fcc3), which this
-layout does not hold.
+The block is therefore not signed off by the project's own definition. Back-28 does not hold
+the carrier loop's half-cycle frequency step (commit ce8fcc3).
+
+Run back-29
+-----------
+
+Run back-29 is ``make signoff`` at 12 threads from an empty build folder on a clean checkout of
+commit ce8fcc3, the RTL with the half-cycle frequency step. Its stages ran through without a
+stop. The run's own sign-off failed only on the pending rows of back-27's misses, which that
+checkout still had, and on the record, which still held release 1.2's figures:
+
+.. code-block:: text
+
+   fail pending/random: nothing fails under the pending row tcr:rtl:random: remove the row
+   fail pending/rules/Metal_Spacing/met3: nothing fails under the pending row tcr:routing:rules/Metal_Spacing/met3: remove the row
+   fail pending/slew/*/tt_025C_1v80: nothing fails under the pending row tcr:clocks:slew/*/tt_025C_1v80: remove the row
+   fail pending/rule/m3.2: nothing fails under the pending row tcr:drc:rule/m3.2: remove the row
+   SIGNOFF FAIL tcr (not signed off): 25 passed; failed: rtl, routing, drc, clocks; open: record; not applicable: frozen, rebuilt, levels, faults
+
+On the same build, from a checkout of commit 034488a (those rows removed, the main bench's clock
+stop step and the port bench's edge runs in the configuration), ``signoff run signoff/tcr.toml
+--record`` wrote runs/signoff.csv and ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS tcr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+``--release``, run beside it on the same commit, failed only on the record, which then still
+held back-28's figures (the excepted endpoints must match exactly):
+
+.. code-block:: text
+
+   FAIL  record       17 of 18 items passed, 0 s
+           fail excepted_endpoints: 20623, recorded as 20739 (within 0.02)
+   SIGNOFF FAIL tcr (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+Its mutant check, which takes the main bench alone at a release, passed at 26 of 30 and 18 of
+20. Coverage on every bench is 99.7% of lines and 99.0% of branches, 98.7% and 97.6% on the
+main bench alone.
+
+===================================  ===============  ===============
+figure                               back-28          back-29
+===================================  ===============  ===============
+setup WNS, slow corner, both modes   +0.054 ns        +0.059 ns
+hold, slow and fast corner           +0.289, +0.100   +0.298, +0.109
+register to register, aged, fresh    +0.054, +1.023   +0.059, +1.041
+SRAM read, aged (estimate)           +3.153 ns        +3.307 ns
+core skew, insertion delay           0.569, 3.114 ns  0.468, 2.955 ns
+register tree, fast corner           0.901 to 0.927   0.884 to 0.933
+core tree, fast corner               0.922 to 1.127   0.895 to 1.090
+clock-pin slew at typical            144.28 ps        148.74 ps
+port skew of clk_core, slow corner   0.310 ns         0.216 ns
+synthesized logic cells              47,191           47,476
+final cells, cell area               58,878, 508,353  59,258, 511,120
+power, clock power (estimate)        66.678, 16.26    66.738, 16.37 mW
+IR drop VPWR, VGND (estimate)        0.054, 0.046%    0.054, 0.048%
+trunk report, wrong segments         80 on 338 nets   87 on 342 nets
+===================================  ===============  ===============
+
+The own checks gave the same verdicts as on back-28. Derated slack, views read back, floorplan, scan shift (8 chains, 4,716 cycles) and the four-state check pass. The trunk
+report fails (87 wrong segments, 12 after the trunk route, 92 after detailed routing, 86 after the
+antenna rounds), and so does the clock report at the fast corner, where the register tree
+starts 0.011 ns before the core tree's earliest latency. At the slow corner it lies inside
+(2.532 to 2.671 ns against 2.487 to 2.955 ns). The flow balances the register tree to the core
+tree's mean latency at the slow corner alone (flow/cts.tcl), and nothing holds it inside the
+core tree's window at the fast corner.

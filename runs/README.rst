@@ -249,6 +249,17 @@ back-28   2d45176              antenna rounds   -         -         -          -
 back-28   2d45176              ECO rounds       +0.054    0         +0.053     -         0    -       -
 back-28   2d45176              final, sign-off  +0.054    0         +0.100     -         0    58,878  508,353
                                PASS
+back-29   ce8fcc3              synthesis        -         -         -          -         -    47,476  -
+back-29   ce8fcc3              placement        +0.286    0         +0.041     -         -    -       446,548
+back-29   ce8fcc3              scan             +0.153    0         +0.061     -         -    -       -
+back-29   ce8fcc3              clock tree       -0.082    -5.998    +0.090     -         -    -       -
+back-29   ce8fcc3              global route     -1.672    -237.6    +0.075     0         -    -       -
+back-29   ce8fcc3              trunk route      -         -         -          -         60   -       -
+back-29   ce8fcc3              detailed route   -         -         -          -         0    -       -
+back-29   ce8fcc3              antenna rounds   -         -         -          -         0    -       -
+back-29   ce8fcc3              ECO rounds       +0.059    0         +0.071     -         0    -       -
+back-29   ce8fcc3              final, sign-off  +0.059    0         +0.109     -         0    59,258  511,120
+                               PASS
 ========  ===================  ===============  ========  ========  =========  ========  ===  ======  ==========
 
 The trial-E rows after round 3 are read on wires that the flow extracted from the round's database; trial-E1's
@@ -375,5 +386,5 @@ Records
   and run back-27, the mended RTL's first complete layout.
 * ``2026-12-26-loop-edge.rst``: the carrier loop's limit cycle near the edge of its range and
   the half-cycle frequency step.
-* ``2026-12-26-signoff.rst``: run back-28, the mended RTL's first layout that the sign-off
-  command passes.
+* ``2026-12-26-signoff.rst``: runs back-28 and back-29, the mended RTL's layouts that the
+  sign-off command passes, back-29 with the carrier loop's half-cycle frequency step.
