@@ -99,7 +99,11 @@ held back-28's figures (the excepted endpoints must match exactly):
    SIGNOFF FAIL tcr (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
 
 Its mutant check, which takes the main bench alone at a release, passed at 26 of 30 and 18 of
-20. Coverage on every bench is 99.7% of lines and 99.0% of branches, 98.7% and 97.6% on the
+20. With the new record committed (commit c918d03), ``--release`` on the same build ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS tcr: 30 passed; not applicable: frozen, rebuilt, levels, faults Coverage on every bench is 99.7% of lines and 99.0% of branches, 98.7% and 97.6% on the
 main bench alone.
 
 ===================================  ===============  ===============

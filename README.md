@@ -17,10 +17,11 @@ doc/images/routed.png.
 
 ## State
 
-Release 1.2 (commit `b32f74f`, records at `3ee3aa0`) is the latest release: it passes the
-sign-off command, and the block is not signed off by the project's own definition, since the
-trunk report fails. Releases 1.0 (commit `96c53ef`) and 1.1 (commit `59b694d`) stay buildable
-from their own commits. Releases are named by commit, since a clone carries no tags.
+Release 1.3 (commit `c918d03`, release notes in the commit after it) is the latest release: it
+passes the sign-off command, and the block is not signed off by the project's own definition,
+since the trunk report and the clock report's fast corner fail. Releases 1.0 (commit
+`96c53ef`), 1.1 (commit `59b694d`) and 1.2 (commit `b32f74f`) stay buildable from their own
+commits. Releases are named by commit, since a clone carries no tags.
 
 The RTL of release 1.2 (frozen at commit `cef86a0`) had four faults that directed tests showed
 at the ports: the first symbols of a codeword took the carrier phase from before their pilot's
@@ -36,15 +37,18 @@ out of registers. Commit `ce8fcc3` adds a half-cycle frequency step to the carri
 an offset near half a cycle a pilot block with a phase step near 180° no longer leaves it in a
 limit cycle that delivers every other codeword as its complement with DECODED at 1
 (runs/2026-12-26-loop-edge.rst). The port bench (tests/ports) and the FIFO bench hold the
-tests, and each run for a fault fails on the RTL before its mend. The main testbench now also stops the
-core clocks for two FIFO overflows and at a first detection, so on the RTL of main it catches
-26 of 30 mutants of the sign-off draw by itself, as a release requires (doc/verification.rst).
+tests, and each run for a fault fails on the RTL before its mend. The main testbench now also
+stops the core clocks for two FIFO overflows and at a first detection, so on the RTL of main it
+catches 26 of 30 mutants of the sign-off draw by itself, as a release requires
+(doc/verification.rst).
 
 Run back-29 (`make signoff` at 12 threads from an empty build folder on a clean checkout of
 commit `ce8fcc3`, the RTL of main) is the layout of record. The sign-off command passes it:
 on its build, from a checkout of commit `034488a`, `signoff run signoff/tcr.toml --record`
-ended `SIGNOFF PASS tcr: 29 passed` and wrote runs/signoff.csv (runs/2026-12-26-signoff.rst). Setup is +0.059 ns, hold +0.109 ns at the fast corner, core
-skew 0.468 ns and insertion delay 2.955 ns. Two of the project's own checks fail, so the block
+ended `SIGNOFF PASS tcr: 29 passed` and wrote runs/signoff.csv, and `--release` at commit
+`c918d03` ended `SIGNOFF PASS tcr: 30 passed` (runs/2026-12-26-signoff.rst). The mends went into this new run rather than a functional ECO,
+so no ECO patch or metal change exists for them. Setup is +0.059 ns, hold +0.109 ns at the fast
+corner, core skew 0.468 ns and insertion delay 2.955 ns. Two of the project's own checks fail, so the block
 is not signed off by the project's own definition: the trunk report (87 wrong segments on 342
 trunk nets) and the clock report at the fast corner, where the register tree starts 0.011 ns
 before the core tree's earliest latency. The RTL has 47,476 logic cells at `LANES` = 8 in the
@@ -147,6 +151,25 @@ Every open item stands in signoff/pending with its figure; the tree aims are the
   figure.
 
 ## Release notes
+
+**Release 1.3**, commit `c918d03`. Its RTL, constraints and flow are those of commit
+`ce8fcc3`, on which run back-29 ran `make signoff` from an empty build folder at 12 threads;
+the commits from there to `c918d03` change the main testbench (a clock stop step in one run), the port bench
+runs of the sign-off configuration, documents, records, the pending list and runs/signoff.csv,
+which `signoff run signoff/tcr.toml --record` wrote on back-29's build. `signoff run
+signoff/tcr.toml --release` on that build at `c918d03` ended `SIGNOFF PASS tcr: 30 passed;
+not applicable: frozen, rebuilt, levels, faults`. The block is not signed off by the project's own definition, since the trunk report and the clock report's
+fast corner fail.
+
+Changes from 1.2: the four faults at the ports are mended (the first codeword takes its
+pilot's corrections, a sample reset restarts the loop, the carrier frequency is folded into
+half a cycle a pilot block, and the drop count's enable changes only at clk_sample edges), and
+the carrier loop takes a half-cycle frequency step out of the limit cycle near the edge of its
+range. Constant status, address and tag bits are kept out of registers. The main testbench
+stops the core clocks for FIFO overflows and at a first detection. Core skew 0.468 ns against
+0.560 ns, insertion delay 2.955 ns against 2.974 ns, setup +0.059 ns against +0.081 ns, and
+power 66.738 mW against 64.614 mW (an estimate). The register tree now starts 0.011 ns before the
+core tree at the fast corner, which release 1.2 did not.
 
 **Release 1.2**, commit `b32f74f`. Its RTL, constraints and flow are those of commit
 `828ff75`, on which run back-20 ran `make signoff` from an empty build folder at 8 threads;
