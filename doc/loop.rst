@@ -214,9 +214,10 @@ Acquisition changes the gains twice:
 * From the third detection on, all four register gains apply, and from the fourth on the
   half-cycle step can act.
 
-The loop acquires carrier offsets below half a cycle a pilot block, 1/(2(n + 32)) cycle a
-symbol (9.2e-4 at n = 512). A larger offset can lock it one cycle a block away, where no
-codeword decodes. A code change
+The loop acquires and holds carrier offsets up to 0.47 cycle a pilot block, 0.47/(n + 32)
+cycle a symbol (8.6e-4 at n = 512). Nearer half a cycle a block, noise carries the frequency
+across the fold now and then, and each crossing loses a codeword. An offset beyond half a cycle
+a block can lock the loop one cycle a block away, where no codeword decodes. A code change
 while locked does the same when the new code's range does not hold the offset, since the next
 update folds the frequency for the new code.
 
@@ -233,25 +234,19 @@ the full step.
 
 The same recursion, noise-free, gives at most two bad codewords (error above 80°) after steps of
 150° to 180° with an offset of ±1.5e-4 cycle a symbol, at every n. The port bench's noise-free
-runs near the edge of the range (``tests/ports/edge_sweep.py``, 96 runs at n = 128, 256 and 512,
-offsets of ±0.43 to ±0.49 cycle a block, no step or a step of 165° to 180° between the first two
-pilots) give these results on the RTL:
+runs near the edge of the range (``tests/ports/edge_sweep.py`` at n = 128, 256 and 512, no step
+or a step of 165° to 180° between the first two pilots) give these results on the RTL:
 
 =============================  ====  ===========================  ===========================
 offset, cycle a block          runs  last codeword lost, 0-based  complements from codeword 4
 =============================  ====  ===========================  ===========================
 0.43 to 0.47, no step          18    7                            0
 0.43 to 0.47, step             54    6                            0
-0.49, no step                  6     18                           0
-0.49, step                     18    21                           0
 =============================  ====  ===========================  ===========================
 
 Codewords 2 and 3 (0-based) can decode to their complement. Near the edge of the range the phase error
 across them can pass 180° before the frequency has settled, and two pilots cannot tell a step
-near 180° from an offset of half a cycle a block, so only later pilots resolve it. At 0.49 cycle a block the frequency settles within the phase detector's dead zone of the fold,
-crosses it now and then while it settles, and each crossing loses a codeword, so the losses go
-on longest at n = 128 (to codeword 18 without a step and 21 with one). At n = 256 and 512 the
-last codeword lost is codeword 12 or earlier.
+near 180° from an offset of half a cycle a block, so only later pilots resolve it.
 
 With the reset gains (phase 1/2, frequency 1/4 a block) the carrier loop poles are at a radius
 of 0.71 a block. With 7° of phase noise a block (32 pilot symbols at Es/N0 = 0 dB) the recursion

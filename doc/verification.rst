@@ -384,8 +384,12 @@ edge_step177_n256        CTRL 0xB, CAPS 0x22, 70 idle symbols and 30 codewords w
 edge_step175_n512,       As above at n = 512 (CTRL 0xD, 28 codewords, -8.27e-4 cycle a symbol, 0.450
 edge_step170_n128        a block, 175°) and at n = 128 (CTRL 0x9, 2.85e-3, 0.456 a block, 170°).
 edge_n128                As above at n = 128 with CTRL 0x9 and -3.05e-3 cycle a symbol (0.488 a
-                         block) with no step, from codeword 22 on. The bounds are the loop notes'
-                         figures for offsets up to 0.47 and at 0.49 cycle a block.
+                         block, beyond the range that the loop holds) with no step, from codeword
+                         22 on. Without noise, the sweep of ``tests/ports/edge_sweep.py`` on commit
+                         ``ce8fcc3`` lost codewords at 0.49 cycle a block up to codeword 18 without
+                         a step and 21 with one at n = 128, and up to codeword 12 at n = 256 and
+                         512, as the frequency crossed the fold while it settled. The bound of
+                         the other edge runs is the loop notes' figure for offsets up to 0.47.
 pause_n128               The first_n128 case with both core clocks stopped for 8 sample periods from
                          60 samples after the first pilot symbol, so the first detection falls in
                          the pause or just after it. The FIFO's backlog then reaches the loop at

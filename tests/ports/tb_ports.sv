@@ -512,7 +512,7 @@ module tb_ports;
   endtask
 
   // CARRIER NEAR THE EDGE OF THE RANGE
-  // Offsets of 0.43 to 0.49 cycle a pilot block, with or without a phase step between the first
+  // Offsets of 0.43 to 0.488 cycle a pilot block, with or without a phase step between the first
   // two pilots. Every codeword from decode_from on must decode with its own bits, and no frame
   // from decode_from on may carry bits never sent. The FREQUENCY word is held as in the step run.
   task automatic test_edge(input int decode_from);
