@@ -427,8 +427,29 @@ insert_buffer -net [[$port getNet] getName] -buffer_cell sky130_fd_sc_hd__clkbuf
 estimate_parasitics -placement
 
 # REGISTER TREE
+proc clock_windows {} {
+  set windows {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    set times {}
+    dict for {pin corners} $pins { dict for {corner time} $corners { dict lappend times $corner [sta::time_sta_ui $time] } }
+    dict for {corner values} $times { dict set windows $clock $corner [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]] }
+  }
+  return $windows
+}
+
+proc register_window_margin {} {
+  set windows [clock_windows]
+  set margin inf
+  foreach corner {slow fast} {
+    lassign [dict get $windows clk_core $corner] core_low core_high
+    lassign [dict get $windows clk_reg $corner] register_low register_high
+    set margin [expr {min($margin, $register_low - $core_low, $core_high - $register_high)}]
+  }
+  return $margin
+}
+
 # clk_reg is divided from clk_core outside the block and arrives in phase with it, so its tree is delayed at
-# the root until its registers' mean arrival matches the core registers' at the slow corner.
+# the root until its registers' mean arrival comes within 0.05 ns of the core registers' at the slow corner.
 set delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkbuf_4}
 set tolerance 0.05
 # A large buffer at the pin drives the long wire to the tree's root, and the delay cells go between the pin
@@ -458,8 +479,10 @@ while {$gap > $tolerance && $count < 16} {
   incr count
 }
 
-# The smallest delay cell moves the mean by about 0.2 ns, so the pin buffer's size trims what is left, within
-# the trunk's transition bound.
+# The delay cells slow down more than the core tree's buffers from the fast corner to the slow one, so a tree
+# balanced at the slow corner alone reached its registers up to 0.021 ns ahead of the core tree's earliest at
+# the fast corner (runs back-28 and back-29). The delay cell at the pin and the pin buffer's size are chosen
+# together for the widest margin between the register tree's window and the core tree's at both corners.
 set net [$port getNet]
 while {1} {
   set pin_buffer [[lindex [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }] 0] getInst]
@@ -467,16 +490,29 @@ while {1} {
   set net [[clock_output $pin_buffer] getNet]
 }
 fail_if {![regexp {__clkbuf_16$} [[$pin_buffer getMaster] getName]]} "clk_reg pin buffer not found, [$pin_buffer getName] instead"
-set pin_master [[$pin_buffer getMaster] getName]
-foreach size {16 8 4 2} {
-  swap_clock_cell $pin_buffer sky130_fd_sc_hd__clkbuf_$size
-  estimate_parasitics -placement
-  set trial [expr {[mean_clock_arrival clk_core slow] - [mean_clock_arrival clk_reg slow]}]
-  if {[load_slew $pin_buffer] <= 0.36 && abs($trial) < abs($gap)} {
-    set pin_master sky130_fd_sc_hd__clkbuf_$size
-    set gap $trial
+set port_cell ""
+if {$count > 0} {
+  set port_cell [[[lindex [[$port getNet] getITerms] 0] getInst] getName]
+  set delay_choices $delay_cells
+} else {
+  set delay_choices {""}
+}
+set best_margin -inf
+foreach delay_cell $delay_choices {
+  if {$delay_cell ne ""} { replace_cell $port_cell $delay_cell }
+  foreach size {16 8 4 2} {
+    swap_clock_cell $pin_buffer sky130_fd_sc_hd__clkbuf_$size
+    estimate_parasitics -placement
+    set margin [register_window_margin]
+    if {[load_slew $pin_buffer] <= 0.36 && $margin > $best_margin} {
+      set best [list $delay_cell sky130_fd_sc_hd__clkbuf_$size]
+      set best_margin $margin
+    }
   }
 }
+fail_if {$best_margin == -inf} "clk_reg pin buffer: no size within the trunk's transition bound"
+lassign $best delay_cell pin_master
+if {$delay_cell ne ""} { replace_cell $port_cell $delay_cell }
 swap_clock_cell $pin_buffer $pin_master
 estimate_parasitics -placement
 legalize
@@ -491,6 +527,11 @@ puts $report [format "clk_reg delay cells %d, mean arrival gap to clk_core %.3f 
 foreach clock {clk_core clk_reg clk_sample} {
   puts $report [format "%-10s mean register arrival slow %.3f ns, fast %.3f ns" $clock [mean_clock_arrival $clock slow] [mean_clock_arrival $clock fast]]
 }
+set windows [clock_windows]
+foreach corner {slow fast} {
+  puts $report [format "%-5s register tree %.3f to %.3f ns inside core tree %.3f to %.3f ns" $corner {*}[dict get $windows clk_reg $corner] {*}[dict get $windows clk_core $corner]]
+}
+puts $report [format "clk_reg window margin to clk_core %.3f ns" [register_window_margin]]
 puts $report [trunk_sink_spacing_line]
 puts $report [timing_summary]
 close $report
