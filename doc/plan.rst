@@ -590,11 +590,13 @@ with 93 delay cells (release 1.1: 3.165, 2.945 and 0.436 ns with 533), and 0.559
 second pass gave 0.391 ns with 131 delay cells (trial t5): each 0.05 ns of leaf gap costs about
 40 delay cells, and the plan takes the smaller count.
 
-The register tree is delayed at its root until its registers' mean arrival matches the core
-registers' at the slow corner: delay cells first, each moving the mean by 0.2 ns or more, then
-the size of the pin's buffer (clkbuf_2 to clkbuf_16, within the trunk's 0.36 ns) for the
-rest. Its earliest and latest registers must lie inside the core
-tree's window at the slow and at the fast corner (``scripts/clock_report.tcl`` at both). The
+The register tree is delayed at its root by delay cells, each moving its mean by 0.2 ns or more,
+until its registers' mean arrival is within 0.05 ns of the core registers' at the slow corner.
+Its earliest and latest registers must lie inside the core tree's window at the slow and at the
+fast corner (``scripts/clock_report.tcl`` at both). The delay cells slow down more than the core
+tree's buffers from the fast corner to the slow one, so the delay cell at the pin and the size
+of the pin's buffer (clkbuf_2 to clkbuf_16, a smaller one within the trunk's 0.36 ns) are then
+chosen together for the widest margin to the core window at both corners. The
 sample clock gets a clkbuf_16 on its pin ahead of a stock tree, each half of the die with a
 leaf net of its own. The three clock pins are on met4, the trunk's vertical layer.
 
