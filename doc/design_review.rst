@@ -686,10 +686,13 @@ first detection), and the first codeword symbol comes 62 to 65 cycles after the 
        wrong, mostly the first eight after lock, and one run lost lock. With LOOP 0x2221
        (TIMING_KI 2) 3 of 60 and 2 of 55. At 50 ppm, and at n = 128, none.
      - high
-     - None yet: the timing loop and its reset gains are those of release 1.2, and a new
-       reset value of LOOP is a change of the register map. The row ``loop_timing_rate`` of
-       signoff/pending holds it.
-     - reviewer's bench only; no project bench runs ±300 ppm
+     - None in the RTL. The uplink format allows ±100 ppm (plan, *Uplink format*), and there
+       the reset gains lose codewords only before codeword 8: 5 and 2 of 224 at +100 and -100
+       ppm against 2 of 224 with no offset. TIMING_KI 2 helps only outside that range, so the
+       reset value stays (loop notes, *Reset values*). The row ``loop_timing_rate`` of
+       signoff/pending holds the figures.
+     - ``tests/ports/clock_sweep.py`` (0, ±70, ±100 and ±300 ppm); not in the sign-off
+       configuration
    * - L2
      - Locked at n = 128 with a carrier offset of 1.1e-3 cycle a symbol, CTRL.CODE changed to
        n = 512. The update at the next pilot folds 9,905 into -5,607, one cycle a block away,

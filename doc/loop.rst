@@ -342,6 +342,27 @@ This makes SYNC 0x3219 and LOOP 0x4221. At the threshold and Es/N0 = 0 dB (Eb/N0
 rate 1/2) a simulation of the soft correlator missed 2% of pilot blocks at a random carrier
 phase and passed 5 x 10^-4 of data points.
 
+A first detection corrects the timing position but not the rate, so with a sample clock offset
+the rate integrator takes the first codewords to settle. The port bench's runs with a clock
+offset (``tests/ports/clock_sweep.py`` on the RTL of commit ``ce8fcc3``: n = 512, Eb/N0 4 dB,
+no carrier offset, eight runs of 28 codewords at each point) give these losses:
+
+==========  ==========  ======================  ======================
+offset      LOOP        codewords lost of 224   lost from codeword 8 on
+==========  ==========  ======================  ======================
+0           0x4221      2                       1
++70, -70    0x4221      2, 1                    0, 0
++100, -100  0x4221      5, 2                    0, 0
++100, -100  0x2221      7, 2                    4, 0
++300, -300  0x4221      65, 79                  25, 39
++300, -300  0x2221      25, 30                  9, 10
+==========  ==========  ======================  ======================
+
+Within the ±100 ppm of the uplink format the reset gains lose codewords only before codeword 8,
+and hardly more than with no offset. At 300 ppm the sampling point drifts about 0.16 symbol a
+block until the rate has settled, and a TIMING_KI of 2 (LOOP 0x2221) loses about a third as
+many codewords, but it gains nothing within ±100 ppm, so the reset value stays.
+
 Verification
 ------------
 

@@ -28,7 +28,7 @@ import numpy as np
 if __package__ in (None, ""):
     sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
-from model.channel import (PILOT_LENGTH, ChannelSettings, Uplink, quantize, render_signal,
+from model.channel import (PILOT_LENGTH, ChannelSettings, Uplink, quantize, render, render_signal,
                            sample_words)
 from model.codes import CODE_FIELD
 
@@ -72,6 +72,8 @@ def parse_arguments(argv):
     parser.add_argument("--llr", type=lambda text: int(text, 0), default=0x40)
     parser.add_argument("--sync", type=lambda text: int(text, 0), default=0x3219)
     parser.add_argument("--seed", type=int, default=None)
+    parser.add_argument("--ebn0", type=float, default=None, help="Eb/N0 in dB; without it no noise")
+    parser.add_argument("--clock-ppm", type=float, default=0.0, help="sample clock fast by this much")
     return parser.parse_args(argv)
 
 
@@ -99,10 +101,14 @@ def write_case(name, argv, out):
         frame, degrees = text.split(":")
         steps.append((uplink.frames[int(frame)].first_symbol, float(degrees)))
 
-    # Noise-free throughout, so every channel decision is right.
-    settings = ChannelSettings(amplitude=arguments.amplitude, frequency=arguments.frequency,
-                               phase_degrees=arguments.phase, phase_steps=steps)
-    real, imaginary = quantize(render_signal(uplink, settings))
+    # Without --ebn0 the case is noise-free, so every channel decision is right.
+    settings = ChannelSettings(ebn0_db=arguments.ebn0, amplitude=arguments.amplitude,
+                               frequency=arguments.frequency, phase_degrees=arguments.phase,
+                               phase_steps=steps, clock_ppm=arguments.clock_ppm)
+    if arguments.ebn0 is None:
+        real, imaginary = quantize(render_signal(uplink, settings))
+    else:
+        real, imaginary = quantize(render(uplink, settings, rng))
     words = sample_words(real, imaginary)
     frequency_word = int(round(arguments.frequency / 2.0 * 2 ** 24))
 
@@ -119,7 +125,8 @@ def write_case(name, argv, out):
     with open(os.path.join(directory, "frames.hex"), "w") as handle:
         handle.write(header)
         for frame in uplink.frames:
-            handle.write("%08x\n%08x\n" % (CODE_FIELD[frame.n], 2 * frame.first_symbol))
+            first_sample = int(round(2 * frame.first_symbol * (1.0 + arguments.clock_ppm * 1e-6)))
+            handle.write("%08x\n%08x\n" % (CODE_FIELD[frame.n], first_sample))
             packed = [0] * 8
             for bit, value in enumerate(frame.information):
                 packed[bit // 32] |= int(value) << (bit % 32)

@@ -7,6 +7,7 @@ module tb_ports;
   localparam logic [11:0] REG_CAPS         = 12'h008;
   localparam logic [11:0] REG_LLR          = 12'h00C;
   localparam logic [11:0] REG_SYNC         = 12'h014;
+  localparam logic [11:0] REG_LOOP         = 12'h018;
   localparam logic [11:0] REG_IRQ_ENABLE   = 12'h01C;
   localparam logic [11:0] REG_IRQ_STATUS   = 12'h020;
   localparam logic [11:0] REG_STATUS       = 12'h024;
@@ -392,10 +393,12 @@ module tb_ports;
   endtask
 
   task automatic configure();
+    logic [31:0] loop_gains;
     write_register(REG_CTRL, case_ctrl);
     write_register(REG_CAPS, case_caps);
     write_register(REG_LLR, case_llr);
     write_register(REG_SYNC, case_sync);
+    if ($value$plusargs("loop=%h", loop_gains)) write_register(REG_LOOP, loop_gains);
   endtask
 
   // FIRST CODEWORD AFTER ACQUISITION
