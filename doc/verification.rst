@@ -656,9 +656,12 @@ has 0.04 symbol of delay for that reason, which leaves mu at 5 when the block is
 delay of 0.164 symbol mu settled at 19, where the changes cancel, and the mutant survived.
 The delay must stay small, because the first detection of the registers run is made before
 any timing correction and needs every pilot soft value at 7. With this pilot the run still
-locks at 0.05 symbol, but at 0.055 and 0.06 symbol no pilot is detected at all. We take this
-to be the intersymbol interference at the sampling offset pulling a soft value below 7, and
-did not check it further.
+locks at 0.05 symbol, but at 0.055 and 0.06 symbol no pilot is detected at all. The noise-free
+samples of the case's first pilot block (``model/channel.py``) show why. The smallest of its 32
+centre points is 1,713 LSB at 0.04 symbol and 1,665 at 0.05. At 0.055 and 0.06 the
+intersymbol interference takes two of them below the 1,664 that round to a soft value of 7 (the
+smallest is 1,640 and 1,616), so the metric stays below the threshold's 224. This is the run's
+threshold at work, not a fault.
 
 The stop-rule codewords were found by a search with the reference model over random
 inverted symbols at LLRs of ±1 and ±2. About one decode in 20,000 reaches an iteration with
