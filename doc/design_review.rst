@@ -467,8 +467,10 @@ figures from their tree stage, which is trial t6's, the same in both runs; route
   where one cell moves a whole subtree; clock power 15.67 mW against 16.57 mW.
 * D7, gate-leaf load: open at the tree stage, as E4; back-18 failed the typical-corner
   clock-pin slew on it, and the first ECO round's sizing takes back-20 to 137.75 ps.
-* D8, setup terms of the timing budget: open. The budget keeps 0.3 ns of setup; the
-  end-of-life report by path group stands for it.
+* D8, setup terms of the timing budget: closed in the plan (*Timing budget*). It gives setup
+  by flop type from the slow Liberty, states that common-path pessimism is removed, and names
+  the gating-check and port terms, which the derated report by path group measures; the
+  staging rule itself is unchanged.
 * D9, plan against code: closed but for the east channel mouth of the north row (E5). The
   plan states the side-tap span, the band taps' span, the copies' test-enable source and the
   delay gaps, and the level script is ``scripts/tree_levels.tcl``.

@@ -709,6 +709,29 @@ A register-to-register path in the core meets 12.5 ns when
 
 so the RTL is staged for about 9.2 ns of cell delay, scan mux included. The clock-path term
 takes about 3 ns of the 3.5 ns insertion delay as unshared, at 1.134 late against 0.95 early.
+OpenSTA removes common-path pessimism by default (same-pin mode), and neither the flow nor our
+scripts change that, so only the unshared part of a clock path is derated against the other.
+
+The 0.3 ns of setup is that of the common flop with rising data. The slow Liberty gives, at
+0.15 ns of clock transition:
+
+==========================  ===============================  ===============================
+flop or gate                data at 0.3 ns, rise / fall      data at 0.75 ns, rise / fall
+==========================  ===============================  ===============================
+sdfxtp_1 (D)                0.30 / 0.52 ns                   0.42 / 0.69 ns
+sdfrbp_1 (D)                0.34 / 0.73 ns                   0.48 / 0.92 ns
+sdlclkp_2 (GATE)            0.29 / 0.49 ns                   0.41 / 0.65 ns
+==========================  ===============================  ===============================
+
+A path that ends on falling data at a slow edge therefore has less room than the budget
+shows: at the 0.75 ns data limit about 9.1 ns of cell delay into an sdfxtp_1 and 8.9 ns into
+an sdfrbp_1 (583 of the 7,503 flops are sdfrbp), against 9.4 ns. A clock gate's enable is checked at the
+gate's own clock pin, which the tree reaches a leaf stage before the gate's registers, so the
+enable path loses that stage as well. Port paths are budgeted against the clock's mean arrival,
+and their registers lie within the port skew of that mean. None of these terms is added to the
+staging rule. The derated report by path group (``scripts/derated_slack.tcl``) shows what is
+left for each, and run back-29 gives +0.059 ns aged for register-to-register paths, +0.606 ns
+for the clock gates, +0.538 ns for scan and +1.281 ns for the tightest port group (tready_in).
 
 The SRAM read is captured half a cycle after the falling edge at which the data leaves the
 macro. With the typical view's clock-to-data of about 0.4 ns, derated by 1.10 x 1.08, the data

@@ -145,7 +145,7 @@ Every open item stands in signoff/pending with its figure; the tree aims are the
   clock power is 16.37 mW against the aimed 14.5 mW (estimate).
 - Review findings still open (doc/design_review.rst): E1 (the SRAM port-0 clock pins on side
   taps), E3 and E4 (trunk delay steps, gate-leaf load), E5 (the north row's east channel mouth),
-  D3, D7 and D8, Q5 (the scan-enable moves of the ECO rounds), and L1 and L2 of the loop review.
+  D3 and D7, Q5 (the scan-enable moves of the ECO rounds), and L2 of the loop review.
 - The loop and register weaknesses (loop_timing_rate and loop_code_change from the loop
   review, loop_dead_zone, drop_count_read), each with its
   figure.
