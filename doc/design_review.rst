@@ -477,7 +477,10 @@ figures from their tree stage, which is trial t6's, the same in both runs; route
 * C6, regions by the macros' port-0 edges: closed for the registers (6,121 in the band against
   5,804), open for the SRAM clock pins (E1).
 * C8, register tree at both corners: closed. ``scripts/clock_report.tcl`` checks the window at
-  the fast corner as well: 0.907 to 0.970 ns inside the core's 0.881 to 1.085 ns on back-20.
+  the fast corner as well. Back-28 and back-29 failed it by 0.021 and 0.011 ns, since the tree
+  stage balanced the register tree at the slow corner alone; it now chooses the pin's delay cell
+  and buffer for the widest margin at both corners, and back-30 gives 0.932 to 0.980 ns inside
+  the core's 0.898 to 1.093 ns (runs/2026-12-26-register-tree.rst).
 
 Trunk routing review
 --------------------
@@ -657,6 +660,10 @@ repair (0.594 ns). A new enable buffer now takes a source driven by a buffer of 
 (commit 4854313); trial-E5 on back-22's round-1 database ends at +0.0005 ns, with the worst
 endpoint left on another leaf of the loaded net, which is no margin. Q5 stays open until a
 full run shows the enable's budget with room to spare.
+
+Runs back-29 and back-30 show it. The scan group of the derated report, which holds the
+scan-enable paths, keeps +0.538 and +0.548 ns aged, and no round moved an enable input
+(back-30: "0 scan-enable endpoints under 0.08 ns of setup"). Q5 is closed.
 
 Loop review
 -----------

@@ -209,6 +209,9 @@ fails. Release 1.2 (commit ``b32f74f``, run back-20 from an empty build folder o
 ``828ff75``) carries design 4 of the core tree, with the core registers' mean arrival at 2.708
 ns at the slow corner (0.03 ns earlier than 1.1's) and the register tree inside the core's
 window at the slow and fast corners; the sign-off command passes on it, and its trunk report
-still fails. The SRAMs have a typical-only view (25 °C), so every figure that
+still fails. Release 1.3 (commit ``c918d03``) carries the mended RTL on run back-29, and run
+back-30 (commit ``3b182f4``), the layout of record after it, puts the register tree's mean
+arrival 0.047 ns after the core registers' (2.771 ns against 2.724 ns at the slow corner, 0.961
+ns against 0.988 ns at the fast corner), inside the core's window at both. The SRAMs have a typical-only view (25 °C), so every figure that
 involves an SRAM is an estimate: its read capture and its arcs at the slow and fast corners,
 and its share of power and static drop.

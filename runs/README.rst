@@ -258,7 +258,18 @@ back-29   ce8fcc3              trunk route      -         -         -          -
 back-29   ce8fcc3              detailed route   -         -         -          -         0    -       -
 back-29   ce8fcc3              antenna rounds   -         -         -          -         0    -       -
 back-29   ce8fcc3              ECO rounds       +0.059    0         +0.071     -         0    -       -
-back-29   ce8fcc3              final, sign-off  +0.059    0         +0.109     -         0    59,258  511,120
+back-29   ce8fcc3              final, sign-off  +0.059    0         +0.109     -         0    59,258  511,118
+                               PASS
+back-30   3b182f4              synthesis        -         -         -          -         -    47,476  -
+back-30   3b182f4              placement        +0.286    0         +0.041     -         -    -       446,548
+back-30   3b182f4              scan             +0.153    0         +0.061     -         -    -       -
+back-30   3b182f4              clock tree       -0.082    -5.998    +0.090     -         -    -       -
+back-30   3b182f4              global route     -1.672    -237.6    +0.075     0         -    -       -
+back-30   3b182f4              trunk route      -         -         -          -         60   -       -
+back-30   3b182f4              detailed route   -         -         -          -         0    -       -
+back-30   3b182f4              antenna rounds   -         -         -          -         0    -       -
+back-30   3b182f4              ECO rounds       +0.053    0         +0.074     -         0    -       -
+back-30   3b182f4              final, sign-off  +0.053    0         +0.110     -         0    59,227  510,944
                                PASS
 ========  ===================  ===============  ========  ========  =========  ========  ===  ======  ==========
 
@@ -388,3 +399,5 @@ Records
   the half-cycle frequency step.
 * ``2026-12-26-signoff.rst``: runs back-28 and back-29, the mended RTL's layouts that the
   sign-off command passes, back-29 with the carrier loop's half-cycle frequency step.
+* ``2026-12-26-register-tree.rst``: the register tree balanced at both corners, and run
+  back-30, whose only own miss is the trunk report.

@@ -10,7 +10,7 @@ block. Eight SRAM macros hold the symbol buffers, the posteriors and the check m
 
 ![Routed block](doc/images/routed_small.png)
 
-The routed block of run back-29 (commit `ce8fcc3`): the eight SRAMs in two rows,
+The routed block of run back-30 (commit `3b182f4`): the eight SRAMs in two rows,
 the logic in the central band and in the bands behind the macros, and the keep-out at the
 north-east corner. A larger picture of release 1.0's layout (run back-11) is
 doc/images/routed.png.
@@ -19,7 +19,8 @@ doc/images/routed.png.
 
 Release 1.3 (commit `c918d03`, release notes in the commit after it) is the latest release: it
 passes the sign-off command, and the block is not signed off by the project's own definition,
-since the trunk report and the clock report's fast corner fail. Releases 1.0 (commit
+since the trunk report and the clock report's fast corner fail on its layout. Run back-30, the
+layout of record below, passes the sign-off command and every own check but the trunk report. Releases 1.0 (commit
 `96c53ef`), 1.1 (commit `59b694d`) and 1.2 (commit `b32f74f`) stay buildable from their own
 commits. Releases are named by commit, since a clone carries no tags.
 
@@ -42,25 +43,24 @@ stops the core clocks for two FIFO overflows and at a first detection, so on the
 catches 26 of 30 mutants of the sign-off draw by itself, as a release requires
 (doc/verification.rst).
 
-Run back-29 (`make signoff` at 12 threads from an empty build folder on a clean checkout of
-commit `ce8fcc3`, the RTL of main) is the layout of record. The sign-off command passes it:
-on its build, from a checkout of commit `034488a`, `signoff run signoff/tcr.toml --record`
-ended `SIGNOFF PASS tcr: 29 passed` and wrote runs/signoff.csv, and `--release` at commit
-`c918d03` ended `SIGNOFF PASS tcr: 30 passed` (runs/2026-12-26-signoff.rst). The mends went into this new run rather than a functional ECO,
-so no ECO patch or metal change exists for them. Setup is +0.059 ns, hold +0.109 ns at the fast
-corner, core skew 0.468 ns and insertion delay 2.955 ns. Two of the project's own checks fail, so the block
-is not signed off by the project's own definition: the trunk report (87 wrong segments on 342
-trunk nets) and the clock report at the fast corner, where the register tree starts 0.011 ns
-before the core tree's earliest latency. The RTL has 47,476 logic cells at `LANES` = 8 in the
-outline fixed at RTL freeze, 2,622.46 x 1,748.96 um (core 2,592.10 x 1,727.20 um, 46.4% at
-the floorplan). Run back-28 (commit `2d45176`, before the loop's half-cycle step) passed the
-sign-off command as well.
+Run back-30 (`make signoff` at 12 threads from an empty build folder on a clean checkout of
+commit `3b182f4`, the RTL of main) is the layout of record. Its flow differs from back-29's
+(commit `ce8fcc3`, the same RTL) only in the tree stage, which now balances the register tree
+at both corners (runs/2026-12-26-register-tree.rst). Its own sign-off ended `SIGNOFF PASS tcr:
+30 passed`. The mends of the loop went into new runs rather than a functional ECO, so no ECO
+patch or metal change exists for them. Setup is +0.053 ns, hold +0.110 ns at the fast corner,
+core skew 0.475 ns and insertion delay 2.969 ns, and the register tree lies inside the core
+tree's window at both corners. One of the project's own checks fails, so the block is not
+signed off by the project's own definition: the trunk report (87 wrong segments on 342 trunk
+nets). The RTL has 47,476 logic cells at `LANES` = 8 in the outline fixed at RTL freeze,
+2,622.46 x 1,748.96 um (core 2,592.10 x 1,727.20 um, 46.4% at the floorplan). Runs back-28 and
+back-29 passed the sign-off command as well, and failed the clock report at the fast corner.
 
 Since commit `505f131` the flow routes the trunk nets first, alone on met3 and met4, and holds
 their wiring while the other nets are routed (doc/plan.rst, "Trunk pin access"), and since
 commit `865f807` an ECO round that resizes a clock leaf routes that leaf's trunk net alone again
 in a trunk session of its own. This took release 1.2's 2,044 wrong trunk segments to 67 in run
-back-22 (runs/2026-12-25-eco-trunks.rst), 80 in back-28 and 87 in back-29.
+back-22 (runs/2026-12-25-eco-trunks.rst), 80 in back-28 and 87 in back-29 and back-30.
 
 Release 1.2 carries design 4 of the core clock tree (doc/plan.rst, "Clock trees"): the centre
 split in two with one branch per region, taps of gate copies apart from taps of free leaves,
@@ -80,30 +80,30 @@ and leaves, over the SRAMs (grey).
 
 ## Targets and results
 
-| target (specification) | release 1.0 (run back-11) | release 1.1, design 3 (run back-15) | release 1.2, design 4 (run back-20) | mended RTL, run back-29 (commit `ce8fcc3`) | source |
+| target (specification) | release 1.0 (run back-11) | release 1.1, design 3 (run back-15) | release 1.2, design 4 (run back-20) | mended RTL, run back-30 (commit `3b182f4`) | source |
 |---|---|---|---|---|---|
-| core clock 80 MHz, slow corner, 5% OCV, 8% aging derate, 0.4 ns uncertainty | setup WNS +0.256 ns, both modes | setup WNS +0.197 ns, both modes | setup WNS +0.081 ns, both modes | setup WNS +0.059 ns, both modes | signoff slack |
-| hold, at every corner | worst +0.025 ns (slow corner, an SRAM data input: estimate), +0.047 ns at the fast corner | +0.282 ns at the slow corner, +0.105 ns at the fast corner | +0.231 ns at the slow corner, +0.106 ns at the fast corner | +0.298 ns at the slow corner, +0.109 ns at the fast corner | signoff slack |
-| derated end-of-life slack, per path group | every group passes; register to register +0.256 ns aged, +1.223 ns fresh | every group passes; register to register +0.197 ns aged, +1.145 ns fresh | every group passes; register to register +0.136 ns aged, +1.117 ns fresh | every group passes; register to register +0.059 ns aged, +1.041 ns fresh | scripts/derated_slack.tcl |
-| core skew 0.6 ns | 0.749 ns (open) | 0.544 ns | 0.560 ns | 0.468 ns | scripts/clock_report.tcl |
-| core insertion delay 3.5 ns | 3.860 ns (open) | 3.021 ns, mean 2.737 ns | 2.974 ns, mean 2.708 ns | 2.955 ns, mean 2.720 ns | scripts/clock_report.tcl |
-| register tree built to the core tree | clk_reg 3.291 to 3.361 ns inside 3.110 to 3.860 ns | clk_reg 2.609 to 2.779 ns inside 2.477 to 3.021 ns | clk_reg 2.619 to 2.791 ns inside 2.414 to 2.974 ns; fast corner 0.907 to 0.970 ns inside 0.881 to 1.085 ns | clk_reg 2.532 to 2.671 ns inside 2.487 to 2.955 ns; fast corner 0.884 to 0.933 ns against 0.895 to 1.090 ns (open) | scripts/clock_report.tcl |
+| core clock 80 MHz, slow corner, 5% OCV, 8% aging derate, 0.4 ns uncertainty | setup WNS +0.256 ns, both modes | setup WNS +0.197 ns, both modes | setup WNS +0.081 ns, both modes | setup WNS +0.053 ns, both modes | signoff slack |
+| hold, at every corner | worst +0.025 ns (slow corner, an SRAM data input: estimate), +0.047 ns at the fast corner | +0.282 ns at the slow corner, +0.105 ns at the fast corner | +0.231 ns at the slow corner, +0.106 ns at the fast corner | +0.294 ns at the slow corner, +0.110 ns at the fast corner | signoff slack |
+| derated end-of-life slack, per path group | every group passes; register to register +0.256 ns aged, +1.223 ns fresh | every group passes; register to register +0.197 ns aged, +1.145 ns fresh | every group passes; register to register +0.136 ns aged, +1.117 ns fresh | every group passes; register to register +0.053 ns aged, +1.024 ns fresh | scripts/derated_slack.tcl |
+| core skew 0.6 ns | 0.749 ns (open) | 0.544 ns | 0.560 ns | 0.475 ns | scripts/clock_report.tcl |
+| core insertion delay 3.5 ns | 3.860 ns (open) | 3.021 ns, mean 2.737 ns | 2.974 ns, mean 2.708 ns | 2.969 ns, mean 2.724 ns | scripts/clock_report.tcl |
+| register tree built to the core tree | clk_reg 3.291 to 3.361 ns inside 3.110 to 3.860 ns | clk_reg 2.609 to 2.779 ns inside 2.477 to 3.021 ns | clk_reg 2.619 to 2.791 ns inside 2.414 to 2.974 ns; fast corner 0.907 to 0.970 ns inside 0.881 to 1.085 ns | clk_reg 2.688 to 2.824 ns inside 2.494 to 2.969 ns; fast corner 0.932 to 0.980 ns inside 0.898 to 1.093 ns | scripts/clock_report.tcl |
 | trunks on met3 and met4 at double width and spacing | 920 trunk nets; 1,653 long stubs and 170 segments off any pin below met3 (open) | 786 trunk nets; 2,466 wrong nets or segments, 46 of them off any pin (open) | 369 trunk nets; 2,044 wrong nets or segments, 42 of them off any pin (open) | 342 trunk nets; 87 wrong nets or segments (open) | scripts/trunk_report.tcl |
 | data and clock transition 0.75 ns and 0.4 ns | no pin over at any corner | no pin over at any corner | no pin over at any corner | no pin over at any corner | signoff electrical |
-| clock-pin slew 150 ps at typical | worst 146.75 ps | no pin over, worst 139.31 ps | no pin over, worst 137.75 ps | no pin over, worst 148.74 ps | signoff clocks |
-| port skew of clk_core 0.5 ns | 0.413 ns at the slow corner | 0.262 ns at the slow corner | 0.269 ns at the slow corner | 0.216 ns at the slow corner | signoff clocks |
+| clock-pin slew 150 ps at typical | worst 146.75 ps | no pin over, worst 139.31 ps | no pin over, worst 137.75 ps | no pin over, worst 144.81 ps | signoff clocks |
+| port skew of clk_core 0.5 ns | 0.413 ns at the slow corner | 0.262 ns at the slow corner | 0.269 ns at the slow corner | 0.226 ns at the slow corner | signoff clocks |
 | clock cells added after routing | band twins (ECO round 0) | none | none | none | flow |
 | routing on met1 to met4, DRC, LVS | no open net, no DRC marker, LVS clean | the same | no open net, no DRC marker, LVS clean | no open net, no DRC marker, LVS clean | signoff routing, drc, lvs |
 | equivalence and gate-level simulation of the final netlist | pass, 24 of 24 gate-level runs | pass, 24 of 24, the gate copies included | pass, 24 of 24 | pass, 24 of 24 gate-level runs; no random run of the RTL comparison differs | signoff equiv, rtl, gatesim |
 | antennas, placement, power grid | pass | pass | pass | pass | signoff antenna, placement, grid |
 | static IR drop 2% per rail | VPWR 0.19%, VGND 0.10% (estimates) | VPWR 0.054%, VGND 0.049% (estimates) | VPWR 0.054%, VGND 0.042% (estimates) | VPWR 0.054%, VGND 0.048% (estimates) | signoff ir |
-| power (estimate: SRAMs' typical-only views) | 61.898 mW, 12.97 mW clock | 65.467 mW, 16.57 mW clock | 64.614 mW, 15.67 mW clock | 66.738 mW, 16.37 mW clock | signoff power |
+| power (estimate: SRAMs' typical-only views) | 61.898 mW, 12.97 mW clock | 65.467 mW, 16.57 mW clock | 64.614 mW, 15.67 mW clock | 66.721 mW, 16.36 mW clock | signoff power |
 | clock-domain crossings, constraints, exceptions | pass | pass | pass | pass | signoff crossings, constrained, exceptions, sdc |
 | decode budget, 5,120 cycles at n = 512 | 3,273 cycles, caps reached | the same (RTL unchanged) | the same (RTL unchanged) | 3,275 cycles, caps reached | signoff bench, workload |
 | decode budget, 1,280 cycles at n = 128 | 754 cycles, back to back at the caps | the same | the same | 756 cycles, back to back at the caps | signoff bench, n128_caps |
 | about 35,000 cells (estimate) | 44,938 logic cells at 8 lanes; the planned size is corrected unit by unit in doc/plan.rst | the same | the same | 47,476 logic cells at 8 lanes | synthesis |
 | starting utilization 46% in a 1.5:1 rectangle, outline fixed at RTL freeze | 45.9%, die aspect 1.499, die 4,586,578 um² | the same | the same | 46.4% in the same outline | scripts/check_floorplan.tcl |
-| SRAM read captured in half a cycle | +2.855 ns with the derate (estimate) | +2.835 ns (estimate) | +2.808 ns (estimate) | +3.307 ns (estimate) | scripts/derated_slack.tcl |
+| SRAM read captured in half a cycle | +2.855 ns with the derate (estimate) | +2.835 ns (estimate) | +2.808 ns (estimate) | +3.323 ns (estimate) | scripts/derated_slack.tcl |
 | hand-off views | each read back in a fresh session, all pass | all pass | all pass | all pass | make check-views |
 | testbench | 17 of 17 runs pass | 17 of 17 | 17 of 17 | 17 of 17 runs pass; port bench 14 of 14 | signoff bench |
 | coverage 90% of lines and branches | 99.3% and 98.5% | the same | the same | 99.7% and 99.0%; the main bench alone 98.7% and 97.6% | signoff coverage |
@@ -118,17 +118,15 @@ on a clean checkout of commit `59b694d`, its own checks and the sign-off command
 its build (runs/2026-12-23-tree2.rst, runs/signoff.csv). The release 1.2 column comes from run
 back-20, `make signoff` on a clean checkout of commit `828ff75` (runs/2026-12-24-tree4.rst), its
 own checks and the sign-off command's figures on its build (runs/signoff.csv). Clock power is the sign-off command's
-figure (release 1.0's from run back-12, which gave the same total). The SRAM figures are estimates, since the SRAMs have a typical-only timing view. The mended-RTL column comes from run back-29, `make signoff` on a clean checkout of commit
-`ce8fcc3` at 12 threads (runs/2026-12-26-signoff.rst): its own checks, the sign-off command's
-figures from `--record` on that build at commit `034488a`, and `make test` for the port bench.
+figure (release 1.0's from run back-12, which gave the same total). The SRAM figures are estimates, since the SRAMs have a typical-only timing view. The mended-RTL column comes from run back-30, `make signoff` on a clean checkout of commit
+`3b182f4` at 12 threads (runs/2026-12-26-register-tree.rst): its own checks, the sign-off
+command's figures from `--record` on that build, and `make test` for the port bench. Back-29's
+figures are in runs/2026-12-26-signoff.rst.
 
 ## Open items
 
 Every open item stands in signoff/pending with its figure; the tree aims are the row clock_tree_aims.
 
-- The register tree at the fast corner (row register_tree_fast): back-29's register tree starts
-  0.011 ns before the core tree's earliest latency at the fast corner (0.021 ns on back-28), and
-  the project's clock report fails there. The flow balances it only at the slow corner.
 - Trunk wires (row trunk_segments): release 1.2's final layout has 2,044 wrong segments on its
   369 trunk nets, most of them stubs below met3 past pin access. Attempt A (sinks of a trunk net
   at least two gcells apart) left 1,868 after detailed routing and cost 0.034 ns of tree-stage
@@ -136,16 +134,16 @@ Every open item stands in signoff/pending with its figure; the tree aims are the
   again in the ECO rounds) is: run back-22 ended with 67 wrong segments, all on trunk nets that
   the trunk route could not finish and left to the other nets (room kept in front of SRAM pins,
   doubled spacing between via pads of neighbouring pins); on the mended RTL back-27 ended with
-  119, back-28 with 80 and back-29 with 87, all long stubs below met3. Attempt C (SRAM pin nets routed first
+  119, back-28 with 80, and back-29 and back-30 with 87, all long stubs below met3. Attempt C (SRAM pin nets routed first
   instead of the room) left more trunk nets unfinished (16 against 11) and is not in the flow.
   The block is not signed off by the project's own definition until the trunk report passes on
   a clean run.
 - The tree aims (row clock_tree_aims): the tree stage balanced to 0.417 ns of skew at release
-  1.2 against the aimed 0.35 ns, and back-29's routed skew is 0.468 ns (0.569 ns on back-28);
-  clock power is 16.37 mW against the aimed 14.5 mW (estimate).
+  1.2 against the aimed 0.35 ns, and back-30's routed skew is 0.475 ns (0.468 ns on back-29);
+  clock power is 16.36 mW against the aimed 14.5 mW (estimate).
 - Review findings still open (doc/design_review.rst): E1 (the SRAM port-0 clock pins on side
   taps), E3 and E4 (trunk delay steps, gate-leaf load), E5 (the north row's east channel mouth),
-  D3 and D7, Q5 (the scan-enable moves of the ECO rounds), and L2 of the loop review.
+  D3 and D7, and L2 of the loop review.
 - The loop and register weaknesses (loop_timing_rate and loop_code_change from the loop
   review, loop_dead_zone, drop_count_read), each with its
   figure.
