@@ -17,11 +17,10 @@ doc/images/routed.png.
 
 ## State
 
-Release 1.3 (commit `c918d03`, release notes in the commit after it) is the latest release: it
-passes the sign-off command, and the block is not signed off by the project's own definition,
-since the trunk report and the clock report's fast corner fail on its layout. Run back-30, the
-layout of record below, passes the sign-off command and every own check but the trunk report. Releases 1.0 (commit
-`96c53ef`), 1.1 (commit `59b694d`) and 1.2 (commit `b32f74f`) stay buildable from their own
+Release 1.4 (commit `99ba04c`, release notes in the commit after it) is the latest release: it
+passes the sign-off command and every own check but the trunk report, so the block is not
+signed off by the project's own definition. Releases 1.0 (commit `96c53ef`), 1.1 (commit
+`59b694d`), 1.2 (commit `b32f74f`) and 1.3 (commit `c918d03`) stay buildable from their own
 commits. Releases are named by commit, since a clone carries no tags.
 
 The RTL of release 1.2 (frozen at commit `cef86a0`) had four faults that directed tests showed
@@ -47,7 +46,8 @@ Run back-30 (`make signoff` at 12 threads from an empty build folder on a clean 
 commit `3b182f4`, the RTL of main) is the layout of record. Its flow differs from back-29's
 (commit `ce8fcc3`, the same RTL) only in the tree stage, which now balances the register tree
 at both corners (runs/2026-12-26-register-tree.rst). Its own sign-off ended `SIGNOFF PASS tcr:
-30 passed`. The mends of the loop went into new runs rather than a functional ECO, so no ECO
+30 passed`, `--record` on its build wrote runs/signoff.csv, and `--release` at commit `99ba04c`
+ended `SIGNOFF PASS tcr: 30 passed`. The mends of the loop went into new runs rather than a functional ECO, so no ECO
 patch or metal change exists for them. Setup is +0.053 ns, hold +0.110 ns at the fast corner,
 core skew 0.475 ns and insertion delay 2.969 ns, and the register tree lies inside the core
 tree's window at both corners. One of the project's own checks fails, so the block is not
@@ -149,6 +149,26 @@ Every open item stands in signoff/pending with its figure; the tree aims are the
   figure.
 
 ## Release notes
+
+**Release 1.4**, commit `99ba04c`. Its RTL, constraints and flow are those of commit
+`3b182f4`, on which run back-30 ran `make signoff` from an empty build folder at 12 threads.
+The commits from there to `99ba04c` change the port bench (LOOP can be programmed), the port
+case generator (noise and a sample clock offset, the existing cases unchanged), a sweep script
+of the port bench, documents, records, the pending list and runs/signoff.csv, which `signoff
+run signoff/tcr.toml --record` wrote on back-30's build. `signoff run signoff/tcr.toml
+--release` on that build at `99ba04c` ended `SIGNOFF PASS tcr: 30 passed; not applicable:
+frozen, rebuilt, levels, faults`. The block is not signed off by the project's own definition,
+since the trunk report fails (87 wrong segments on 342 trunk nets).
+
+Changes from 1.3: the RTL is unchanged. The tree stage chooses the register tree's delay cell
+at the pin and its pin buffer for the widest margin inside the core tree's window at both
+corners, so the clock report now passes at the fast corner (0.932 to 0.980 ns inside 0.898 to
+1.093 ns). The loop notes state the carrier range that the loop holds with noise, 0.47 cycle a
+pilot block, and the codewords lost at sample clock offsets up to ±300 ppm. Setup +0.053 ns
+against +0.059 ns, fast hold +0.110 ns against +0.109 ns, core skew 0.475 ns against 0.468 ns,
+insertion delay 2.969 ns against 2.955 ns, and power 66.721 mW against 66.738 mW (an
+estimate). The register tree's mean arrival is now 0.047 ns after the core registers' at the
+slow corner (2.771 ns against 2.724 ns).
 
 **Release 1.3**, commit `c918d03`. Its RTL, constraints and flow are those of commit
 `ce8fcc3`, on which run back-29 ran `make signoff` from an empty build folder at 12 threads;
