@@ -239,7 +239,7 @@ Python 3 with NumPy, and the sky130A PDK with sky130_fd_sc_hd and sky130_sram_ma
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing test (run by `.ci/run`): model tests, unit benches, the port bench, the four-state reset check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with the floorplan target check, and `signoff run --early` on the placed database; it ends with a line `ci: N passed, N failed`, and took about 16 minutes on a fresh checkout at 8 threads |
+| `make ci` | the landing test (run by `.ci/run`): model tests, unit benches, the port bench, the four-state reset check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with the floorplan target check, and `signoff run --early` on the placed database; it ends with a line `ci: N passed, N failed`, and took about 19 minutes on a fresh checkout at 8 threads (commit `84e5c19`) |
 | `make test` | model tests, unit benches and the port bench only |
 | `make place` | synthesis, floorplan with power grid, placement |
 | `make route` | every stage to the routed database with its antenna rounds; the trunk nets are routed first, alone on met3 and met4 (`5_2_trunks.odb`), and held while the other nets are routed |
