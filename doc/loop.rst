@@ -360,8 +360,8 @@ offset      LOOP        codewords lost of 224   lost from codeword 8 on
 
 Within the ±100 ppm of the uplink format the reset gains lose codewords only before codeword 8,
 and hardly more than with no offset. At 300 ppm the sampling point drifts about 0.16 symbol a
-block until the rate has settled, and a TIMING_KI of 2 (LOOP 0x2221) loses about a third as
-many codewords, but it gains nothing within ±100 ppm, so the reset value stays.
+block until the rate has settled, and a TIMING_KI of 2 (LOOP 0x2221) loses about 40% as many
+codewords, but it gains nothing within ±100 ppm, so the reset value stays.
 
 Verification
 ------------

@@ -730,8 +730,8 @@ gate's own clock pin, which the tree reaches a leaf stage before the gate's regi
 enable path loses that stage as well. Port paths are budgeted against the clock's mean arrival,
 and their registers lie within the port skew of that mean. None of these terms is added to the
 staging rule. The derated report by path group (``scripts/derated_slack.tcl``) shows what is
-left for each, and run back-29 gives +0.059 ns aged for register-to-register paths, +0.606 ns
-for the clock gates, +0.538 ns for scan and +1.281 ns for the tightest port group (tready_in).
+left for each, and run back-30 gives +0.053 ns aged for register-to-register paths, +0.626 ns
+for the clock gates, +0.548 ns for scan and +1.270 ns for the tightest port group (tready_in).
 
 The SRAM read is captured half a cycle after the falling edge at which the data leaves the
 macro. With the typical view's clock-to-data of about 0.4 ns, derated by 1.10 x 1.08, the data
