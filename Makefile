@@ -251,7 +251,7 @@ check-views: $(HANDOFF) $(foreach m,$(MODELS),$(BUILD)/handoff/tcr_$(m).lib)
 	exit $$status
 
 # OWN CHECKS ON THE FINAL LAYOUT
-.PHONY: check-clock check-derated check-trunk check-final check-scan check-xcheck
+.PHONY: check-clock check-derated check-trunk check-antenna-gds check-final check-scan check-xcheck
 check-clock: $(BUILD)/6_final.odb $(BUILD)/handoff/tcr_slow.spef $(BUILD)/handoff/tcr_fast.spef
 	CHECK_DB=$(BUILD)/6_final.odb CHECK_SPEF=$(BUILD)/handoff/tcr_slow.spef $(OPENROAD) -no_init -exit -log $(BUILD)/clock_report.log scripts/clock_report.tcl
 	CHECK_CORNER=fast CHECK_DB=$(BUILD)/6_final.odb CHECK_SPEF=$(BUILD)/handoff/tcr_fast.spef $(OPENROAD) -no_init -exit -log $(BUILD)/clock_report_fast.log scripts/clock_report.tcl
@@ -285,6 +285,16 @@ trunk-causes: $(BUILD)/6_final.odb
 tree-levels: $(BUILD)/4_1_tree.odb
 	CHECK_DB=$(BUILD)/4_1_tree.odb $(OPENROAD) -no_init -exit -log $(BUILD)/tree_levels.log scripts/tree_levels.tcl
 
+# The GDS antenna check, with the SRAMs' own metal and gates, which check_antennas does not see; its gates
+# are then named from the database.
+check-antenna-gds: $(BUILD)/6_final.gds $(BUILD)/6_final.odb
+	rm -f $(BUILD)/gds_antenna.rpt $(BUILD)/gds_antenna.rpt.named
+	klayout -b -r scripts/gds_antenna.drc -rd gds=$(BUILD)/6_final.gds -rd top=$(TOP) -rd report=$(BUILD)/gds_antenna.rpt \
+	  -rd threads=$(THREADS) > $(BUILD)/gds_antenna.log 2>&1; status=$$?; \
+	CHECK_DB=$(BUILD)/6_final.odb ANTENNA_REPORT=$(BUILD)/gds_antenna.rpt \
+	  $(OPENROAD) -no_init -exit -log $(BUILD)/antenna_names.log scripts/antenna_names.tcl || status=1; \
+	exit $$status
+
 check-final: $(BUILD)/6_final.odb
 	CHECK_STAGE=final CHECK_DB=$(BUILD)/6_final.odb $(OPENROAD) -no_init -exit -log $(BUILD)/check_final.log scripts/check_floorplan.tcl
 
@@ -303,7 +313,7 @@ signoff:
 	status=0; \
 	signoff run signoff/tcr.toml -j $(THREADS) | tee $(BUILD)/signoff.log || status=1; \
 	tail -1 $(BUILD)/signoff.log | grep -q '^SIGNOFF PASS' || status=1; \
-	$(MAKE) -k check-clock check-derated check-trunk check-views check-final check-scan check-xcheck THREADS=$(THREADS) || status=1; \
+	$(MAKE) -k check-clock check-derated check-trunk check-antenna-gds check-views check-final check-scan check-xcheck THREADS=$(THREADS) || status=1; \
 	exit $$status
 
 # CHECKS

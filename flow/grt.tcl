@@ -7,6 +7,16 @@ source [file dirname [info script]]/lib/clock.tcl
 source [file dirname [info script]]/lib/trunk.tcl
 set_thread_count $::env(THREADS)
 
+# The diode cell's pin loses the gate area that the kit LEF gives it (see ANTENNAS below).
+proc clear_diode_gate_area {} {
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+  fail_if {$master eq "NULL"} "no diode cell in the database"
+  set pin [$master findMTerm DIODE]
+  fail_if {$pin eq "NULL" || ![$pin hasDefaultAntennaModel]} "the diode cell's pin has no antenna model"
+  # createDefaultAntennaModel gives an existing model back empty.
+  $pin createDefaultAntennaModel
+}
+
 set ::clock_tree_built 1
 load_stage $build_dir/4_cts.odb func
 set block [ord::get_db_block]
@@ -61,6 +71,11 @@ if {[file exists $build_dir/5_1_grt.congestion.rpt]} {
 }
 
 # ANTENNAS
+# The kit LEF gives the diode cell's pin a gate area equal to its diffusion (0.4347 um2), though the cell
+# has no poly, so check_antennas would count every diode as gate area too and pass nets whose gates are
+# still over the limit in the GDS. The pin's gate area is cleared before the first repair, and the
+# database keeps that for every later stage and for sign-off's check_antennas.
+clear_diode_gate_area
 # Diodes go in on the global route, so that one detailed route takes them. Without -allow_congestion the
 # repair's incremental reroute stopped on the overflow at the SRAM pin edges (GRT-0232). The router's
 # check after detailed routing catches what this estimate misses.

@@ -37,6 +37,7 @@ done
 
 step ports bash tests/ports/run.sh
 step xcheck bash tests/xcheck/run.sh
+step antenna_cases bash tests/antenna/run.sh
 
 # RTL SIGN-OFF
 step signoff_rtl signoff_step run signoff/tcr.toml --only lock,design,bench,coverage,mutants -j "$threads"
