@@ -691,6 +691,27 @@ trunk route against 11.
 The attempts at the cause and their figures are in the run records ``2026-12-24-tree4`` and
 ``2026-12-24-trunks``.
 
+Antennas
+--------
+
+The flow repairs antennas against the technology LEF's rules with OpenROAD's checker: three
+iterations on the global route (jumpers and diodes, 30% margin), then after each detailed route
+up to four rounds of diodes only (`Trunk pin access`_). The checker reads antenna values from
+the LEF views, and two of them are changed at run time:
+
+* The SRAM LEF copies give every input pin a gate area of 0.06 um², which the kit views leave
+  out. Without it no SRAM input counts as a gate, and a net into one is checked only at its
+  other gates.
+* The diode cell's pin loses the gate area that the kit LEF gives it, 0.4347 um², equal to its
+  diffusion. The cell has no poly; with that value the checker would count every diode as gate
+  area as well, and pass nets whose gates are over the limit in the GDS. The global-route stage clears it before the first repair, and the database carries the
+  change to every later stage and to the final database that sign-off reads.
+
+The checker sees neither the SRAMs' own metal nor their gates. The GDS antenna check
+(``make check-antenna-gds``, scripts/gds_antenna.drc) measures every gate of the final GDS, the
+SRAMs' included, with each layer's net as the layers up to it join it, so a driver or a diode
+counts only from the layer that joins it.
+
 Timing budget
 -------------
 

@@ -798,6 +798,13 @@ scripts/read_gds.py)        against the netlist's ports and the  port; a missing
                             chains and routing layers            items fail
 ``make check-scan``         a pattern shifted through every      a copy of the final netlist with one
 (tests/scan)                chain of the final netlist           scan input tied low: 1 miss
+``make check-antenna-gds``  every transistor gate of the final    tests/antenna's long_met3 and
+(scripts/gds_antenna.drc,   GDS, the SRAMs' own included: for    diode_met4 cases (ratio 2,555
+scripts/antenna_names.tcl)  each layer and cut, its side or cut  against 400); the final GDS of
+                            area over the gate area of the net   commit 1e7f38d (run back-31):
+                            that the layers up to it form,       three nets over the limit at met3
+                            against the technology LEF's limit
+                            at that net's diffusion
 ``make check-xcheck``       no control output unknown after      the RTL before the reset fixes of
 (tests/xcheck)              reset, four-state, in Icarus         commit 5374188 (unknown response
                                                                  codes and pilot detection)
@@ -813,6 +820,22 @@ The routing stages print the trunk report's counts with the same judgement
 first routed database the report's listing is the same line for line as before the judgement
 moved. ``scripts/trunk_causes.tcl`` and ``scripts/tree_levels.tcl`` are reading aids, not
 checks; the first stops when there is no wrong segment to sort.
+
+The GDS antenna check reads the drawn layers of the final GDS with KLayout: gates are poly
+over diffusion, and a net's diffusion is diffusion outside poly. Each layer from li1 to met5 is
+checked on the nets that the layers up to it form, so a driver or a diode counts only from the
+layer that joins it, and its ratio is the side area (perimeter times the technology LEF's
+thickness) over the net's gate area; each cut's ratio is its area over the gate area. The limit
+is the technology LEF's piecewise linear curve at the net's diffusion area. Every transistor
+gate over its limit is listed, so a cell input with two transistors is listed twice, and
+scripts/antenna_names.tcl names its cell, pin and net from the final database. On run back-31
+(the final layout of commit 1e7f38d) it lists net1511 (place13279/A, met3 5,549.5 against
+4,512.7), net12516 (place12515/A, 5,307.1 against 4,869.1) and net9505 (_55905_/A, 6,073.5
+against 5,581.9). OpenROAD's checker, run on that run's routed database before the ECO rounds
+(``5_route.odb``) with the diode's gate area cleared, gives the same three nets with the same
+ratios, and none with the kit's value. The check took 30 minutes on that
+GDS. The small cases in tests/antenna (run by ``make ci``) hold the expected reports of four
+generated layouts, among them a diode joined only through met4, which does not count at met3.
 
 The trunk report allows a segment below met3 only as a stub that touches a pin of its net,
 directly or through another stub, and reaches at most 1.66 um past the pin shape (one met2

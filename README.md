@@ -239,13 +239,14 @@ Python 3 with NumPy, and the sky130A PDK with sky130_fd_sc_hd and sky130_sram_ma
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing test (run by `.ci/run`): model tests, unit benches, the port bench, the four-state reset check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with the floorplan target check, and `signoff run --early` on the placed database; it ends with a line `ci: N passed, N failed`, and took about 19 minutes on a fresh checkout at 8 threads (commit `84e5c19`) |
+| `make ci` | the landing test (run by `.ci/run`): model tests, unit benches, the port bench, the four-state reset check, the GDS antenna check's small cases, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with the floorplan target check, and `signoff run --early` on the placed database; it ends with a line `ci: N passed, N failed`, and took about 19 minutes on a fresh checkout at 8 threads (commit `84e5c19`) |
 | `make test` | model tests, unit benches and the port bench only |
 | `make place` | synthesis, floorplan with power grid, placement |
 | `make route` | every stage to the routed database with its antenna rounds; the trunk nets are routed first, alone on met3 and met4 (`5_2_trunks.odb`), and held while the other nets are routed |
 | `make eco` | ECO rounds on the routed database, each on a new extraction: rounds 1 and 2 move scan-enable endpoints with less than 0.05 ns of setup to a new buffer ahead of their leaf, round 1 sizes up core clock leaves over 0.215 ns of transition; rounds 1 to 3 (round 0, the band twins of release 1.0, runs only with `BAND_TWINS=1`) size the drivers of transition misses, put a `buf_16` after a driver with no size left and a repeater halfway into each long net (rounds 1 and 2), repair slew and load (round 1) and hold (rounds 1 and 2), then reroute with antenna rounds; the final stage takes the last round |
 | `make handoff` | every stage to GDS, and the hand-off views under `build/tcr/handoff/`: GDS, LEF, Liberty models (slow corner with and without aging, fast corner), SPEF at the slow and fast corners, netlist, SDC for each mode |
-| `make signoff` | a clean build of the hand-off views, `signoff run signoff/tcr.toml`, and the project's own checks (`check-clock`, `check-derated`, `check-trunk`, `check-views`, `check-final`, `check-scan`, `check-xcheck`) on the final layout; only a last line `SIGNOFF PASS` signs the block off |
+| `make signoff` | a clean build of the hand-off views, `signoff run signoff/tcr.toml`, and the project's own checks (`check-clock`, `check-derated`, `check-trunk`, `check-antenna-gds`, `check-views`, `check-final`, `check-scan`, `check-xcheck`) on the final layout; only a last line `SIGNOFF PASS` signs the block off |
+| `make check-antenna-gds` | the antenna rule on the final GDS with KLayout, the SRAMs' own metal and gates included, each layer on the nets that the layers up to it form (about 30 minutes); the gates over the limit are named from the final database in build/tcr/gds_antenna.rpt.named |
 | `signoff run signoff/tcr.toml --only lock,design,bench` | the top-level testbench under sign-off |
 | `make tree-levels`, `make trunk-causes` | the core tree's level table on the tree stage's database, and the trunk report's wrong segments sorted by cause on the final one (reading aids, not checks) |
 | `make tree-picture` | the clock-tree picture of the final database (`TREE_DB=` another), as build/tcr/clock_tree.png |
