@@ -834,7 +834,8 @@ scripts/antenna_names.tcl names its cell, pin and net from the final database. O
 against 5,581.9). OpenROAD's checker, run on that run's routed database before the ECO rounds
 (``5_route.odb``) with the diode's gate area cleared, gives the same three nets with the same
 ratios, and none with the kit's value. The check took 30 minutes on that
-GDS. The small cases in tests/antenna (run by ``make ci``) hold the expected reports of four
+GDS. On run back-32 (commit d7138cd, the diode's gate area cleared) it lists none.
+The small cases in tests/antenna (run by ``make ci``) hold the expected reports of four
 generated layouts, among them a diode joined only through met4, which does not count at met3.
 
 The trunk report allows a segment below met3 only as a stub that touches a pin of its net,

@@ -271,6 +271,16 @@ back-30   3b182f4              antenna rounds   -         -         -          -
 back-30   3b182f4              ECO rounds       +0.053    0         +0.074     -         0    -       -
 back-30   3b182f4              final, sign-off  +0.053    0         +0.110     -         0    59,227  510,944
                                PASS
+
+back-31   1e7f38d              every stage to   +0.053    0         +0.074     0         0    -       -
+                               GDS, as back-30
+back-32   d7138cd              global route     -1.672    -237.9    +0.075     0         -    -       -
+back-32   d7138cd              trunk route      -         -         -          -         60   -       -
+back-32   d7138cd              detailed route   -         -         -          -         0    -       -
+back-32   d7138cd              antenna rounds   -         -         -          -         0    -       -
+back-32   d7138cd              ECO rounds       +0.039    0         +0.072     -         0    -       -
+back-32   d7138cd              final, sign-off  +0.039    0         +0.110     -         0    59,615  512,034
+                               PASS
 ========  ===================  ===============  ========  ========  =========  ========  ===  ======  ==========
 
 The trial-E rows after round 3 are read on wires that the flow extracted from the round's database; trial-E1's
@@ -401,3 +411,6 @@ Records
   sign-off command passes, back-29 with the carrier loop's half-cycle frequency step.
 * ``2026-12-26-register-tree.rst``: the register tree balanced at both corners, and run
   back-30, whose only own miss is the trunk report.
+* ``2026-12-27-antennas.rst``: the antenna rule in the GDS; run back-31, release 1.4's flow
+  rebuilt, with three nets over the limit, and run back-32 with the diode's gate area cleared,
+  none.

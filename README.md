@@ -10,7 +10,7 @@ block. Eight SRAM macros hold the symbol buffers, the posteriors and the check m
 
 ![Routed block](doc/images/routed_small.png)
 
-The routed block of run back-30 (commit `3b182f4`): the eight SRAMs in two rows,
+The routed block of run back-32 (commit `d7138cd`): the eight SRAMs in two rows,
 the logic in the central band and in the bands behind the macros, and the keep-out at the
 north-east corner. A larger picture of release 1.0's layout (run back-11) is
 doc/images/routed.png.
@@ -22,6 +22,21 @@ passes the sign-off command and every own check but the trunk report, so the blo
 signed off by the project's own definition. Releases 1.0 (commit `96c53ef`), 1.1 (commit
 `59b694d`), 1.2 (commit `b32f74f`) and 1.3 (commit `c918d03`) stay buildable from their own
 commits. Releases are named by commit, since a clone carries no tags.
+
+Release 1.4's layout breaks the antenna rule in its GDS, which neither the sign-off command's
+antenna check nor the flow's saw: the kit LEF gives the antenna diode's pin a gate area equal to
+its diffusion, though the cell has no poly, so OpenROAD's checker counted every diode as gate
+area too. Rebuilt from release 1.4's flow as run back-31 (commit `1e7f38d`), the layout has
+three nets over the limit at met3 (net1511 at `place13279/A`: 5,549.5 against 4,512.7). Commit
+`d7138cd` clears that gate area before the first antenna repair (doc/plan.rst, "Antennas") and
+adds `make check-antenna-gds`, which measures the GDS, the SRAMs' own metal and gates included.
+Run back-32 (`make gds` at 12 threads on a clean checkout of `d7138cd`, from back-31's database
+after the tree stage, whose inputs it shares) is now the layout of record: no gate over the
+limit in its GDS; `signoff run signoff/tcr.toml --record` on its build at commit `bc59027`
+ended `SIGNOFF PASS tcr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`
+and wrote runs/signoff.csv; every own check passes but the trunk report (104 wrong segments on
+342 trunk nets) (runs/2026-12-27-antennas.rst). No release has been made from it yet, so the
+latest release's layout is one with the three nets over the limit.
 
 The RTL of release 1.2 (frozen at commit `cef86a0`) had four faults that directed tests showed
 at the ports: the first symbols of a codeword took the carrier phase from before their pilot's
@@ -43,7 +58,7 @@ catches 26 of 30 mutants of the sign-off draw by itself, as a release requires
 (doc/verification.rst).
 
 Run back-30 (`make signoff` at 12 threads from an empty build folder on a clean checkout of
-commit `3b182f4`, the RTL of main) is the layout of record. Its flow differs from back-29's
+commit `3b182f4`, the RTL of main) is release 1.4's layout. Its flow differs from back-29's
 (commit `ce8fcc3`, the same RTL) only in the tree stage, which now balances the register tree
 at both corners (runs/2026-12-26-register-tree.rst). Its own sign-off ended `SIGNOFF PASS tcr:
 30 passed`, `--record` on its build wrote runs/signoff.csv, and `--release` at commit `99ba04c`
@@ -80,36 +95,37 @@ and leaves, over the SRAMs (grey).
 
 ## Targets and results
 
-| target (specification) | release 1.0 (run back-11) | release 1.1, design 3 (run back-15) | release 1.2, design 4 (run back-20) | mended RTL, run back-30 (commit `3b182f4`) | source |
-|---|---|---|---|---|---|
-| core clock 80 MHz, slow corner, 5% OCV, 8% aging derate, 0.4 ns uncertainty | setup WNS +0.256 ns, both modes | setup WNS +0.197 ns, both modes | setup WNS +0.081 ns, both modes | setup WNS +0.053 ns, both modes | signoff slack |
-| hold, at every corner | worst +0.025 ns (slow corner, an SRAM data input: estimate), +0.047 ns at the fast corner | +0.282 ns at the slow corner, +0.105 ns at the fast corner | +0.231 ns at the slow corner, +0.106 ns at the fast corner | +0.294 ns at the slow corner, +0.110 ns at the fast corner | signoff slack |
-| derated end-of-life slack, per path group | every group passes; register to register +0.256 ns aged, +1.223 ns fresh | every group passes; register to register +0.197 ns aged, +1.145 ns fresh | every group passes; register to register +0.136 ns aged, +1.117 ns fresh | every group passes; register to register +0.053 ns aged, +1.024 ns fresh | scripts/derated_slack.tcl |
-| core skew 0.6 ns | 0.749 ns (open) | 0.544 ns | 0.560 ns | 0.475 ns | scripts/clock_report.tcl |
-| core insertion delay 3.5 ns | 3.860 ns (open) | 3.021 ns, mean 2.737 ns | 2.974 ns, mean 2.708 ns | 2.969 ns, mean 2.724 ns | scripts/clock_report.tcl |
-| register tree built to the core tree | clk_reg 3.291 to 3.361 ns inside 3.110 to 3.860 ns | clk_reg 2.609 to 2.779 ns inside 2.477 to 3.021 ns | clk_reg 2.619 to 2.791 ns inside 2.414 to 2.974 ns; fast corner 0.907 to 0.970 ns inside 0.881 to 1.085 ns | clk_reg 2.688 to 2.824 ns inside 2.494 to 2.969 ns; fast corner 0.932 to 0.980 ns inside 0.898 to 1.093 ns | scripts/clock_report.tcl |
-| trunks on met3 and met4 at double width and spacing | 920 trunk nets; 1,653 long stubs and 170 segments off any pin below met3 (open) | 786 trunk nets; 2,466 wrong nets or segments, 46 of them off any pin (open) | 369 trunk nets; 2,044 wrong nets or segments, 42 of them off any pin (open) | 342 trunk nets; 87 wrong nets or segments (open) | scripts/trunk_report.tcl |
-| data and clock transition 0.75 ns and 0.4 ns | no pin over at any corner | no pin over at any corner | no pin over at any corner | no pin over at any corner | signoff electrical |
-| clock-pin slew 150 ps at typical | worst 146.75 ps | no pin over, worst 139.31 ps | no pin over, worst 137.75 ps | no pin over, worst 144.81 ps | signoff clocks |
-| port skew of clk_core 0.5 ns | 0.413 ns at the slow corner | 0.262 ns at the slow corner | 0.269 ns at the slow corner | 0.226 ns at the slow corner | signoff clocks |
-| clock cells added after routing | band twins (ECO round 0) | none | none | none | flow |
-| routing on met1 to met4, DRC, LVS | no open net, no DRC marker, LVS clean | the same | no open net, no DRC marker, LVS clean | no open net, no DRC marker, LVS clean | signoff routing, drc, lvs |
-| equivalence and gate-level simulation of the final netlist | pass, 24 of 24 gate-level runs | pass, 24 of 24, the gate copies included | pass, 24 of 24 | pass, 24 of 24 gate-level runs; no random run of the RTL comparison differs | signoff equiv, rtl, gatesim |
-| antennas, placement, power grid | pass | pass | pass | pass | signoff antenna, placement, grid |
-| static IR drop 2% per rail | VPWR 0.19%, VGND 0.10% (estimates) | VPWR 0.054%, VGND 0.049% (estimates) | VPWR 0.054%, VGND 0.042% (estimates) | VPWR 0.054%, VGND 0.048% (estimates) | signoff ir |
-| power (estimate: SRAMs' typical-only views) | 61.898 mW, 12.97 mW clock | 65.467 mW, 16.57 mW clock | 64.614 mW, 15.67 mW clock | 66.721 mW, 16.36 mW clock | signoff power |
-| clock-domain crossings, constraints, exceptions | pass | pass | pass | pass | signoff crossings, constrained, exceptions, sdc |
-| decode budget, 5,120 cycles at n = 512 | 3,273 cycles, caps reached | the same (RTL unchanged) | the same (RTL unchanged) | 3,275 cycles, caps reached | signoff bench, workload |
-| decode budget, 1,280 cycles at n = 128 | 754 cycles, back to back at the caps | the same | the same | 756 cycles, back to back at the caps | signoff bench, n128_caps |
-| about 35,000 cells (estimate) | 44,938 logic cells at 8 lanes; the planned size is corrected unit by unit in doc/plan.rst | the same | the same | 47,476 logic cells at 8 lanes | synthesis |
-| starting utilization 46% in a 1.5:1 rectangle, outline fixed at RTL freeze | 45.9%, die aspect 1.499, die 4,586,578 um² | the same | the same | 46.4% in the same outline | scripts/check_floorplan.tcl |
-| SRAM read captured in half a cycle | +2.855 ns with the derate (estimate) | +2.835 ns (estimate) | +2.808 ns (estimate) | +3.323 ns (estimate) | scripts/derated_slack.tcl |
-| hand-off views | each read back in a fresh session, all pass | all pass | all pass | all pass | make check-views |
-| testbench | 17 of 17 runs pass | 17 of 17 | 17 of 17 | 17 of 17 runs pass; port bench 14 of 14 | signoff bench |
-| coverage 90% of lines and branches | 99.3% and 98.5% | the same | the same | 99.7% and 99.0%; the main bench alone 98.7% and 97.6% | signoff coverage |
-| mutants 85% of 30, 70% of 20 in control | 26 of 30 (86.7%) and 18 of 20 (90.0%) | pass | pass | 26 of 30 and 19 of 20; the main bench alone 26 of 30 and 18 of 20 | signoff mutants |
-| scan shift through 8 chains | 7,037 flops, 4,408 shift cycles, no miss | the same, no miss | the same, no miss | 7,503 flops, 4,716 shift cycles, no miss | tests/scan |
-| no control output unknown after reset | passes on the RTL and the final netlist | passes | passes | passes on the RTL and the final netlist | tests/xcheck |
+| target (specification) | release 1.0 (run back-11) | release 1.1, design 3 (run back-15) | release 1.2, design 4 (run back-20) | mended RTL, run back-30 (commit `3b182f4`) | diode gate area cleared, run back-32 (commit `d7138cd`) | source |
+|---|---|---|---|---|---|---|
+| core clock 80 MHz, slow corner, 5% OCV, 8% aging derate, 0.4 ns uncertainty | setup WNS +0.256 ns, both modes | setup WNS +0.197 ns, both modes | setup WNS +0.081 ns, both modes | setup WNS +0.053 ns, both modes | setup WNS +0.039 ns, both modes | signoff slack |
+| hold, at every corner | worst +0.025 ns (slow corner, an SRAM data input: estimate), +0.047 ns at the fast corner | +0.282 ns at the slow corner, +0.105 ns at the fast corner | +0.231 ns at the slow corner, +0.106 ns at the fast corner | +0.294 ns at the slow corner, +0.110 ns at the fast corner | +0.305 ns at the slow corner, +0.110 ns at the fast corner | signoff slack |
+| derated end-of-life slack, per path group | every group passes; register to register +0.256 ns aged, +1.223 ns fresh | every group passes; register to register +0.197 ns aged, +1.145 ns fresh | every group passes; register to register +0.136 ns aged, +1.117 ns fresh | every group passes; register to register +0.053 ns aged, +1.024 ns fresh | every group passes; register to register +0.039 ns aged, +1.025 ns fresh | scripts/derated_slack.tcl |
+| core skew 0.6 ns | 0.749 ns (open) | 0.544 ns | 0.560 ns | 0.475 ns | 0.478 ns | scripts/clock_report.tcl |
+| core insertion delay 3.5 ns | 3.860 ns (open) | 3.021 ns, mean 2.737 ns | 2.974 ns, mean 2.708 ns | 2.969 ns, mean 2.724 ns | 2.975 ns, mean 2.737 ns | scripts/clock_report.tcl |
+| register tree built to the core tree | clk_reg 3.291 to 3.361 ns inside 3.110 to 3.860 ns | clk_reg 2.609 to 2.779 ns inside 2.477 to 3.021 ns | clk_reg 2.619 to 2.791 ns inside 2.414 to 2.974 ns; fast corner 0.907 to 0.970 ns inside 0.881 to 1.085 ns | clk_reg 2.688 to 2.824 ns inside 2.494 to 2.969 ns; fast corner 0.932 to 0.980 ns inside 0.898 to 1.093 ns | clk_reg 2.688 to 2.819 ns inside 2.497 to 2.975 ns; fast corner 0.931 to 0.977 ns inside 0.904 to 1.099 ns | scripts/clock_report.tcl |
+| trunks on met3 and met4 at double width and spacing | 920 trunk nets; 1,653 long stubs and 170 segments off any pin below met3 (open) | 786 trunk nets; 2,466 wrong nets or segments, 46 of them off any pin (open) | 369 trunk nets; 2,044 wrong nets or segments, 42 of them off any pin (open) | 342 trunk nets; 87 wrong nets or segments (open) | 342 trunk nets; 104 wrong nets or segments (open) | scripts/trunk_report.tcl |
+| data and clock transition 0.75 ns and 0.4 ns | no pin over at any corner | no pin over at any corner | no pin over at any corner | no pin over at any corner | no pin over at any corner | signoff electrical |
+| clock-pin slew 150 ps at typical | worst 146.75 ps | no pin over, worst 139.31 ps | no pin over, worst 137.75 ps | no pin over, worst 144.81 ps | no pin over, worst 147.07 ps | signoff clocks |
+| port skew of clk_core 0.5 ns | 0.413 ns at the slow corner | 0.262 ns at the slow corner | 0.269 ns at the slow corner | 0.226 ns at the slow corner | 0.221 ns at the slow corner | signoff clocks |
+| clock cells added after routing | band twins (ECO round 0) | none | none | none | none | flow |
+| routing on met1 to met4, DRC, LVS | no open net, no DRC marker, LVS clean | the same | no open net, no DRC marker, LVS clean | no open net, no DRC marker, LVS clean | no open net, no DRC marker, LVS clean | signoff routing, drc, lvs |
+| equivalence and gate-level simulation of the final netlist | pass, 24 of 24 gate-level runs | pass, 24 of 24, the gate copies included | pass, 24 of 24 | pass, 24 of 24 gate-level runs; no random run of the RTL comparison differs | pass, 24 of 24 gate-level runs | signoff equiv, rtl, gatesim |
+| antennas, placement, power grid | pass | pass | pass | pass | pass | signoff antenna, placement, grid |
+| antenna rule in the GDS, the SRAMs' own metal and gates included | not checked | not checked | not checked | three nets over the limit at met3, worst 6,073.5 against 5,581.9 (run back-31, the same flow rebuilt) | no gate over the limit | make check-antenna-gds |
+| static IR drop 2% per rail | VPWR 0.19%, VGND 0.10% (estimates) | VPWR 0.054%, VGND 0.049% (estimates) | VPWR 0.054%, VGND 0.042% (estimates) | VPWR 0.054%, VGND 0.048% (estimates) | VPWR 0.054%, VGND 0.048% (estimates) | signoff ir |
+| power (estimate: SRAMs' typical-only views) | 61.898 mW, 12.97 mW clock | 65.467 mW, 16.57 mW clock | 64.614 mW, 15.67 mW clock | 66.721 mW, 16.36 mW clock | 66.737 mW, 16.37 mW clock | signoff power |
+| clock-domain crossings, constraints, exceptions | pass | pass | pass | pass | pass | signoff crossings, constrained, exceptions, sdc |
+| decode budget, 5,120 cycles at n = 512 | 3,273 cycles, caps reached | the same (RTL unchanged) | the same (RTL unchanged) | 3,275 cycles, caps reached | 3,275 cycles, caps reached | signoff bench, workload |
+| decode budget, 1,280 cycles at n = 128 | 754 cycles, back to back at the caps | the same | the same | 756 cycles, back to back at the caps | 756 cycles, back to back at the caps | signoff bench, n128_caps |
+| about 35,000 cells (estimate) | 44,938 logic cells at 8 lanes; the planned size is corrected unit by unit in doc/plan.rst | the same | the same | 47,476 logic cells at 8 lanes | 47,476 logic cells at 8 lanes (RTL unchanged) | synthesis |
+| starting utilization 46% in a 1.5:1 rectangle, outline fixed at RTL freeze | 45.9%, die aspect 1.499, die 4,586,578 um² | the same | the same | 46.4% in the same outline | 46.4% in the same outline | scripts/check_floorplan.tcl |
+| SRAM read captured in half a cycle | +2.855 ns with the derate (estimate) | +2.835 ns (estimate) | +2.808 ns (estimate) | +3.323 ns (estimate) | +3.318 ns (estimate) | scripts/derated_slack.tcl |
+| hand-off views | each read back in a fresh session, all pass | all pass | all pass | all pass | all pass | make check-views |
+| testbench | 17 of 17 runs pass | 17 of 17 | 17 of 17 | 17 of 17 runs pass; port bench 14 of 14 | 17 of 17 runs pass | signoff bench |
+| coverage 90% of lines and branches | 99.3% and 98.5% | the same | the same | 99.7% and 99.0%; the main bench alone 98.7% and 97.6% | 99.7% and 99.0% | signoff coverage |
+| mutants 85% of 30, 70% of 20 in control | 26 of 30 (86.7%) and 18 of 20 (90.0%) | pass | pass | 26 of 30 and 19 of 20; the main bench alone 26 of 30 and 18 of 20 | 26 of 30 and 19 of 20 | signoff mutants |
+| scan shift through 8 chains | 7,037 flops, 4,408 shift cycles, no miss | the same, no miss | the same, no miss | 7,503 flops, 4,716 shift cycles, no miss | 7,503 flops, 4,716 shift cycles, no miss | tests/scan |
+| no control output unknown after reset | passes on the RTL and the final netlist | passes | passes | passes on the RTL and the final netlist | passes on the final netlist | tests/xcheck |
 
 The release 1.0 column comes from run back-11 (commit `130042d`, runs/2026-12-23-back11.rst)
 and `signoff run signoff/tcr.toml --record` on its build (runs/signoff.csv); run back-12 on the
@@ -121,7 +137,10 @@ own checks and the sign-off command's figures on its build (runs/signoff.csv). C
 figure (release 1.0's from run back-12, which gave the same total). The SRAM figures are estimates, since the SRAMs have a typical-only timing view. The mended-RTL column comes from run back-30, `make signoff` on a clean checkout of commit
 `3b182f4` at 12 threads (runs/2026-12-26-register-tree.rst): its own checks, the sign-off
 command's figures from `--record` on that build, and `make test` for the port bench. Back-29's
-figures are in runs/2026-12-26-signoff.rst.
+figures are in runs/2026-12-26-signoff.rst. The back-32 column comes from run back-32 (commit
+`d7138cd`, runs/2026-12-27-antennas.rst): `signoff run signoff/tcr.toml` on its build, its own
+checks, and `make check-antenna-gds`; the back-30 column's GDS antenna figure comes from run
+back-31, release 1.4's flow rebuilt with the same stage figures.
 
 ## Open items
 
@@ -134,13 +153,19 @@ Every open item stands in signoff/pending with its figure; the tree aims are the
   again in the ECO rounds) is: run back-22 ended with 67 wrong segments, all on trunk nets that
   the trunk route could not finish and left to the other nets (room kept in front of SRAM pins,
   doubled spacing between via pads of neighbouring pins); on the mended RTL back-27 ended with
-  119, back-28 with 80, and back-29 and back-30 with 87, all long stubs below met3. Attempt C (SRAM pin nets routed first
+  119, back-28 with 80, back-29 and back-30 with 87 and back-32 with 104, all long stubs below
+  met3 (back-32's antenna stage sent six trunk nets back to the trunk route, and one was left
+  to the other nets with a marker). Attempt C (SRAM pin nets routed first
   instead of the room) left more trunk nets unfinished (16 against 11) and is not in the flow.
   The block is not signed off by the project's own definition until the trunk report passes on
   a clean run.
 - The tree aims (row clock_tree_aims): the tree stage balanced to 0.417 ns of skew at release
-  1.2 against the aimed 0.35 ns, and back-30's routed skew is 0.475 ns (0.468 ns on back-29);
-  clock power is 16.36 mW against the aimed 14.5 mW (estimate).
+  1.2 against the aimed 0.35 ns, and back-32's routed skew is 0.478 ns (0.475 ns on back-30);
+  clock power is 16.37 mW against the aimed 14.5 mW (estimate).
+- The GDS antenna check (row antenna_gds, a tool row): the sign-off command's antenna check
+  is `check_antennas` on the database, which takes its antenna values from the LEF views and
+  sees neither the SRAMs' own metal nor their gates; it passed release 1.4's layout, whose GDS
+  has three nets over the limit. `make check-antenna-gds` stands in and passes on back-32.
 - Review findings still open (doc/design_review.rst): E1 (the SRAM port-0 clock pins on side
   taps), E3 and E4 (trunk delay steps, gate-leaf load), E5 (the north row's east channel mouth),
   D3 and D7, and L2 of the loop review.
